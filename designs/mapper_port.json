@@ -16,6 +16,7 @@
     "rtl/generator_lane.sv",
     "rtl/pointer_generator.sv",
     "rtl/amp_mapper.sv",
+    "rtl/spacing_register.sv",
     "rtl/ring_segment.sv",
     "rtl/event_report.sv",
     "rtl/mapper_port.sv"
@@ -51,6 +52,7 @@
       "rtl/sram_sp_256x64.sv",
       "rtl/odu_timing.sv",
       "rtl/bus_stage.sv",
+      "rtl/pm_port_banks.sv",
       "rtl/pm_counters.sv",
       "rtl/ring_controller.sv",
       "rtl/mapper_top.sv",

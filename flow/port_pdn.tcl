@@ -35,15 +35,16 @@ foreach span [lsort -real -index 0 $spans] {
 
 # M5 straps
 # Between the macro columns a VDD and VSS pair stands every 5.4 um. Over a
-# column the straps are 0.504 um wide at a 2.16 um pitch, because each bank
-# draws its current from the straps that cross it.
+# column a pair stands every 1.08 um, because each bank draws its current
+# through the M4 to M5 vias where the straps cross its rails, and those vias
+# set most of the bank's drop.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set logic_width 0.12
 set logic_pitch 5.4
-set bank_width 0.504
-set bank_pitch 2.16
+set bank_width 0.312
+set bank_pitch 1.08
 set bank_spacing 0.072
 
 proc straps {left right width pitch spacing} {

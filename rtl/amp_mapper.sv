@@ -1,11 +1,12 @@
 // AMP mapper of one port: places the outgoing STM-256 into OPU3 frames in the framer's timing.
-// Words from the generator enter a small word buffer. Every request takes the next OPU3 word,
-// whose overhead and stuff bytes come from a table of gap words, and the data bytes around the gap
-// are taken from a byte window of the buffer. The JC of each frame is decided from the buffer fill
-// at its first word, so the fill stays centred. Out of frame we pace the generator's free-running
-// read side at 1,888 words per OPU3 frame.
+// Each request takes the next OPU3 word, whose overhead and stuff bytes come from a table of gap
+// words and whose data bytes come from a byte window of the word buffer. The JC of each frame is
+// decided from the buffer fill at its first word, which keeps the fill centred, and out of frame we
+// pace the generator's free-running read side at 1,888 words per OPU3 frame.
 module amp_mapper #(
-  parameter int BUFFER_DEPTH = 8
+  parameter int BUFFER_DEPTH = 8,
+  parameter int JC_OFFSET = 8,
+  parameter int JC_MARGIN = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,11 +36,13 @@ module amp_mapper #(
   localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(BUFFER_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(BUFFER_DEPTH);
 
-  // Fill target in bytes and the dead band of the JC decision
+  // Fill targets in bytes. The first word of a frame follows the ODU3 overhead pause, so the fill
+  // sampled there sits above the middle of its range over the frame. We aim the JC decision
+  // JC_OFFSET bytes above the middle of the buffer to centre that range.
   localparam logic [FILL_WIDTH-1:0] FILL_CENTRE = FILL_WIDTH'(4 * BUFFER_DEPTH);
-  localparam logic [FILL_WIDTH-1:0] JC_MARGIN = FILL_WIDTH'(4);
-  localparam logic [FILL_WIDTH-1:0] FILL_HIGH = FILL_CENTRE + JC_MARGIN;
-  localparam logic [FILL_WIDTH-1:0] FILL_LOW = FILL_CENTRE - JC_MARGIN;
+  localparam logic [FILL_WIDTH-1:0] FILL_TARGET = FILL_CENTRE + FILL_WIDTH'(JC_OFFSET);
+  localparam logic [FILL_WIDTH-1:0] FILL_HIGH = FILL_TARGET + FILL_WIDTH'(JC_MARGIN);
+  localparam logic [FILL_WIDTH-1:0] FILL_LOW = FILL_TARGET - FILL_WIDTH'(JC_MARGIN);
 
   localparam logic [10:0] LAST_WORD = 11'd1904;
 

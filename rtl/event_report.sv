@@ -1,8 +1,8 @@
-// Event reporter of one port: collects each channel's events of a frame and sends them to the
-// top's counters as one record per channel. Flags are set from the interpreter's write-back, the
-// generator's store recentring and, while the port is out of frame, a defect for every channel at
-// each read-side frame start. A sweep takes one row of 32 bits (a channel of every lane) at a
-// time and sends its channels with a flag set, at most one record every two cycles.
+// Event reporter of one port: collects each channel's events of a frame and sends one record per
+// channel to the top's counters. Flags are set by the interpreter's write-back, by the generator's
+// store recentring and, out of frame, by a defect for every channel at each read-side frame start.
+// A sweep takes one row (one channel of every lane) at a time and sends its flagged channels, at most
+// one record every two cycles.
 module event_report (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,9 +14,9 @@ module event_report (
   input  logic [15:0] writeback_state,
   input  logic [31:0] writeback_event,
 
-  input  logic [7:0]  recentre_valid,
-  input  logic [4:0]  recentre_index,
-  input  logic        frame_tick,
+  input  logic [7:0]  generator_event_valid,
+  input  logic [4:0]  generator_event_index,
+  input  logic        read_frame_start,
 
   output logic        event_valid,
   output logic [7:0]  event_channel,
@@ -34,7 +34,7 @@ module event_report (
   logic        row_load;
   logic        defect_all;
 
-  assign defect_all = frame_tick & !in_frame & config_loaded;
+  assign defect_all = read_frame_start & !in_frame & config_loaded;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 32; row++) begin
@@ -47,7 +47,7 @@ module event_report (
           if (writeback_valid && (writeback_index == 5'(row))) begin
             flag_set = flag_set | writeback_event[4 * lane +: 4];
           end
-          if (recentre_valid[lane] && (recentre_index == 5'(row))) begin
+          if (generator_event_valid[lane] && (generator_event_index == 5'(row))) begin
             flag_set = flag_set | EVENT_NDF;
           end
           if (defect_all) begin

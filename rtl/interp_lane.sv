@@ -23,8 +23,8 @@ module interp_lane (
 
   input  logic [11:0] s3_offset,
 
-  input  logic        spare_write,
-  input  logic [4:0]  spare_write_index,
+  input  logic        bank_write,
+  input  logic [4:0]  bank_write_index,
   input  logic [3:0]  writeback_spare_next,
   output logic [1:0]  writeback_state,
   output logic [9:0]  writeback_pointer,
@@ -51,16 +51,16 @@ module interp_lane (
 
   // Hold entry fields. Bits 21:0 are the state word's counters as stored, 25:22 its spare bits.
   // Bits 31:26 carry the H1 summary before H2 and the events after it.
-  localparam int CAND_LSB   = 0;
-  localparam int COUNT_LSB  = 10;
-  localparam int INV_LSB    = 12;
+  localparam int CANDIDATE_LSB   = 0;
+  localparam int CANDIDATE_COUNT_LSB  = 10;
+  localparam int INVALID_LSB    = 12;
   localparam int NDF_LSB    = 15;
   localparam int AIS_LSB    = 18;
-  localparam int RUN_LSB    = 20;
+  localparam int NORMAL_RUN_LSB    = 20;
   localparam int SPARE_LSB  = 22;
-  localparam int EXTRA_LSB  = 26;
+  localparam int FLAGS_LSB  = 26;
 
-  function automatic logic near(input logic [3:0] value, input logic [3:0] pattern);
+  function automatic logic ndf_matches(input logic [3:0] value, input logic [3:0] pattern);
     logic [3:0] diff;
     diff = value ^ pattern;
     return !((diff[0] & diff[1]) | (diff[0] & diff[2]) | (diff[0] & diff[3])
@@ -113,17 +113,17 @@ module interp_lane (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0] bank_read;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [45:0] bank_write;
-  logic [21:0] spare_write_counters;
+  logic [45:0] bank_write_data;
+  logic [21:0] bank_write_counters;
 
-  assign bank_write = {writeback_spare_next, 20'd0, spare_write_counters};
+  assign bank_write_data = {writeback_spare_next, 20'd0, bank_write_counters};
 
   sram_sp_32x46 u_bank (
     .clk        (clk),
-    .enable     (s1_read | spare_write),
-    .write      (spare_write),
-    .address    (spare_write ? spare_write_index : s1_index),
-    .write_data (bank_write),
+    .enable     (s1_read | bank_write),
+    .write      (bank_write),
+    .address    (bank_write ? bank_write_index : s1_index),
+    .write_data (bank_write_data),
     .read_data  (bank_read)
   );
 
@@ -135,8 +135,8 @@ module interp_lane (
   logic       h1_all_ones;
 
   assign h1_ndf = s2_byte[7:4];
-  assign h1_ndf_enabled = near(h1_ndf, 4'b1001);
-  assign h1_ndf_normal = near(h1_ndf, 4'b0110);
+  assign h1_ndf_enabled = ndf_matches(h1_ndf, 4'b1001);
+  assign h1_ndf_normal = ndf_matches(h1_ndf, 4'b0110);
   assign h1_ss_ok = (s2_byte[3:2] == 2'b10);
   assign h1_all_ones = &s2_byte;
 
@@ -175,24 +175,24 @@ module interp_lane (
   logic       in_norm;
   logic       equal_pointer;
   logic       equal_candidate;
-  logic [4:0] i_flips;
-  logic [4:0] d_flips;
-  logic       i_majority;
-  logic       d_majority;
+  logic [4:0] increment_flips;
+  logic [4:0] decrement_flips;
+  logic       increment_majority;
+  logic       decrement_majority;
 
   assign received = {head[31:30], s2_byte};
   assign received_valid = (received <= POINTER_MAX);
-  assign ais_indication = head[EXTRA_LSB + 3] & (&s2_byte);
-  assign normal_ndf = head[EXTRA_LSB + 2] & head[EXTRA_LSB + 1];
+  assign ais_indication = head[FLAGS_LSB + 3] & (&s2_byte);
+  assign normal_ndf = head[FLAGS_LSB + 2] & head[FLAGS_LSB + 1];
   assign in_norm = (s2_state == NORM);
   assign equal_pointer = (received == s2_pointer);
-  assign equal_candidate = (received == head[CAND_LSB +: 10]) & (head[COUNT_LSB +: 2] != 2'd0);
-  assign i_flips = {received[9], received[7], received[5], received[3], received[1]}
-                 ^ {s2_pointer[9], s2_pointer[7], s2_pointer[5], s2_pointer[3], s2_pointer[1]};
-  assign d_flips = {received[8], received[6], received[4], received[2], received[0]}
-                 ^ {s2_pointer[8], s2_pointer[6], s2_pointer[4], s2_pointer[2], s2_pointer[0]};
-  assign i_majority = majority(i_flips);
-  assign d_majority = majority(d_flips);
+  assign equal_candidate = (received == head[CANDIDATE_LSB +: 10]) & (head[CANDIDATE_COUNT_LSB +: 2] != 2'd0);
+  assign increment_flips = {received[9], received[7], received[5], received[3], received[1]}
+                         ^ {s2_pointer[9], s2_pointer[7], s2_pointer[5], s2_pointer[3], s2_pointer[1]};
+  assign decrement_flips = {received[8], received[6], received[4], received[2], received[0]}
+                         ^ {s2_pointer[8], s2_pointer[6], s2_pointer[4], s2_pointer[2], s2_pointer[0]};
+  assign increment_majority = majority(increment_flips);
+  assign decrement_majority = majority(decrement_flips);
 
   logic class_ais;
   logic class_ndf;
@@ -202,25 +202,25 @@ module interp_lane (
   logic class_new;
 
   assign class_ais = ais_indication;
-  assign class_ndf = head[EXTRA_LSB + 2] & head[EXTRA_LSB] & received_valid & (s2_state != LOP);
+  assign class_ndf = head[FLAGS_LSB + 2] & head[FLAGS_LSB] & received_valid & (s2_state != LOP);
   assign class_norm = normal_ndf & in_norm & equal_pointer;
-  assign class_inc = normal_ndf & in_norm & !equal_pointer & i_majority & !d_majority;
-  assign class_dec = normal_ndf & in_norm & !equal_pointer & d_majority & !i_majority;
+  assign class_inc = normal_ndf & in_norm & !equal_pointer & increment_majority & !decrement_majority;
+  assign class_dec = normal_ndf & in_norm & !equal_pointer & decrement_majority & !increment_majority;
   assign class_new = normal_ndf & received_valid & !class_norm & !class_inc & !class_dec;
 
   logic [31:0] classified_entry;
 
   assign classified_entry = {class_new, class_dec, class_inc, class_norm, class_ndf, class_ais,
-                             head[SPARE_LSB +: 4], head[RUN_LSB +: 2], head[AIS_LSB +: 2],
-                             head[NDF_LSB +: 3], head[INV_LSB +: 3], head[COUNT_LSB +: 2], received};
+                             head[SPARE_LSB +: 4], head[NORMAL_RUN_LSB +: 2], head[AIS_LSB +: 2],
+                             head[NDF_LSB +: 3], head[INVALID_LSB +: 3], head[CANDIDATE_COUNT_LSB +: 2], received};
 
   // Update one shift later
   logic [31:0] stage0;
   logic [9:0]  offset;
-  logic [1:0]  run;
+  logic [1:0]  normal_run;
   logic [1:0]  ais_count;
   logic [2:0]  ndf_count;
-  logic [2:0]  inv_count;
+  logic [2:0]  invalid_count;
   logic [1:0]  candidate_count;
   logic        is_ais;
   logic        is_ndf;
@@ -230,13 +230,13 @@ module interp_lane (
   logic        is_new;
 
   assign stage0 = hold[0];
-  assign offset = stage0[CAND_LSB +: 10];
-  assign candidate_count = stage0[COUNT_LSB +: 2];
-  assign inv_count = stage0[INV_LSB +: 3];
+  assign offset = stage0[CANDIDATE_LSB +: 10];
+  assign candidate_count = stage0[CANDIDATE_COUNT_LSB +: 2];
+  assign invalid_count = stage0[INVALID_LSB +: 3];
   assign ndf_count = stage0[NDF_LSB +: 3];
   assign ais_count = stage0[AIS_LSB +: 2];
-  assign run = stage0[RUN_LSB +: 2];
-  assign {is_new, is_dec, is_inc, is_norm, is_ndf, is_ais} = stage0[EXTRA_LSB +: 6];
+  assign normal_run = stage0[NORMAL_RUN_LSB +: 2];
+  assign {is_new, is_dec, is_inc, is_norm, is_ndf, is_ais} = stage0[FLAGS_LSB +: 6];
 
   logic accept;
   logic take_inc;
@@ -247,14 +247,14 @@ module interp_lane (
   logic to_ais;
   logic to_lop;
 
-  assign accept = (run == 2'd3);
+  assign accept = (normal_run == 2'd3);
   assign take_inc = is_inc & accept;
   assign take_dec = is_dec & accept;
   assign take_ndf = is_ndf & ((stage0_state == AIS) | ((stage0_state == NORM) & accept));
   assign take_new = is_new & stage0_equal_candidate & (candidate_count == 2'd2);
   assign invalid_like = !(is_ais | is_ndf | is_norm | take_inc | take_dec);
   assign to_ais = is_ais & (ais_count == 2'd2) & (stage0_state != AIS);
-  assign to_lop = (invalid_like & (inv_count == 3'd7) & (stage0_state != LOP))
+  assign to_lop = (invalid_like & (invalid_count == 3'd7) & (stage0_state != LOP))
                 | (is_ndf & (ndf_count == 3'd7) & (stage0_state == NORM));
 
   logic [9:0] pointer_up;
@@ -263,6 +263,7 @@ module interp_lane (
   logic [1:0] next_state;
   logic [1:0] next_adjust;
   logic       state_change;
+  logic       restart_counts;
 
   assign pointer_up = (stage0_pointer == POINTER_MAX) ? 10'd0 : stage0_pointer + 10'd1;
   assign pointer_down = (stage0_pointer == 10'd0) ? POINTER_MAX : stage0_pointer - 10'd1;
@@ -291,25 +292,26 @@ module interp_lane (
 
   assign next_adjust = take_inc ? ADJUST_INC : (take_dec ? ADJUST_DEC : ADJUST_NONE);
   assign state_change = (next_state != stage0_state);
+  assign restart_counts = state_change | take_new;
 
-  // Consecutive counters restart on a change of state
-  logic [1:0] next_run;
+  // Consecutive counters restart on a change of state or a new pointer
+  logic [1:0] next_normal_run;
   logic [1:0] next_ais_count;
   logic [2:0] next_ndf_count;
-  logic [2:0] next_inv_count;
+  logic [2:0] next_invalid_count;
   logic [1:0] next_candidate_count;
 
-  assign next_run = (is_norm && !state_change) ? ((run == 2'd3) ? 2'd3 : run + 2'd1) : 2'd0;
-  assign next_ais_count = (is_ais && !state_change && stage0_state != AIS) ? ais_count + 2'd1 : 2'd0;
-  assign next_ndf_count = (is_ndf && !state_change && stage0_state == NORM) ? ndf_count + 3'd1 : 3'd0;
-  assign next_inv_count = (invalid_like && !state_change && stage0_state != LOP) ? inv_count + 3'd1 : 3'd0;
-  assign next_candidate_count = (is_new && !state_change)
+  assign next_normal_run = (is_norm && !restart_counts) ? ((normal_run == 2'd3) ? 2'd3 : normal_run + 2'd1) : 2'd0;
+  assign next_ais_count = (is_ais && !restart_counts && stage0_state != AIS) ? ais_count + 2'd1 : 2'd0;
+  assign next_ndf_count = (is_ndf && !restart_counts && stage0_state == NORM) ? ndf_count + 3'd1 : 3'd0;
+  assign next_invalid_count = (invalid_like && !restart_counts && stage0_state != LOP) ? invalid_count + 3'd1 : 3'd0;
+  assign next_candidate_count = (is_new && !restart_counts)
                               ? (stage0_equal_candidate ? candidate_count + 2'd1 : 2'd1) : 2'd0;
 
   logic [31:0] updated_entry;
 
   assign updated_entry = {3'd0, take_ndf, take_dec, take_inc, stage0[SPARE_LSB +: 4],
-                          next_run, next_ais_count, next_ndf_count, next_inv_count,
+                          next_normal_run, next_ais_count, next_ndf_count, next_invalid_count,
                           next_candidate_count, offset};
 
   // Shift
@@ -359,21 +361,21 @@ module interp_lane (
 
   // Write-back
   logic [21:0] writeback_counters;
-  logic [21:0] delayed_counters;
+  logic [21:0] waiting_counters;
 
   always_ff @(posedge clk) begin
     if (s2_h3_first) begin
       writeback_state <= s2_state;
       writeback_pointer <= s2_pointer;
-      writeback_event <= {s2_state != NORM, head[EXTRA_LSB +: 3]};
+      writeback_event <= {s2_state != NORM, head[FLAGS_LSB +: 3]};
       writeback_spare <= head[SPARE_LSB +: 4];
       writeback_counters <= head[21:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    delayed_counters <= writeback_counters;
-    spare_write_counters <= delayed_counters;
+    waiting_counters <= writeback_counters;
+    bank_write_counters <= waiting_counters;
   end
 
   // Store enables and J1

@@ -76,40 +76,6 @@ module mapper_top #(
     .rst_n_out (ring_reset_n)
   );
 
-  // Pins gathered per port
-  logic [63:0] client_data [PORTS];
-  logic        client_valid [PORTS];
-  logic        client_sof [PORTS];
-  logic [63:0] line_data [PORTS];
-  logic        line_valid [PORTS];
-  logic        line_sof [PORTS];
-
-  assign client_data[0] = client0_data;
-  assign client_data[1] = client1_data;
-  assign client_data[2] = client2_data;
-  assign client_data[3] = client3_data;
-  assign client_valid[0] = client0_valid;
-  assign client_valid[1] = client1_valid;
-  assign client_valid[2] = client2_valid;
-  assign client_valid[3] = client3_valid;
-  assign client_sof[0] = client0_sof;
-  assign client_sof[1] = client1_sof;
-  assign client_sof[2] = client2_sof;
-  assign client_sof[3] = client3_sof;
-
-  assign line0_data = line_data[0];
-  assign line1_data = line_data[1];
-  assign line2_data = line_data[2];
-  assign line3_data = line_data[3];
-  assign line0_valid = line_valid[0];
-  assign line1_valid = line_valid[1];
-  assign line2_valid = line_valid[2];
-  assign line3_valid = line_valid[3];
-  assign line0_sof = line_sof[0];
-  assign line1_sof = line_sof[1];
-  assign line2_sof = line_sof[2];
-  assign line3_sof = line_sof[3];
-
   // ODU3 request timing
   logic [PORTS-1:0]   odu_req;
   logic [PORTS-1:0]   odu_sof;
@@ -167,67 +133,246 @@ module mapper_top #(
   logic [8*PORTS-1:0] event_channel;
   logic [4*PORTS-1:0] event_code;
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic [63:0] port_client_data;
-    logic        port_client_valid;
-    logic        port_client_sof;
-    logic [63:0] port_line_data;
-    logic        port_line_valid;
-    logic        port_line_sof;
+  logic [63:0] port0_client_data;
+  logic        port0_client_valid;
+  logic        port0_client_sof;
+  logic [63:0] port0_line_data;
+  logic        port0_line_valid;
+  logic        port0_line_sof;
+  logic [63:0] port1_client_data;
+  logic        port1_client_valid;
+  logic        port1_client_sof;
+  logic [63:0] port1_line_data;
+  logic        port1_line_valid;
+  logic        port1_line_sof;
+  logic [63:0] port2_client_data;
+  logic        port2_client_valid;
+  logic        port2_client_sof;
+  logic [63:0] port2_line_data;
+  logic        port2_line_valid;
+  logic        port2_line_sof;
+  logic [63:0] port3_client_data;
+  logic        port3_client_valid;
+  logic        port3_client_sof;
+  logic [63:0] port3_line_data;
+  logic        port3_line_valid;
+  logic        port3_line_sof;
 
-    bus_stage #(
-      .STAGES        (CLIENT_STAGES),
-      .CONTROL_WIDTH (2),
-      .DATA_WIDTH    (64)
-    ) u_client_stage (
-      .clk         (core_clk),
-      .rst_n       (core_reset_n),
-      .control_in  ({client_valid[port], client_sof[port]}),
-      .data_in     (client_data[port]),
-      .control_out ({port_client_valid, port_client_sof}),
-      .data_out    (port_client_data)
-    );
+  // Port 0
+  bus_stage #(
+    .STAGES        (CLIENT_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_client_stage0 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({client0_valid, client0_sof}),
+    .data_in     (client0_data),
+    .control_out ({port0_client_valid, port0_client_sof}),
+    .data_out    (port0_client_data)
+  );
 
-    mapper_port u_port (
-      .core_clk      (core_clk),
-      .ring_clk      (ring_clk),
-      .core_rst_n    (core_rst_n),
-      .ring_rst_n    (ring_rst_n),
-      .scan_en       (scan_en),
-      .test_mode     (test_mode),
-      .scan_in       (scan_in[SCAN_CHAINS_PORT * port +: SCAN_CHAINS_PORT]),
-      .scan_out      (scan_out[SCAN_CHAINS_PORT * port +: SCAN_CHAINS_PORT]),
-      .client_data   (port_client_data),
-      .client_valid  (port_client_valid),
-      .client_sof    (port_client_sof),
-      .line_data     (port_line_data),
-      .line_valid    (port_line_valid),
-      .line_sof      (port_line_sof),
-      .odu_req       (odu_req[port]),
-      .odu_sof       (odu_sof[port]),
-      .odu_mfas      (odu_mfas[8 * port +: 8]),
-      .ring_in_data  (ring_data[port]),
-      .ring_in_sync  (ring_sync[port]),
-      .ring_out_data (ring_data[port+1]),
-      .ring_out_sync (ring_sync[port+1]),
-      .event_valid   (event_valid[port]),
-      .event_channel (event_channel[8 * port +: 8]),
-      .event_code    (event_code[4 * port +: 4])
-    );
+  mapper_port u_port0 (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SCAN_CHAINS_PORT * 0 +: SCAN_CHAINS_PORT]),
+    .scan_out      (scan_out[SCAN_CHAINS_PORT * 0 +: SCAN_CHAINS_PORT]),
+    .client_data   (port0_client_data),
+    .client_valid  (port0_client_valid),
+    .client_sof    (port0_client_sof),
+    .line_data     (port0_line_data),
+    .line_valid    (port0_line_valid),
+    .line_sof      (port0_line_sof),
+    .odu_req       (odu_req[0]),
+    .odu_sof       (odu_sof[0]),
+    .odu_mfas      (odu_mfas[8 * 0 +: 8]),
+    .ring_in_data  (ring_data[0]),
+    .ring_in_sync  (ring_sync[0]),
+    .ring_out_data (ring_data[1]),
+    .ring_out_sync (ring_sync[1]),
+    .event_valid   (event_valid[0]),
+    .event_channel (event_channel[8 * 0 +: 8]),
+    .event_code    (event_code[4 * 0 +: 4])
+  );
 
-    bus_stage #(
-      .STAGES        (LINE_STAGES),
-      .CONTROL_WIDTH (2),
-      .DATA_WIDTH    (64)
-    ) u_line_stage (
-      .clk         (core_clk),
-      .rst_n       (core_reset_n),
-      .control_in  ({port_line_valid, port_line_sof}),
-      .data_in     (port_line_data),
-      .control_out ({line_valid[port], line_sof[port]}),
-      .data_out    (line_data[port])
-    );
-  end
+  bus_stage #(
+    .STAGES        (LINE_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_line_stage0 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({port0_line_valid, port0_line_sof}),
+    .data_in     (port0_line_data),
+    .control_out ({line0_valid, line0_sof}),
+    .data_out    (line0_data)
+  );
+
+  // Port 1
+  bus_stage #(
+    .STAGES        (CLIENT_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_client_stage1 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({client1_valid, client1_sof}),
+    .data_in     (client1_data),
+    .control_out ({port1_client_valid, port1_client_sof}),
+    .data_out    (port1_client_data)
+  );
+
+  mapper_port u_port1 (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SCAN_CHAINS_PORT * 1 +: SCAN_CHAINS_PORT]),
+    .scan_out      (scan_out[SCAN_CHAINS_PORT * 1 +: SCAN_CHAINS_PORT]),
+    .client_data   (port1_client_data),
+    .client_valid  (port1_client_valid),
+    .client_sof    (port1_client_sof),
+    .line_data     (port1_line_data),
+    .line_valid    (port1_line_valid),
+    .line_sof      (port1_line_sof),
+    .odu_req       (odu_req[1]),
+    .odu_sof       (odu_sof[1]),
+    .odu_mfas      (odu_mfas[8 * 1 +: 8]),
+    .ring_in_data  (ring_data[1]),
+    .ring_in_sync  (ring_sync[1]),
+    .ring_out_data (ring_data[2]),
+    .ring_out_sync (ring_sync[2]),
+    .event_valid   (event_valid[1]),
+    .event_channel (event_channel[8 * 1 +: 8]),
+    .event_code    (event_code[4 * 1 +: 4])
+  );
+
+  bus_stage #(
+    .STAGES        (LINE_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_line_stage1 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({port1_line_valid, port1_line_sof}),
+    .data_in     (port1_line_data),
+    .control_out ({line1_valid, line1_sof}),
+    .data_out    (line1_data)
+  );
+
+  // Port 2
+  bus_stage #(
+    .STAGES        (CLIENT_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_client_stage2 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({client2_valid, client2_sof}),
+    .data_in     (client2_data),
+    .control_out ({port2_client_valid, port2_client_sof}),
+    .data_out    (port2_client_data)
+  );
+
+  mapper_port u_port2 (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SCAN_CHAINS_PORT * 2 +: SCAN_CHAINS_PORT]),
+    .scan_out      (scan_out[SCAN_CHAINS_PORT * 2 +: SCAN_CHAINS_PORT]),
+    .client_data   (port2_client_data),
+    .client_valid  (port2_client_valid),
+    .client_sof    (port2_client_sof),
+    .line_data     (port2_line_data),
+    .line_valid    (port2_line_valid),
+    .line_sof      (port2_line_sof),
+    .odu_req       (odu_req[2]),
+    .odu_sof       (odu_sof[2]),
+    .odu_mfas      (odu_mfas[8 * 2 +: 8]),
+    .ring_in_data  (ring_data[2]),
+    .ring_in_sync  (ring_sync[2]),
+    .ring_out_data (ring_data[3]),
+    .ring_out_sync (ring_sync[3]),
+    .event_valid   (event_valid[2]),
+    .event_channel (event_channel[8 * 2 +: 8]),
+    .event_code    (event_code[4 * 2 +: 4])
+  );
+
+  bus_stage #(
+    .STAGES        (LINE_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_line_stage2 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({port2_line_valid, port2_line_sof}),
+    .data_in     (port2_line_data),
+    .control_out ({line2_valid, line2_sof}),
+    .data_out    (line2_data)
+  );
+
+  // Port 3
+  bus_stage #(
+    .STAGES        (CLIENT_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_client_stage3 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({client3_valid, client3_sof}),
+    .data_in     (client3_data),
+    .control_out ({port3_client_valid, port3_client_sof}),
+    .data_out    (port3_client_data)
+  );
+
+  mapper_port u_port3 (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[SCAN_CHAINS_PORT * 3 +: SCAN_CHAINS_PORT]),
+    .scan_out      (scan_out[SCAN_CHAINS_PORT * 3 +: SCAN_CHAINS_PORT]),
+    .client_data   (port3_client_data),
+    .client_valid  (port3_client_valid),
+    .client_sof    (port3_client_sof),
+    .line_data     (port3_line_data),
+    .line_valid    (port3_line_valid),
+    .line_sof      (port3_line_sof),
+    .odu_req       (odu_req[3]),
+    .odu_sof       (odu_sof[3]),
+    .odu_mfas      (odu_mfas[8 * 3 +: 8]),
+    .ring_in_data  (ring_data[3]),
+    .ring_in_sync  (ring_sync[3]),
+    .ring_out_data (ring_data[4]),
+    .ring_out_sync (ring_sync[4]),
+    .event_valid   (event_valid[3]),
+    .event_channel (event_channel[8 * 3 +: 8]),
+    .event_code    (event_code[4 * 3 +: 4])
+  );
+
+  bus_stage #(
+    .STAGES        (LINE_STAGES),
+    .CONTROL_WIDTH (2),
+    .DATA_WIDTH    (64)
+  ) u_line_stage3 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .control_in  ({port3_line_valid, port3_line_sof}),
+    .data_in     (port3_line_data),
+    .control_out ({line3_valid, line3_sof}),
+    .data_out    (line3_data)
+  );
 
   // Performance counters
   pm_counters #(

@@ -99,7 +99,14 @@ module pm_port_banks #(
   end
 
   // The queue's depth covers the read slots that counter reads can take during a burst of records
-  // at the full rate, since the ring cannot start reads faster than one per 40 core cycles.
+  // at the full rate, since the ring cannot start reads faster than one per 40 core cycles. Near
+  // full, records go first, so a burst beyond that delays a read but never loses a record.
+  logic [QUEUE_BITS:0] queue_used;
+  logic                queue_crowded;
+
+  assign queue_used = queue_write - queue_read;
+  assign queue_crowded = (queue_used >= (QUEUE_BITS+1)'(QUEUE_DEPTH - 2));
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(queue_push && queue_full));
@@ -141,6 +148,7 @@ module pm_port_banks #(
   end
 
   // Pick the next operation
+  logic        query_first;
   logic        pick_record;
   logic        pick_valid;
   logic        pick_bank;
@@ -148,13 +156,14 @@ module pm_port_banks #(
   logic [12:0] queue_head;
 
   assign queue_head = queue_entry[queue_read[QUEUE_BITS-1:0]];
-  assign pick_query = !read_phase & query_pending;
-  assign pick_record = !read_phase & !query_pending & !queue_empty;
+  assign query_first = query_pending & !queue_crowded;
+  assign pick_query = !read_phase & query_first;
+  assign pick_record = !read_phase & !pick_query & !queue_empty;
   assign pick_valid = pick_query | pick_record;
   assign queue_pop = pick_record;
 
   always_comb begin
-    if (query_pending) begin
+    if (query_first) begin
       pick_bank = query_pending_running ? current_bank : !current_bank;
       pick_channel = query_pending_channel;
     end else begin
@@ -197,14 +206,14 @@ module pm_port_banks #(
   end
 
   always_ff @(posedge clk) begin
-    read_query <= query_pending;
+    read_query <= query_first;
     read_bank <= pick_bank;
     read_channel <= pick_channel;
     read_code <= queue_head[3:0];
   end
 
   // Stale flags, one per channel and bank
-  logic [255:0] stale [2];
+  logic [1:0][255:0] stale;
   logic [15:0]  stale_group;
 
   always_comb begin

@@ -192,27 +192,27 @@ module pointer_interpreter (
   end
 
   // Write-back timing, common to all lanes
-  logic       spare_wait;
-  logic [4:0] spare_wait_index;
-  logic       spare_write;
-  logic [4:0] spare_write_index;
+  logic       bank_wait;
+  logic [4:0] bank_wait_index;
+  logic       bank_write;
+  logic [4:0] bank_write_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
-      spare_wait <= 1'b0;
-      spare_write <= 1'b0;
+      bank_wait <= 1'b0;
+      bank_write <= 1'b0;
     end else begin
       writeback_valid <= s2_h3_first;
-      spare_wait <= writeback_valid;
-      spare_write <= spare_wait;
+      bank_wait <= writeback_valid;
+      bank_write <= bank_wait;
     end
   end
 
   always_ff @(posedge clk) begin
     writeback_index <= s2_word[4:0];
-    spare_wait_index <= writeback_index;
-    spare_write_index <= spare_wait_index;
+    bank_wait_index <= writeback_index;
+    bank_write_index <= bank_wait_index;
   end
 
   // Channel query
@@ -245,8 +245,8 @@ module pointer_interpreter (
       .s2_previous_index    (s2_previous_index),
       .s2_byte              (s2_data[63 - 8 * lane -: 8]),
       .s3_offset            (s3_offset),
-      .spare_write          (spare_write),
-      .spare_write_index    (spare_write_index),
+      .bank_write          (bank_write),
+      .bank_write_index    (bank_write_index),
       .writeback_spare_next (writeback_spare_next[4 * lane +: 4]),
       .writeback_state      (writeback_state[2 * lane +: 2]),
       .writeback_pointer    (writeback_pointer[10 * lane +: 10]),

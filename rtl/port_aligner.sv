@@ -102,26 +102,20 @@ module port_aligner (
   logic [14:0]  a1_window;
   logic [14:0]  a2_window;
   logic [7:0]   window_match;
-  logic [127:0] pair;
+  logic [119:0] pair;
   logic [2:0]   offset;
   logic [63:0]  rotated;
 
   assign a1_window = {a1_old[6:0], a1_oldest};
   assign a2_window = {a2_new[6:0], a2_old};
-  assign pair = {word_old, word_new};
+  assign pair = {word_old, word_new[63:8]};
 
   for (genvar byte_offset = 0; byte_offset < 8; byte_offset++) begin : g_match
     assign window_match[byte_offset] = (&a1_window[byte_offset +: 8]) & (&a2_window[byte_offset +: 8]);
   end
 
-  always_comb begin
-    rotated = pair[127:64];
-    for (int shift = 1; shift < 8; shift++) begin
-      if (offset == 3'(shift)) begin
-        rotated = pair[127 - 8 * shift -: 64];
-      end
-    end
-  end
+  // Byte 7 of the newer word never falls in a rotated word, so the pair leaves it out
+  assign rotated = 64'(pair >> (6'd56 - {offset, 3'b000}));
 
   logic        aligned_valid;
   logic [7:0]  aligned_match;
@@ -183,8 +177,10 @@ module port_aligner (
           end
         end
         PRESYNC: begin
-          if (at_check) begin
-            next_state = check_good ? SYNC_WAIT : HUNT;
+          if (at_check && check_good) begin
+            next_state = SYNC_WAIT;
+          end else if (at_check) begin
+            next_state = HUNT;
           end
         end
         SYNC_WAIT: begin

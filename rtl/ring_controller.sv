@@ -138,6 +138,7 @@ module ring_controller (
   // Address decode
   logic address_mapped;
   logic address_writable;
+  logic address_readable;
   logic address_core;
   logic address_result;
 
@@ -149,6 +150,7 @@ module ring_controller (
                         | (address == ADDRESS_COUNTER_HIGH);
   assign address_writable = (address == ADDRESS_TICK_PERIOD)
                           | (address == ADDRESS_COUNTER_SELECT);
+  assign address_readable = (address != ADDRESS_COUNTER_SELECT);
   assign address_result = (address == ADDRESS_COUNTER_LOW)
                         | (address == ADDRESS_COUNTER_HIGH);
   assign address_core = (address == ADDRESS_SECOND_COUNT) | address_result;
@@ -205,6 +207,8 @@ module ring_controller (
     end else if (!address_mapped) begin
       status = STATUS_ERROR;
     end else if ((operation == OPERATION_WRITE) && !address_writable) begin
+      status = STATUS_ERROR;
+    end else if ((operation == OPERATION_READ) && !address_readable) begin
       status = STATUS_ERROR;
     end else if ((operation == OPERATION_READ) && !read_answer_ready) begin
       status = STATUS_NOT_READY;

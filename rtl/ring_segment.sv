@@ -1,9 +1,8 @@
 // Register ring segment of one port, with the port's registers and their crossings to the core.
-// Every ring byte leaves one ring clock after it arrives, with the hop count decremented and the
-// check updated by the CRC-6 of whatever we changed. The segment acts on a frame that arrives with
-// hop 0, writes the status into byte 7 and commits a write only after a good check. Configuration
-// goes to the core as one set by a four-phase handshake, status comes back the same way, and a
-// channel read runs as a third handshake between the select write and the status read.
+// Each ring byte leaves one ring clock after it arrives, with the hop count decremented and the check
+// updated by the CRC-6 of what we changed. On a frame that arrives with hop 0 we write the status into
+// byte 7 and commit a write only after a good check. Configuration, status and the two-step channel
+// read each cross between the clocks by a four-phase request and acknowledge.
 module ring_segment (
   // Ring side
   input  logic        ring_clk,
@@ -299,16 +298,18 @@ module ring_segment (
   end
 
   // Configuration crossing, source side. The shadow holds the set steady while the request is
-  // up. GEN_CTRL bits 1:0 are reserved in this revision and travel as constant zero bits into
-  // kept flops on both sides, so that a later revision can give them a field.
-  logic              config_request;
-  logic              config_dirty;
-  logic              shadow_force_au_ais;
-  logic [7:0]        shadow_payload_type;
-  logic [1:0]        spacing_field;
-  (* keep *) logic [1:0] shadow_spacing_select;
+  // up. GEN_CTRL bits 1:0 are reserved in this revision and travel as constant zero bits through
+  // registers of their own hierarchy, so that synthesis keeps them for a later field.
+  logic       config_request;
+  logic       config_dirty;
+  logic       config_start;
+  logic       shadow_force_au_ais;
+  logic [7:0] shadow_payload_type;
+  logic [1:0] spacing_field;
+  logic [1:0] shadow_spacing_select;
 
   assign spacing_field = 2'b00;
+  assign config_start = !config_request & !config_ack_ring & (config_dirty | !core_ready_ring);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -316,24 +317,29 @@ module ring_segment (
       config_dirty <= 1'b1;
       shadow_force_au_ais <= 1'b0;
       shadow_payload_type <= PAYLOAD_TYPE_RESET;
-      shadow_spacing_select <= 2'b00;
     end else begin
-      if (config_request) begin
-        if (config_ack_ring) begin
-          config_request <= 1'b0;
-        end
-      end else if (!config_ack_ring && (config_dirty || !core_ready_ring)) begin
+      if (config_request && config_ack_ring) begin
+        config_request <= 1'b0;
+      end
+      if (config_start) begin
         config_request <= 1'b1;
         config_dirty <= 1'b0;
         shadow_force_au_ais <= ring_force_au_ais;
         shadow_payload_type <= ring_payload_type;
-        shadow_spacing_select <= spacing_field;
       end
       if (commit_gen_ctrl || commit_amp_ctrl) begin
         config_dirty <= 1'b1;
       end
     end
   end
+
+  spacing_register u_spacing_shadow (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .load     (config_start),
+    .data_in  (spacing_field),
+    .data_out (shadow_spacing_select)
+  );
 
   // Status crossing, destination side
   logic        status_ack;
@@ -435,9 +441,9 @@ module ring_segment (
   end
 
   // Configuration crossing, destination side
-  (* keep *) logic [1:0] spacing_select_capture;
+  logic config_capture;
 
-  assign spacing_select = spacing_select_capture;
+  assign config_capture = ring_settled & !config_ack & config_request_core;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -445,19 +451,23 @@ module ring_segment (
       config_loaded <= 1'b0;
       force_au_ais <= 1'b0;
       payload_type <= PAYLOAD_TYPE_RESET;
-      spacing_select_capture <= 2'b00;
-    end else if (ring_settled) begin
-      if (!config_ack && config_request_core) begin
-        config_ack <= 1'b1;
-        config_loaded <= 1'b1;
-        force_au_ais <= shadow_force_au_ais;
-        payload_type <= shadow_payload_type;
-        spacing_select_capture <= shadow_spacing_select;
-      end else if (config_ack && !config_request_core) begin
-        config_ack <= 1'b0;
-      end
+    end else if (config_capture) begin
+      config_ack <= 1'b1;
+      config_loaded <= 1'b1;
+      force_au_ais <= shadow_force_au_ais;
+      payload_type <= shadow_payload_type;
+    end else if (ring_settled && config_ack && !config_request_core) begin
+      config_ack <= 1'b0;
     end
   end
+
+  spacing_register u_spacing_capture (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .load     (config_capture),
+    .data_in  (shadow_spacing_select),
+    .data_out (spacing_select)
+  );
 
   // Status crossing, source side, refreshed as fast as the handshake runs
   always_ff @(posedge core_clk) begin
