@@ -78,7 +78,8 @@
     "fakeram_32x46",
     "fakeregfile_64x64",
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mapper_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,3 @@
+# mapper_top stages
+
+.PHONY: top
