@@ -213,7 +213,7 @@ Each AU-4 pointer is interpreted per G.707 Annex C with the states NORM, AIS and
 
    * - Received H1 H2
      - Rule
-   * - NDF normal (0110), valid offset (0 to 782) equal to the current pointer
+   * - NDF normal (0110, or three of four bits matching), valid offset (0 to 782) equal to the current pointer
      - normal pointer, counts toward nothing
    * - NDF normal, offset different from the current pointer
      - a new pointer candidate, accepted after three consecutive equal candidates (no NDF)
@@ -228,7 +228,7 @@ Each AU-4 pointer is interpreted per G.707 Annex C with the states NORM, AIS and
    * - anything else (invalid offset, invalid NDF, SS bits not 10)
      - counted toward LOP: eight consecutive give the LOP state
 
-An increment, decrement or NDF is accepted only when the three previous frames of that channel carried a normal pointer. An increment or decrement inverts the offset bits in the frame that carries it. In NORM, eight consecutive NDF-enabled pointers also give LOP. AIS and LOP leave to NORM on three consecutive equal normal pointers. In AIS, a valid NDF-enabled pointer also leaves AIS at once. Channels in AIS or LOP carry AU-AIS out.
+An increment, decrement or NDF is accepted only when the three previous frames of that channel carried a normal pointer, which is a pointer of the first row of the table (NDF normal and the offset equal to the current pointer). An increment or decrement inverts the offset bits in the frame that carries it. In NORM, eight consecutive NDF-enabled pointers also give LOP. AIS and LOP leave to NORM on three consecutive equal normal pointers. In AIS, a valid NDF-enabled pointer also leaves AIS at once. Channels in AIS or LOP carry AU-AIS out.
 
 The VC-4 bytes of a channel are those of the 261 payload columns, in order, with the H3 bytes added in a decrement frame and the three bytes after H3 removed in an increment frame. The J1 byte is the payload byte at offset `3 p` after the last H3, where `p` is the current pointer.
 
@@ -257,14 +257,14 @@ The outgoing STM-256 frame is the incoming frame delayed by a fixed number of va
    * - every other section overhead byte
      - 0x00
 
-The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the next frame carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is recentred at the nominal fill, the next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
+The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the next frame carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
 
 A channel in AIS or LOP, or every channel while `force_au_ais` is set or the port is out of frame, sends AU-AIS: H1, H2, H3 and every payload byte of the channel are all ones. The section overhead stays valid. Every byte after the first row of section overhead is scrambled as on the input.
 
 Line side
 ---------
 
-`line_req` comes in ODU3 timing, about 62.7% of cycles. A request with `line_req_sof` asks for the first word of an OPU3 frame, and `line_req_mfas` gives that frame's MFAS. The framer issues exactly 1,905 requests per OPU3 frame. Each request is answered by one word on every port exactly 8 cycles after the cycle in which `line_req` is sampled at the top (4 of those cycles are inside the partition, from `odu_req` to `line_data`). The answer to a request with `line_req_sof` has `line<p>_sof` set. `line<p>_valid` is low in every cycle that answers no request.
+`line_req` comes in ODU3 timing, about 62.7% of cycles. Like `client_valid`, it is spread evenly: over any window of `n` cycles the number of requests lies within `r n - 2` and `r n + 2`, where `r` is the long-term request rate. A request with `line_req_sof` asks for the first word of an OPU3 frame, and `line_req_mfas` gives that frame's MFAS. The framer issues exactly 1,905 requests per OPU3 frame. Each request is answered by one word on every port exactly 8 cycles after the cycle in which `line_req` is sampled at the top (4 of those cycles are inside the partition, from `odu_req` to `line_data`). The answer to a request with `line_req_sof` has `line<p>_sof` set. `line<p>_valid` is low in every cycle that answers no request.
 
 An OPU3 frame is sent as 4 rows of 3,810 bytes (columns 15 to 3824), row after row, packed eight bytes to a word, so 1,905 words a frame. The mapping is asynchronous CBR40G per G.709:
 

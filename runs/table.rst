@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup slack at SS (0.63 V, 100 C) in the func mode
+with 5% OCV and 30 ps uncertainty, hold is the worst hold slack at the corner named, overflow is the global
+router's total overflow, and area is standard-cell area without macros. A dash means the run did not reach the
+stage that gives the figure. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - mapper_port
+     - 2c14af3
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,955
+   * - `synth-1 <synth-1.rst>`_
+     - mapper_top
+     - 145e728
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,439
