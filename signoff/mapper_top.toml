@@ -41,3 +41,36 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in each domain by reset_sync"
+
+# Budgets of the ports and modes that the specification's limits leave open: half the shift period in
+# shift, and scan ports in func at half a period of their chain's clock (core chains the tighter).
+[[timing.port]]
+name = "client*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "line*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
