@@ -230,6 +230,13 @@ Each AU-4 pointer is interpreted per G.707 Annex C with the states NORM, AIS and
 
 An increment, decrement or NDF is accepted only when the three previous frames of that channel carried a normal pointer, which is a pointer of the first row of the table (NDF normal and the offset equal to the current pointer). An increment or decrement inverts the offset bits in the frame that carries it. In NORM, eight consecutive NDF-enabled pointers also give LOP. AIS and LOP leave to NORM on three consecutive equal normal pointers. In AIS, a valid NDF-enabled pointer also leaves AIS at once. Channels in AIS or LOP carry AU-AIS out.
 
+The counters interact as follows, where G.707 leaves the choice open:
+
+* A new pointer candidate does not count toward LOP, and it clears the count of invalid pointers.
+* An NDF that is refused in NORM, because the three previous frames did not all carry a normal pointer, counts as an invalid pointer.
+* The frame in which a candidate is accepted counts as the first of the three normal frames.
+* An NDF that is taken in AIS counts toward the eight NDF-enabled pointers that give LOP.
+
 The VC-4 bytes of a channel are those of the 261 payload columns, in order, with the H3 bytes added in a decrement frame and the three bytes after H3 removed in an increment frame. The J1 byte is the payload byte at offset `3 p` after the last H3, where `p` is the current pointer.
 
 Outgoing STM-256

@@ -337,17 +337,19 @@ In the hold register the spare bits sit next to the counters (entry bits 25:22),
 Size and outlines
 -----------------
 
-The flop count is expected near 28,000 per port: the in-flight state 8,192, the B2 hold register 6,144, the per-channel received pointers and states, generated pointers, store pointers, J1 tags, spacing counts and event flags about 10,000, and the pipelines the rest. The outline follows from the synthesized cell area `A_cells` and the macro area `A_macro` (2,698 um2)::
+The first synthesis (run synth-1 in runs/) gave 32,755 flops and 164,606 cells per port, with 20,955 um2 of cell area. The flop count is close to the plan's estimate: the in-flight state 8,192, the B2 hold register 6,144, the per-channel received pointers and states, generated pointers, store pointers, J1 tags, spacing counts and event flags about 10,000, and the pipelines the rest. The cell count is not, because the kit has no flop with an enable and its flops have only a QN output, so every per-channel array flop carries a hold multiplexer and an inverter. The planned size of the partition is therefore corrected to about 165,000 cells. This is above the requirements' estimate of 26,000 instances and the specification's planned 52,000 cells, and the size check's miss is listed with its figure. `BUFFER_DEPTH` moves at most 768 flops, which cannot bring the count near the estimate, so it is set at the low end of its range (see Word buffer).
+
+The outline follows from the synthesized cell area `A_cells`, with every flop counted as the SDFHx1 that it becomes at the scan swap, and the macro area `A_macro` (2,698 um2)::
 
     area = (A_cells + A_macro) / 0.52, width = sqrt(area / 1.6), height = 1.6 width
 
-Both are rounded up to the row height (0.270 um) and the site width (0.054 um). The plan's estimate, before a measured figure replaces it, is 15,000 um2 of cells, which gives 34,000 um2 and about 150 x 240 um. This outline is an estimate.
+Both are rounded up to the row height (0.270 um) and the site width (0.054 um). With synth-1's 24,554 um2 of cells counted that way, the core is 181.0 x 289.7 um and the die, with its pin margin, 185.3 x 294.0 um.
 
 The top follows from the measured partition width `W` and height `1.6 W`. The four partitions stand in one row with 10 um channels and 8 um margins, so the top is `4 W + 46` um wide, and the strip height `S` that gives 1.6 to 1 is::
 
     S = (4 W + 46) / 1.6 - 1.6 W = 0.9 W + 29 um
 
-At the estimated `W` of 150 um the top is about 646 x 404 um with a 164 um strip. The strip holds the eight 256x64 banks (5,618 um2), the top's own logic and the keep-out.
+At the measured `W` of 185.3 um the top is about 787 x 490 um with a 196 um strip. The strip holds the eight 256x64 banks (5,618 um2), the top's own logic and the keep-out.
 
 Channel widths
 --------------
