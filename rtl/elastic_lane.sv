@@ -2,8 +2,9 @@
 // in one register file, with the write pointer, read pointer and J1 tag of every channel in flops.
 // A stored byte goes in through the write mask, and the read address takes one cycle from the read
 // index to the bank. The fill of the channel on the write-back bus is sampled for the generator, and
-// a recentring from the generator sets that channel's read pointer to the nominal fill behind the
-// sampled write pointer.
+// a recentring from the generator after an overflow or underflow moves that channel's read pointer by
+// the multiple of three bytes that brings the fill nearest the nominal fill, so the J1 stays where a
+// pointer can reach it. A recentring at a restart or at the end of AIS sets the nominal fill exactly.
 module elastic_lane (
   input  logic       clk,
   input  logic       rst_n,
@@ -26,10 +27,17 @@ module elastic_lane (
 );
 
   localparam logic [3:0] NOMINAL_FILL = 4'd6;
+  localparam logic [4:0] NEAREST_FILL_BASE = 5'd5;
 
-  logic [3:0] write_pointer [32];
-  logic [3:0] read_pointer [32];
-  logic [3:0] tag_position [32];
+  // The generator's range of a working store. It recentres a channel inside it only at a restart or
+  // at the end of AIS, when the J1 position is new anyway.
+  localparam logic [3:0] RANGE_LOW = 4'd3;
+  localparam logic [3:0] RANGE_HIGH = 4'd9;
+
+  // Per-channel pointers and tags
+  logic [3:0]  write_pointers [32];
+  logic [3:0]  read_pointers [32];
+  logic [3:0]  tag_positions [32];
   logic [31:0] tag_valid;
 
   // Write side
@@ -37,20 +45,16 @@ module elastic_lane (
   logic [63:0] write_mask;
   logic        tag_overwritten;
 
-  assign write_slot = write_pointer[write_index];
-  assign tag_overwritten = tag_valid[write_index] & (tag_position[write_index] == write_slot);
-
-  always_comb begin
-    write_mask = 64'd0;
-    write_mask[8 * write_slot[2:0] +: 8] = 8'hFF;
-  end
+  assign write_slot = write_pointers[write_index];
+  assign tag_overwritten = tag_valid[write_index] & (tag_positions[write_index] == write_slot);
+  assign write_mask = 64'hFF << {write_slot[2:0], 3'b000};
 
   // Read address, fixed to this cycle
   logic [3:0] read_slot;
   logic       read_tag_hit;
 
-  assign read_slot = read_pointer[read_index];
-  assign read_tag_hit = read_enable & tag_valid[read_index] & (tag_position[read_index] == read_slot);
+  assign read_slot = read_pointers[read_index];
+  assign read_tag_hit = read_enable & tag_valid[read_index] & (tag_positions[read_index] == read_slot);
 
   // Bank
   logic [63:0] bank_read;
@@ -67,14 +71,29 @@ module elastic_lane (
   );
 
   // Fill sample and recentring target
+  logic [3:0] sample_write;
+  logic [3:0] sample_read;
+  logic [3:0] fill;
+  logic       fill_in_range;
+  logic [4:0] fill_plus_one;
+  logic [3:0] nearest_fill;
   logic [4:0] sample_index_1;
   logic [4:0] sample_index_2;
   logic [3:0] target_1;
   logic [3:0] target_2;
 
+  assign sample_write = write_pointers[sample_index];
+  assign sample_read = read_pointers[sample_index];
+  assign fill = sample_write - sample_read;
+
+  // A fill out of range maps onto 5, 6 or 7 by a whole number of three-byte steps
+  assign fill_in_range = (fill >= RANGE_LOW) & (fill <= RANGE_HIGH);
+  assign fill_plus_one = {1'b0, fill} + 5'd1;
+  assign nearest_fill = fill_in_range ? NOMINAL_FILL : 4'(NEAREST_FILL_BASE + (fill_plus_one % 5'd3));
+
   always_ff @(posedge clk) begin
-    sample_fill <= write_pointer[sample_index] - read_pointer[sample_index];
-    target_1 <= write_pointer[sample_index] - NOMINAL_FILL;
+    sample_fill <= fill;
+    target_1 <= sample_write - nearest_fill;
     sample_index_1 <= sample_index;
     target_2 <= target_1;
     sample_index_2 <= sample_index_1;
@@ -93,43 +112,51 @@ module elastic_lane (
     end
   end
 
-  // Per-channel pointers and tags
+  // Pointer updates, one channel each per cycle
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (!rst_n) begin
-        write_pointer[i] <= 4'd0;
-        read_pointer[i] <= 4'd0;
-      end else begin
-        if (write_valid && write_index == 5'(i)) begin
-          write_pointer[i] <= write_slot + 4'd1;
-        end
-        if (recentre && recentre_allowed && sample_index_2 == 5'(i)) begin
-          read_pointer[i] <= target_2;
-        end else if (read_enable && read_index == 5'(i)) begin
-          read_pointer[i] <= read_slot + 4'd1;
-        end
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        write_pointers[i] <= 4'd0;
+      end
+    end else if (write_valid) begin
+      write_pointers[write_index] <= write_slot + 4'd1;
+    end
+  end
+
+  // A recentring of the channel being read wins over the read's advance
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        read_pointers[i] <= 4'd0;
+      end
+    end else begin
+      if (read_enable) begin
+        read_pointers[read_index] <= read_slot + 4'd1;
+      end
+      if (recentre && recentre_allowed) begin
+        read_pointers[sample_index_2] <= target_2;
       end
     end
   end
 
   // A tag stays valid only while its byte is in the store, so a skipped J1 never matches later.
+  // A write to the channel being read wins over the read's clear.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (!rst_n || resync) begin
-        tag_valid[i] <= 1'b0;
-      end else if (write_valid && write_index == 5'(i) && (write_j1 || tag_overwritten)) begin
-        tag_valid[i] <= write_j1;
-      end else if (read_tag_hit && read_index == 5'(i)) begin
-        tag_valid[i] <= 1'b0;
+    if (!rst_n || resync) begin
+      tag_valid <= '0;
+    end else begin
+      if (read_tag_hit) begin
+        tag_valid[read_index] <= 1'b0;
+      end
+      if (write_valid && (write_j1 || tag_overwritten)) begin
+        tag_valid[write_index] <= write_j1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (write_valid && write_j1 && write_index == 5'(i)) begin
-        tag_position[i] <= write_slot;
-      end
+    if (write_valid && write_j1) begin
+      tag_positions[write_index] <= write_slot;
     end
   end
 

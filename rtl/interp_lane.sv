@@ -12,7 +12,7 @@ module interp_lane (
   input  logic        align_read,
   input  logic        restart,
 
-  input  logic        s2_h1,
+  input  logic        hold_shift,
   input  logic        s2_h2,
   input  logic        s2_h3_first,
   input  logic        s2_h3,
@@ -38,6 +38,8 @@ module interp_lane (
   output logic [9:0]  query_pointer,
   output logic [1:0]  query_state
 );
+
+  /* verilator inline_module */
 
   localparam logic [1:0] NORM = 2'd0;
   localparam logic [1:0] AIS  = 2'd1;
@@ -91,9 +93,9 @@ module interp_lane (
   end
 
   // Per-channel flops
-  logic [9:0]  pointer_array [32];
-  logic [1:0]  state_array [32];
-  logic [1:0]  adjust_array [32];
+  logic [9:0]  pointers [32];
+  logic [1:0]  states [32];
+  logic [1:0]  adjusts [32];
   logic [31:0] fresh;
 
   logic [9:0]  s2_pointer;
@@ -102,9 +104,9 @@ module interp_lane (
   logic        s2_fresh;
 
   always_ff @(posedge clk) begin
-    s2_pointer <= pointer_array[s1_index];
-    s2_state <= fresh[s1_index] ? LOP : state_array[s1_index];
-    s2_adjust <= fresh[s1_index] ? ADJUST_NONE : adjust_array[s1_index];
+    s2_pointer <= pointers[s1_index];
+    s2_state <= fresh[s1_index] ? LOP : states[s1_index];
+    s2_adjust <= fresh[s1_index] ? ADJUST_NONE : adjusts[s1_index];
     s2_fresh <= fresh[s1_index];
   end
 
@@ -128,38 +130,73 @@ module interp_lane (
   );
 
   // H1 summary
-  logic [3:0] h1_ndf;
-  logic       h1_ndf_enabled;
-  logic       h1_ndf_normal;
-  logic       h1_ss_ok;
-  logic       h1_all_ones;
+  function automatic logic [31:0] summarize(input logic [7:0] h1, input logic fresh_channel,
+                                            input logic [25:0] stored);
+    logic        ndf_enabled;
+    logic        ndf_normal;
+    logic        ss_ok;
+    logic        all_ones;
+    logic [25:0] counters;
 
-  assign h1_ndf = s2_byte[7:4];
-  assign h1_ndf_enabled = ndf_matches(h1_ndf, 4'b1001);
-  assign h1_ndf_normal = ndf_matches(h1_ndf, 4'b0110);
-  assign h1_ss_ok = (s2_byte[3:2] == 2'b10);
-  assign h1_all_ones = &s2_byte;
+    ndf_enabled = ndf_matches(h1[7:4], 4'b1001);
+    ndf_normal = ndf_matches(h1[7:4], 4'b0110);
+    ss_ok = (h1[3:2] == 2'b10);
+    all_ones = &h1;
+    counters = fresh_channel ? 26'd0 : stored;
+    return {h1[1:0], all_ones, ss_ok, ndf_normal, ndf_enabled, counters};
+  endfunction
 
-  logic [31:0] h1_entry;
+  // Classify at H2
+  function automatic logic [31:0] classify(input logic [31:0] entry, input logic [7:0] h2,
+                                           input logic [9:0] pointer, input logic [1:0] state);
+    logic [9:0] received;
+    logic       received_valid;
+    logic       normal_ndf;
+    logic       in_norm;
+    logic       equal_pointer;
+    logic       increment_majority;
+    logic       decrement_majority;
+    logic       class_ais;
+    logic       class_ndf;
+    logic       class_norm;
+    logic       class_inc;
+    logic       class_dec;
+    logic       class_new;
 
-  assign h1_entry[25:0] = s2_fresh ? 26'd0 : {bank_read[45:42], bank_read[21:0]};
-  assign h1_entry[31:26] = {s2_byte[1:0], h1_all_ones, h1_ss_ok, h1_ndf_normal, h1_ndf_enabled};
+    received = {entry[31:30], h2};
+    received_valid = (received <= POINTER_MAX);
+    normal_ndf = entry[FLAGS_LSB + 2] & entry[FLAGS_LSB + 1];
+    in_norm = (state == NORM);
+    equal_pointer = (received == pointer);
+    increment_majority = majority({received[9], received[7], received[5], received[3], received[1]}
+                                ^ {pointer[9], pointer[7], pointer[5], pointer[3], pointer[1]});
+    decrement_majority = majority({received[8], received[6], received[4], received[2], received[0]}
+                                ^ {pointer[8], pointer[6], pointer[4], pointer[2], pointer[0]});
 
-  // Hold register
-  logic        hold_clk;
-  logic        hold_shift;
-  logic [31:0] hold [32];
-  logic        stage0_classified;
-  logic [9:0]  stage0_pointer;
-  logic [1:0]  stage0_state;
-  logic        stage0_equal_candidate;
+    class_ais = entry[FLAGS_LSB + 3] & (&h2);
+    class_ndf = entry[FLAGS_LSB + 2] & entry[FLAGS_LSB] & received_valid & (state != LOP);
+    class_norm = normal_ndf & in_norm & equal_pointer;
+    class_inc = normal_ndf & in_norm & !equal_pointer & increment_majority & !decrement_majority;
+    class_dec = normal_ndf & in_norm & !equal_pointer & decrement_majority & !increment_majority;
+    class_new = normal_ndf & received_valid & !class_norm & !class_inc & !class_dec;
 
-  assign hold_shift = s2_h1 | s2_h2 | s2_h3_first;
+    return {class_new, class_dec, class_inc, class_norm, class_ndf, class_ais,
+            entry[SPARE_LSB +: 4], entry[NORMAL_RUN_LSB +: 2], entry[AIS_LSB +: 2],
+            entry[NDF_LSB +: 3], entry[INVALID_LSB +: 3], entry[CANDIDATE_COUNT_LSB +: 2], received};
+  endfunction
 
-  // The reset term keeps the gate open so that the entry tag clears in reset.
+  // Hold register, entry 0 at the tail and entry 31 at the head
+  logic              hold_clk;
+  logic [31:0][31:0] hold;
+  logic              stage0_classified;
+  logic [9:0]        stage0_pointer;
+  logic [1:0]        stage0_state;
+  logic              stage0_equal_candidate;
+
+  // The enable comes straight from a flop, so the gate sees no logic of this lane.
   clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (hold_shift | !rst_n),
+    .enable    (hold_shift),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
@@ -167,54 +204,8 @@ module interp_lane (
   logic [31:0] head;
   assign head = hold[31];
 
-  // Classify at H2
-  logic [9:0] received;
-  logic       received_valid;
-  logic       ais_indication;
-  logic       normal_ndf;
-  logic       in_norm;
-  logic       equal_pointer;
-  logic       equal_candidate;
-  logic [4:0] increment_flips;
-  logic [4:0] decrement_flips;
-  logic       increment_majority;
-  logic       decrement_majority;
-
-  assign received = {head[31:30], s2_byte};
-  assign received_valid = (received <= POINTER_MAX);
-  assign ais_indication = head[FLAGS_LSB + 3] & (&s2_byte);
-  assign normal_ndf = head[FLAGS_LSB + 2] & head[FLAGS_LSB + 1];
-  assign in_norm = (s2_state == NORM);
-  assign equal_pointer = (received == s2_pointer);
-  assign equal_candidate = (received == head[CANDIDATE_LSB +: 10]) & (head[CANDIDATE_COUNT_LSB +: 2] != 2'd0);
-  assign increment_flips = {received[9], received[7], received[5], received[3], received[1]}
-                         ^ {s2_pointer[9], s2_pointer[7], s2_pointer[5], s2_pointer[3], s2_pointer[1]};
-  assign decrement_flips = {received[8], received[6], received[4], received[2], received[0]}
-                         ^ {s2_pointer[8], s2_pointer[6], s2_pointer[4], s2_pointer[2], s2_pointer[0]};
-  assign increment_majority = majority(increment_flips);
-  assign decrement_majority = majority(decrement_flips);
-
-  logic class_ais;
-  logic class_ndf;
-  logic class_norm;
-  logic class_inc;
-  logic class_dec;
-  logic class_new;
-
-  assign class_ais = ais_indication;
-  assign class_ndf = head[FLAGS_LSB + 2] & head[FLAGS_LSB] & received_valid & (s2_state != LOP);
-  assign class_norm = normal_ndf & in_norm & equal_pointer;
-  assign class_inc = normal_ndf & in_norm & !equal_pointer & increment_majority & !decrement_majority;
-  assign class_dec = normal_ndf & in_norm & !equal_pointer & decrement_majority & !increment_majority;
-  assign class_new = normal_ndf & received_valid & !class_norm & !class_inc & !class_dec;
-
-  logic [31:0] classified_entry;
-
-  assign classified_entry = {class_new, class_dec, class_inc, class_norm, class_ndf, class_ais,
-                             head[SPARE_LSB +: 4], head[NORMAL_RUN_LSB +: 2], head[AIS_LSB +: 2],
-                             head[NDF_LSB +: 3], head[INVALID_LSB +: 3], head[CANDIDATE_COUNT_LSB +: 2], received};
-
-  // Update one shift later
+  // Update one shift later. Everything here depends on the gated flops alone, so simulation
+  // evaluates it only in the cycles the hold register shifts.
   logic [31:0] stage0;
   logic [9:0]  offset;
   logic [1:0]  normal_run;
@@ -247,12 +238,13 @@ module interp_lane (
   logic to_ais;
   logic to_lop;
 
+  // An increment, decrement or NDF that comes too soon counts as invalid, and a new candidate does not.
   assign accept = (normal_run == 2'd3);
   assign take_inc = is_inc & accept;
   assign take_dec = is_dec & accept;
   assign take_ndf = is_ndf & ((stage0_state == AIS) | ((stage0_state == NORM) & accept));
   assign take_new = is_new & stage0_equal_candidate & (candidate_count == 2'd2);
-  assign invalid_like = !(is_ais | is_ndf | is_norm | take_inc | take_dec);
+  assign invalid_like = !(is_ais | take_ndf | is_norm | take_inc | take_dec | is_new);
   assign to_ais = is_ais & (ais_count == 2'd2) & (stage0_state != AIS);
   assign to_lop = (invalid_like & (invalid_count == 3'd7) & (stage0_state != LOP))
                 | (is_ndf & (ndf_count == 3'd7) & (stage0_state == NORM));
@@ -294,16 +286,26 @@ module interp_lane (
   assign state_change = (next_state != stage0_state);
   assign restart_counts = state_change | take_new;
 
-  // Consecutive counters restart on a change of state or a new pointer
+  // Consecutive counters restart on a change of state or a new pointer. The accepted candidate
+  // is the first normal pointer at its offset, and every NDF counts toward the eight that give LOP.
   logic [1:0] next_normal_run;
   logic [1:0] next_ais_count;
   logic [2:0] next_ndf_count;
   logic [2:0] next_invalid_count;
   logic [1:0] next_candidate_count;
 
-  assign next_normal_run = (is_norm && !restart_counts) ? ((normal_run == 2'd3) ? 2'd3 : normal_run + 2'd1) : 2'd0;
+  always_comb begin
+    if (take_new) begin
+      next_normal_run = 2'd1;
+    end else if (is_norm) begin
+      next_normal_run = (normal_run == 2'd3) ? 2'd3 : normal_run + 2'd1;
+    end else begin
+      next_normal_run = 2'd0;
+    end
+  end
+
   assign next_ais_count = (is_ais && !restart_counts && stage0_state != AIS) ? ais_count + 2'd1 : 2'd0;
-  assign next_ndf_count = (is_ndf && !restart_counts && stage0_state == NORM) ? ndf_count + 3'd1 : 3'd0;
+  assign next_ndf_count = is_ndf ? ndf_count + 3'd1 : 3'd0;
   assign next_invalid_count = (invalid_like && !restart_counts && stage0_state != LOP) ? invalid_count + 3'd1 : 3'd0;
   assign next_candidate_count = (is_new && !restart_counts)
                               ? (stage0_equal_candidate ? candidate_count + 2'd1 : 2'd1) : 2'd0;
@@ -314,24 +316,25 @@ module interp_lane (
                           next_normal_run, next_ais_count, next_ndf_count, next_invalid_count,
                           next_candidate_count, offset};
 
-  // Shift
-  always_ff @(posedge hold_clk) begin
+  // Shift. The summary and the classification sit inside the gated block, so simulation evaluates
+  // them only in the cycles the hold register shifts.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage0_classified <= 1'b0;
-    end else begin
+    end else if (hold_shift) begin
       stage0_classified <= s2_h2;
     end
   end
 
   always_ff @(posedge hold_clk) begin
-    hold[0] <= s2_h2 ? classified_entry : h1_entry;
+    hold[0] <= s2_h2 ? classify(head, s2_byte, s2_pointer, s2_state)
+                     : summarize(s2_byte, s2_fresh, {bank_read[45:42], bank_read[21:0]});
     stage0_pointer <= s2_pointer;
     stage0_state <= s2_state;
-    stage0_equal_candidate <= equal_candidate;
+    stage0_equal_candidate <= ({head[31:30], s2_byte} == head[CANDIDATE_LSB +: 10])
+                            & (head[CANDIDATE_COUNT_LSB +: 2] != 2'd0);
     hold[1] <= stage0_classified ? updated_entry : hold[0];
-    for (int i = 2; i < 32; i++) begin
-      hold[i] <= hold[i - 1];
-    end
+    hold[31:2] <= hold[30:1];
   end
 
   // Per-channel update
@@ -340,12 +343,10 @@ module interp_lane (
   assign update = stage0_classified & (s2_h2 | s2_h3_first);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (update && s2_previous_index == 5'(i)) begin
-        pointer_array[i] <= next_pointer;
-        state_array[i] <= next_state;
-        adjust_array[i] <= next_adjust;
-      end
+    if (update) begin
+      pointers[s2_previous_index] <= next_pointer;
+      states[s2_previous_index] <= next_state;
+      adjusts[s2_previous_index] <= next_adjust;
     end
   end
 
@@ -399,8 +400,8 @@ module interp_lane (
 
   // Channel query
   always_ff @(posedge clk) begin
-    query_pointer <= fresh[query_index] ? 10'd0 : pointer_array[query_index];
-    query_state <= fresh[query_index] ? LOP : state_array[query_index];
+    query_pointer <= fresh[query_index] ? 10'd0 : pointers[query_index];
+    query_state <= fresh[query_index] ? LOP : states[query_index];
   end
 
 endmodule

@@ -112,7 +112,7 @@ module pointer_interpreter (
   logic [3:0]  s2_row;
   logic [13:0] s2_word;
   logic        s2_frame_start;
-  logic        s2_h1;
+  logic        s2_hold_shift;
   logic        s2_h2;
   logic        s2_h3_first;
   logic        s2_h3;
@@ -125,15 +125,23 @@ module pointer_interpreter (
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_in_frame <= 1'b0;
-      s2_h1 <= 1'b0;
       s2_h2 <= 1'b0;
       s2_h3_first <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_in_frame <= s1_in_frame;
-      s2_h1 <= s1_h1;
       s2_h2 <= s1_h2;
       s2_h3_first <= s1_h3_first;
+    end
+  end
+
+  // The lanes' hold registers shift in the H1, H2 and first H3 windows. This flop alone drives
+  // their clock gates, so simulation evaluates no other logic ahead of the gated clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_hold_shift <= 1'b0;
+    end else begin
+      s2_hold_shift <= s1_h1 | s1_h2 | s1_h3_first;
     end
   end
 
@@ -236,7 +244,7 @@ module pointer_interpreter (
       .align_index          (align_word[4:0]),
       .align_read           (align_h1),
       .restart              (!s1_in_frame),
-      .s2_h1                (s2_h1),
+      .hold_shift           (s2_hold_shift),
       .s2_h2                (s2_h2),
       .s2_h3_first          (s2_h3_first),
       .s2_h3                (s2_h3),

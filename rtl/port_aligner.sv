@@ -1,7 +1,7 @@
 // STM-256 framer of one port: finds A1/A2 at any of the eight byte offsets of the client word,
 // rotates the stream to the frame's byte 0, counts rows and words, and descrambles.
 // Out of frame every valid word is searched for the last 8 A1 and first 8 A2 bytes. A find is
-// confirmed one frame later, and words are passed on from the next frame start. Four frames in a
+// confirmed one frame later, and words are passed on from the confirming pattern. Four frames in a
 // row without the pattern, 64 cycles without a valid word, or a missing configuration drop the frame.
 module port_aligner (
   input  logic        clk,
@@ -138,7 +138,6 @@ module port_aligner (
   typedef enum logic [1:0] {
     HUNT,
     PRESYNC,
-    SYNC_WAIT,
     LOCKED
   } frame_state_t;
 
@@ -149,7 +148,6 @@ module port_aligner (
   logic [13:0]  word;
   logic [2:0]   found_offset;
   logic         at_check;
-  logic         at_frame_start;
   logic         check_good;
 
   always_comb begin
@@ -162,7 +160,6 @@ module port_aligner (
   end
 
   assign at_check = (row == 4'd0) & (word == CHECK_WORD);
-  assign at_frame_start = (row == 4'd0) & (word == 14'd0);
   assign check_good = aligned_match[offset];
 
   always_comb begin
@@ -178,14 +175,9 @@ module port_aligner (
         end
         PRESYNC: begin
           if (at_check && check_good) begin
-            next_state = SYNC_WAIT;
+            next_state = LOCKED;
           end else if (at_check) begin
             next_state = HUNT;
-          end
-        end
-        SYNC_WAIT: begin
-          if (at_frame_start) begin
-            next_state = LOCKED;
           end
         end
         default: begin
@@ -235,23 +227,26 @@ module port_aligner (
     end
   end
 
-  // Frame-synchronous descrambler, x^7 + x^6 + 1, restarted after row 0's overhead
+  // Frame-synchronous descrambler, x^7 + x^6 + 1, restarted after row 0's overhead. The sequence
+  // is held first bit highest, so bit 70 is the register's first bit and bits 70 to 7 are the word's
+  // keystream. Each bit is the XOR of the bits 6 and 7 places earlier, and also of those 12 and 14,
+  // or 24 and 28 places earlier, so the 71 bits come in six wide steps.
   logic [6:0]  scrambler;
   logic [70:0] sequence_bits;
   logic [63:0] keystream;
   logic        overhead;
 
   always_comb begin
-    sequence_bits = '0;
-    sequence_bits[6:0] = scrambler;
-    for (int bit_index = 7; bit_index < 71; bit_index++) begin
-      sequence_bits[bit_index] = sequence_bits[bit_index - 6] ^ sequence_bits[bit_index - 7];
-    end
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      keystream[63 - bit_index] = sequence_bits[bit_index];
-    end
+    sequence_bits[70:64] = scrambler;
+    sequence_bits[63:58] = sequence_bits[69:64] ^ sequence_bits[70:65];
+    sequence_bits[57] = sequence_bits[63] ^ sequence_bits[64];
+    sequence_bits[56:45] = sequence_bits[68:57] ^ sequence_bits[70:59];
+    sequence_bits[44:43] = sequence_bits[56:55] ^ sequence_bits[58:57];
+    sequence_bits[42:19] = sequence_bits[66:43] ^ sequence_bits[70:47];
+    sequence_bits[18:0] = sequence_bits[42:24] ^ sequence_bits[46:28];
   end
 
+  assign keystream = sequence_bits[70:7];
   assign overhead = (row == 4'd0) & (word <= OVERHEAD_LAST_WORD);
 
   always_ff @(posedge clk) begin
@@ -261,7 +256,7 @@ module port_aligner (
       if (overhead) begin
         scrambler <= '1;
       end else begin
-        scrambler <= sequence_bits[70:64];
+        scrambler <= sequence_bits[6:0];
       end
     end
   end
@@ -279,7 +274,7 @@ module port_aligner (
     align_data <= overhead ? aligned_data : aligned_data ^ keystream;
     align_row <= row;
     align_word <= word;
-    align_frame_start <= at_frame_start;
+    align_frame_start <= (row == 4'd0) & (word == 14'd0);
   end
 
 endmodule
