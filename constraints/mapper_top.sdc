@@ -57,8 +57,15 @@ set core_half [expr {$core_period / 2.0}]
 set ring_half [expr {$ring_period / 2.0}]
 
 # Client inputs
-# The PCS sits across the die, so its words arrive late in the cycle.
-set client_inputs [get_ports {client*_data[*] client*_valid client*_sof}]
+# The PCS sits across the die, so its words arrive late in the cycle. In
+# shift, where only the chains move data, every port takes half the period.
+set client_names {}
+set line_names {}
+foreach port {0 1 2 3} {
+  lappend client_names "client${port}_data\[*\]" client${port}_valid client${port}_sof
+  lappend line_names "line${port}_data\[*\]" line${port}_valid line${port}_sof
+}
+set client_inputs [get_ports $client_names]
 set client_delay [expr {$mode eq "func" ? 550 : $core_half}]
 set_input_delay {*}$core_outside -max $client_delay $client_inputs
 set_input_delay {*}$core_outside -min 0 $client_inputs
@@ -66,7 +73,7 @@ set_input_delay {*}$core_outside -min 0 $client_inputs
 # Line outputs and requests
 # The line framer abuts the east edge, for its requests as for the mapped words.
 set line_inputs [get_ports {line_req line_req_sof line_req_mfas[*]}]
-set line_outputs [get_ports {line*_data[*] line*_valid line*_sof}]
+set line_outputs [get_ports $line_names]
 set line_delay [expr {$mode eq "func" ? 400 : $core_half}]
 set_input_delay {*}$core_outside -max $line_delay $line_inputs
 set_input_delay {*}$core_outside -min 0 $line_inputs
@@ -83,10 +90,14 @@ set_output_delay {*}$ring_outside -max $ring_delay $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports, half a period of their chain's clock
-# Chains 48 p to 48 p + 47 run through partition u_port<p>, whose first chain
-# holds its ring clock's flops. Chain 192 is the top's own ring chain, and
-# chains 193 to 199 the top's core chains.
-set ring_chains {0 48 96 144 192}
+# Chains 56 p to 56 p + 55 run through partition u_port<p>, whose first chain
+# holds its ring clock's flops. Chain 224 is the top's own ring chain, and
+# chains 225 to 233 the top's core chains.
+set port_chains 56
+set ring_chains {}
+for {set port 0} {$port <= 4} {incr port} {
+  lappend ring_chains [expr {$port * $port_chains}]
+}
 set ring_scan_inputs {}
 set ring_scan_outputs {}
 set core_scan_inputs {}

@@ -199,7 +199,7 @@ The top gives every `client<p>_*` path the same number of flop stages and every 
 Client side
 -----------
 
-The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. Over any window of `n` cycles the number of valid words lies within `r n - 2` and `r n + 2`, where `r` is the long-term rate, and `r` is at most 0.65. The port does not depend on `client_sof`.
+The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. Over any window of `n` cycles the number of valid words lies within `r n - d` and `r n + d`, where `r` is the long-term rate, at most 0.65, and the tolerated deviation `d` depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 3 words at depth 16. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
 
 The aligner searches for the 768 A1 (0xF6) and 768 A2 (0x28) bytes at all eight byte offsets of the word. It declares in-frame after two consecutive frames with the framing pattern at the expected place, and out-of-frame after four consecutive frames without it. The framing pattern checked is the last 8 A1 bytes followed by the first 8 A2 bytes. Out-of-frame is also declared when `client_valid` stays low for 64 consecutive cycles, which is far beyond the spread bound above, because otherwise a client that stops would freeze the read side (see Loss of frame).
 
@@ -271,7 +271,7 @@ A channel in AIS or LOP, or every channel while `force_au_ais` is set or the por
 Line side
 ---------
 
-`line_req` comes in ODU3 timing, about 62.7% of cycles. Like `client_valid`, it is spread evenly: over any window of `n` cycles the number of requests lies within `r n - 2` and `r n + 2`, where `r` is the long-term request rate. A request with `line_req_sof` asks for the first word of an OPU3 frame, and `line_req_mfas` gives that frame's MFAS. The framer issues exactly 1,905 requests per OPU3 frame. Each request is answered by one word on every port exactly 8 cycles after the cycle in which `line_req` is sampled at the top (4 of those cycles are inside the partition, from `odu_req` to `line_data`). The answer to a request with `line_req_sof` has `line<p>_sof` set. `line<p>_valid` is low in every cycle that answers no request.
+`line_req` comes in ODU3 timing, about 62.7% of cycles. Like `client_valid`, it is spread evenly: over any window of `n` cycles the number of requests lies within `r n - 1` and `r n + 1`, where `r` is the long-term request rate. A request with `line_req_sof` asks for the first word of an OPU3 frame, and `line_req_mfas` gives that frame's MFAS. The framer issues exactly 1,905 requests per OPU3 frame. Each request is answered by one word on every port exactly 8 cycles after the cycle in which `line_req` is sampled at the top (4 of those cycles are inside the partition, from `odu_req` to `line_data`). The answer to a request with `line_req_sof` has `line<p>_sof` set. `line<p>_valid` is low in every cycle that answers no request.
 
 An OPU3 frame is sent as 4 rows of 3,810 bytes (columns 15 to 3824), row after row, packed eight bytes to a word, so 1,905 words a frame. The mapping is asynchronous CBR40G per G.709:
 
@@ -295,7 +295,7 @@ An OPU3 frame is sent as 4 rows of 3,810 bytes (columns 15 to 3824), row after r
    * - every other column 17 to 3824
      - STM-256 data in order
 
-JC 00 carries 15,104 client bytes in the frame (1,888 words), JC 01 one more and JC 11 one less. JC 10 is never sent. The JC decision is taken from the fill of the port's word buffer at the first word of each OPU3 frame and keeps the fill centred. The STM-256 byte stream is continuous across frames, with no byte lost or repeated while the port is in frame and `client_valid` keeps within its bound.
+JC 00 carries 15,104 client bytes in the frame (1,888 words), JC 01 one more and JC 11 one less. JC 10 is never sent. The JC decision is taken from the mean fill of the port's word buffer over the previous OPU3 frame and keeps the fill centred. JC is 00 while the port is out of frame. The STM-256 byte stream is continuous across frames, with no byte lost or repeated while the port is in frame and `client_valid` keeps within its bound.
 
 Loss of frame
 -------------
@@ -459,7 +459,7 @@ Configuration crossing and resets
 
 Configuration registers cross to the core as one set through a four-phase request and acknowledge. A ring write is taken into the core at the next transfer, within 16 ring cycles and 16 core cycles of its commit. Writes that fall in one transfer take effect in the core together.
 
-A reset of one domain resets only that domain.
+A reset of one domain resets only that domain. Both reset pins are asynchronous and pass a two-stage synchronizer in each level, and the flops take the synchronized reset synchronously. A domain is therefore in reset from the third rising edge of its clock after its pin falls until the second rising edge after its pin rises, and the clock must run meanwhile. For example, if `ring_rst_n` rises between ring edges 0 and 1, ring edge 2 is the last in reset, and the first cycle after the reset ends is the one sampled at ring edge 3. Outputs keep their values of before the reset for up to two cycles after the pin falls, and then take the values below.
 
 .. list-table:: Behaviour while one domain is in reset
    :header-rows: 1
@@ -471,7 +471,7 @@ A reset of one domain resets only that domain.
    * - ring (`ring_rst_n` low)
      - ring bytes are not forwarded, `ring_out_sync` and `ring_out_data` stay low, and the core keeps running on the configuration it last received. After the reset ends the ring registers hold their reset values, and the core takes them at the next transfer, so a reset of the ring domain returns the configuration to its reset values
 
-The core ignores the crossing while a synchronized copy of the ring reset, stretched past the ring's synchronizer delay, is asserted, and requests a reload when it ends. In the first cycle after a reset ends, every port of that domain behaves as stated above: a ring frame whose byte 0 arrives then is handled normally, and a client word that arrives then is ignored until the reload is done.
+The core ignores the crossing while a synchronized copy of the ring reset, stretched past the ring's synchronizer delay, is asserted, and requests a reload when it ends. In the first cycle after a reset ends, every port of that domain behaves as stated above: a ring frame whose byte 0 arrives then is handled normally, and a client word that arrives then is ignored until the reload is done. A ring frame whose byte 0 arrives while the ring domain is still in reset is lost, with no answer.
 
 Events and performance counters
 -------------------------------

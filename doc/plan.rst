@@ -276,27 +276,30 @@ The generator writes one outgoing STM-256 word into the word buffer for every in
      - 2 `d`
      - `d` words early or late against an even spread, on either side
 
-The fixed part is 4 words, so a depth of `BUFFER_DEPTH` tolerates a deviation of `d = floor((BUFFER_DEPTH - 4) / 2)` words, with the JC decision keeping the mean fill at the centre.
+The plan first counted a fixed part of 4 words and so a tolerated deviation of `floor((BUFFER_DEPTH - 4) / 2)` words. That left out the granularity of the buffer: a whole word is written and a whole word is read, and a stuff block of 16 bytes lands on top of both, so even with an exactly even client the fill swings between 36 and 40 bytes. Four words hold only 32, and a fill model of the buffer finds no JC target that fits depth 4 under offsets of 20 ppm. The measured limits, on port 0 in frame with a client whose offset steps between `-d` and `+d` words every 997 cycles, are these:
 
-.. list-table:: Tolerated `client_valid` deviation
+.. list-table:: Tolerated `client_valid` deviation, measured
    :header-rows: 1
 
    * - `BUFFER_DEPTH`
-     - Tolerated deviation (words)
+     - Client
+     - Result
    * - 4
-     - 0
-   * - 6
-     - 1
-   * - 8 (planned)
-     - 2
-   * - 12
-     - 4
+     - even
+     - one overflow and one underflow per frame
+   * - 8
+     - even, and 1 word
+     - clean, fill 10 to 46 bytes
+   * - 8
+     - 2 words
+     - overflow
    * - 16
-     - 6
+     - 2, 3 and 4 words
+     - clean
 
-The interface bound of 2 words therefore needs a depth of at least 8. A depth of 4 works only with a client that is exactly even, and the bench runs it that way. The ODU3 requests are counted in the same allowance, so the framer's requests must be spread evenly to within the same bound.
+Depth 8 is the smallest that works, and it comes nearest the size estimate, so it is the default. It tolerates a deviation of 1 word, and depth 16 tolerates 3 words with a margin of one. The requirements accept depths from 4 to 16, and depths 4 and 6 do not work with this buffer. That miss is listed in the README and in the design review table (R7). A buffer that writes and reads bytes rather than words would narrow the swing, and is not built.
 
-The JC decision compares the fill at the first word of an OPU3 frame with the centre, `BUFFER_DEPTH / 2` words. A fill of at least one word above it gives JC 01 (NJO carries data), a fill of at least one word below it gives JC 11 (PJO carries no data), and otherwise JC 00. Each frame moves the mean by one byte at most, and 20 ppm on each side gives about 0.3 bytes per frame of drift, so the fill stays within one word of the centre.
+The JC decision compares the mean fill over the previous OPU3 frame with the centre, `BUFFER_DEPTH / 2` words. A mean more than half a byte above it gives JC 01 (NJO carries data), more than half a byte below it JC 11 (PJO carries no data), and otherwise JC 00. The mean is used because the fill at a single word jumps by 8 bytes, which made a decision from one sample swing back and forth. Each frame moves the mean by one byte at most, and 20 ppm on each side gives about 0.3 bytes per frame of drift. While the read side free-runs, JC stays 00, because the read side then follows the ODU3 demand.
 
 B2 accumulators and hold register
 ---------------------------------
@@ -399,9 +402,9 @@ The 2% static drop per rail is shared out as 0.5% inside a partition and 1.5% fr
 Scan chains
 -----------
 
-Chains hold one clock domain each and at most 690 flops in `mapper_port` and 700 at the top. The port has about 28,000 core flops with an allowance of 10% for growth at synthesis, which needs 30,800 / 690 = 44.6, so 45 core chains. The ring segment has about 300 ring flops, which take 1 chain, and we add 2 core chains of margin, so that no chain comes near 690 after placement-based stitching. `SCAN_CHAINS_PORT` is 48.
+Chains hold one clock domain each and at most 690 flops in `mapper_port` and 700 at the top. The first placement of the port stitched 32,913 core flops and 195 ring flops (the scan swap of run place-1 in runs/). With an allowance of 10% for growth up to RTL freeze the core flops need 36,200 / 690 = 52.5, so 53 core chains, and the ring flops 1 chain. We add 2 core chains of margin, so that no chain comes near 690 after placement-based stitching and the ECO's two ring flops join the ring chain. `SCAN_CHAINS_PORT` is 56, and chain 0 is the ring chain.
 
-At the top every partition chain runs to a top port, 4 times 48 = 192. The top's own logic has about 4,000 flops (bus staging, counter pipelines, frame timing and the ring controller), which fit in 7 core chains and 1 ring chain of at most 700. `SCAN_CHAINS_TOP` is 200.
+At the top every partition chain runs to a top port, 4 times 56 = 224. The top's own logic has 5,754 flops at synthesis, which with the same allowance fit in 9 core chains and 1 ring chain of at most 700. `SCAN_CHAINS_TOP` is 234, and the top's own ring chain is chain 224.
 
 ECO provisions
 --------------

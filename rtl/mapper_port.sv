@@ -1,7 +1,7 @@
 // Mapper partition of one port: STM-256 client in, OPU3 line out, with its register ring segment
 module mapper_port #(
   parameter int BUFFER_DEPTH = 8,
-  parameter int SCAN_CHAINS_PORT = 48
+  parameter int SCAN_CHAINS_PORT = 56
 ) (
   input  logic                        core_clk,
   input  logic                        ring_clk,
@@ -176,11 +176,13 @@ module mapper_port #(
   );
 
   logic        stm_valid;
+  logic        stm_valid_next;
   logic [63:0] stm_data;
   logic        free_run_demand;
   logic [7:0]  generator_event_valid;
   logic [4:0]  generator_event_index;
   logic        read_frame_start;
+  logic        read_locked;
   logic [9:0]  query_generated_pointer;
   logic [3:0]  query_fill;
 
@@ -208,10 +210,12 @@ module mapper_port #(
     .read_byte             (read_byte),
     .read_j1               (read_j1),
     .stm_valid             (stm_valid),
+    .stm_valid_next        (stm_valid_next),
     .stm_data              (stm_data),
     .generator_event_valid (generator_event_valid),
     .generator_event_index (generator_event_index),
     .read_frame_start      (read_frame_start),
+    .read_locked           (read_locked),
     .query_index           (channel_query_index),
     .query_pointer         (query_generated_pointer),
     .query_fill            (query_fill)
@@ -226,12 +230,13 @@ module mapper_port #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .config_loaded   (config_loaded),
-    .in_frame        (in_frame),
+    .read_locked     (read_locked),
     .payload_type    (payload_type),
     .odu_req         (odu_req),
     .odu_sof         (odu_sof),
     .odu_mfas        (odu_mfas),
     .stm_valid       (stm_valid),
+    .stm_valid_next  (stm_valid_next),
     .stm_data        (stm_data),
     .line_data       (line_data),
     .line_valid      (line_valid),

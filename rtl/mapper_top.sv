@@ -3,8 +3,8 @@
 // buses each pass two top flop stages, and the request passes two, so a line word answers
 // line_req eight cycles after the pin samples it (four of them inside the partition).
 module mapper_top #(
-  localparam int SCAN_CHAINS_PORT = 48,
-  localparam int SCAN_CHAINS_TOP = 4 * SCAN_CHAINS_PORT + 8
+  localparam int SCAN_CHAINS_PORT = 56,
+  localparam int SCAN_CHAINS_TOP = 4 * SCAN_CHAINS_PORT + 10
 ) (
   input  logic                       core_clk,
   input  logic                       ring_clk,
@@ -157,6 +157,7 @@ module mapper_top #(
   logic [63:0] port3_line_data;
   logic        port3_line_valid;
   logic        port3_line_sof;
+
 
   // Port 0
   bus_stage #(
