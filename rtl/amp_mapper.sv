@@ -1,17 +1,15 @@
 // AMP mapper of one port: places the outgoing STM-256 into OPU3 frames in the framer's timing.
 // Each request takes the next OPU3 word, whose overhead and stuff bytes come from a table of gap
 // words and whose data bytes come from a byte window of the word buffer. The JC of each frame is
-// decided from the buffer fill at its first word, which keeps the fill centred, and out of frame we
-// pace the generator's free-running read side at 1,888 words per OPU3 frame.
+// decided from the mean buffer fill over the frame before, which keeps the fill centred, and out of
+// frame we pace the generator's free-running read side at 1,888 words per OPU3 frame.
 module amp_mapper #(
-  parameter int BUFFER_DEPTH = 8,
-  parameter int JC_OFFSET = 8,
-  parameter int JC_MARGIN = 2
+  parameter int BUFFER_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        config_loaded,
-  input  logic        in_frame,
+  input  logic        read_locked,
   input  logic [7:0]  payload_type,
 
   input  logic        odu_req,
@@ -19,6 +17,7 @@ module amp_mapper #(
   input  logic [7:0]  odu_mfas,
 
   input  logic        stm_valid,
+  input  logic        stm_valid_next,
   input  logic [63:0] stm_data,
 
   output logic [63:0] line_data,
@@ -30,19 +29,26 @@ module amp_mapper #(
 );
 
   localparam int POINTER_WIDTH = (BUFFER_DEPTH > 8) ? 4 : ((BUFFER_DEPTH > 4) ? 3 : 2);
-  localparam int COUNT_WIDTH = POINTER_WIDTH + 1;
+  localparam int COUNT_WIDTH = POINTER_WIDTH + 2;
   localparam int FILL_WIDTH = COUNT_WIDTH + 3;
 
-  localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(BUFFER_DEPTH - 1);
-  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(BUFFER_DEPTH);
+  // A request may take bytes of words that arrive in the next two cycles, so the word count and
+  // the fill can dip below zero for a moment. Both are held with a bias of two words.
+  localparam int COUNT_BIAS = 2;
+  localparam int FILL_BIAS = 8 * COUNT_BIAS;
 
-  // Fill targets in bytes. The first word of a frame follows the ODU3 overhead pause, so the fill
-  // sampled there sits above the middle of its range over the frame. We aim the JC decision
-  // JC_OFFSET bytes above the middle of the buffer to centre that range.
-  localparam logic [FILL_WIDTH-1:0] FILL_CENTRE = FILL_WIDTH'(4 * BUFFER_DEPTH);
-  localparam logic [FILL_WIDTH-1:0] FILL_TARGET = FILL_CENTRE + FILL_WIDTH'(JC_OFFSET);
-  localparam logic [FILL_WIDTH-1:0] FILL_HIGH = FILL_TARGET + FILL_WIDTH'(JC_MARGIN);
-  localparam logic [FILL_WIDTH-1:0] FILL_LOW = FILL_TARGET - FILL_WIDTH'(JC_MARGIN);
+  localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(BUFFER_DEPTH - 1);
+  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(BUFFER_DEPTH + COUNT_BIAS);
+
+  // Fill targets in bytes. The fill swings about 36 bytes in a frame (a stuff block, a word
+  // written and a word read at once), and the mean that centres this swing in the buffer lies two
+  // bytes below its middle. JC follows the mean over a frame, with half a byte either side, because
+  // the fill at any one word jumps by the 8 bytes of a write.
+  localparam int                    FILL_TARGET = 4 * BUFFER_DEPTH - 2 + FILL_BIAS;
+  localparam logic [FILL_WIDTH-1:0] FILL_PRIMED = FILL_WIDTH'(FILL_TARGET - 8);
+  localparam int                    SUM_WIDTH = FILL_WIDTH + 11;
+  localparam logic [SUM_WIDTH-1:0]  SUM_HIGH = SUM_WIDTH'(FILL_TARGET * 1905 + 952);
+  localparam logic [SUM_WIDTH-1:0]  SUM_LOW = SUM_WIDTH'(FILL_TARGET * 1905 - 952);
 
   localparam logic [10:0] LAST_WORD = 11'd1904;
 
@@ -64,17 +70,17 @@ module amp_mapper #(
   logic       request;
   logic       request_sof;
   logic [7:0] request_mfas;
-  logic       in_frame_held;
+  logic       locked_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
       request_sof <= 1'b0;
-      in_frame_held <= 1'b0;
+      locked_held <= 1'b0;
     end else begin
       request <= odu_req;
       request_sof <= odu_req & odu_sof;
-      in_frame_held <= in_frame;
+      locked_held <= read_locked;
     end
   end
 
@@ -207,6 +213,7 @@ module amp_mapper #(
   logic                  write_accept;
   logic [FILL_WIDTH-1:0] fill;
   logic [FILL_WIDTH-1:0] fill_written;
+  logic [FILL_WIDTH-1:0] fill_visible;
   logic                  enough;
   logic                  consume;
   logic [3:0]            offset_sum;
@@ -214,7 +221,11 @@ module amp_mapper #(
 
   assign write_accept = running & stm_valid & (word_count != FULL_COUNT);
   assign fill_written = write_accept ? fill + FILL_WIDTH'(8) : fill;
-  assign enough = (fill >= FILL_WIDTH'(request_layout.bytes));
+
+  // The buffer is read at the end of the next cycle, so a word written now or in the next cycle
+  // (through the bypass below) already counts for this request.
+  assign fill_visible = stm_valid_next ? fill_written + FILL_WIDTH'(8) : fill_written;
+  assign enough = (fill_visible >= FILL_WIDTH'(request_layout.bytes) + FILL_WIDTH'(FILL_BIAS));
   assign consume = active & !priming & enough;
   assign offset_sum = {1'b0, read_offset} + request_layout.bytes;
   assign pop = consume & offset_sum[3];
@@ -230,9 +241,9 @@ module amp_mapper #(
       write_slot <= '0;
       read_slot <= '0;
       read_slot_next <= POINTER_WIDTH'(1);
-      word_count <= '0;
+      word_count <= COUNT_WIDTH'(COUNT_BIAS);
       read_offset <= 3'd0;
-      fill <= '0;
+      fill <= FILL_WIDTH'(FILL_BIAS);
     end else begin
       if (write_accept) begin
         write_slot <= (write_slot == LAST_SLOT) ? '0 : write_slot + 1'b1;
@@ -249,30 +260,48 @@ module amp_mapper #(
     end
   end
 
-  // We stop taking bytes after an underflow until the fill is back at the centre, so a short
-  // client outage costs one gap in the stream rather than a stream of stale words.
+  // We stop taking bytes after an underflow until the fill is a word below the target, so a short
+  // client outage costs one gap in the stream rather than a stream of stale words. The words on
+  // their way from the read side then bring the fill to the target.
   always_ff @(posedge clk) begin
     if (!running) begin
       priming <= 1'b1;
     end else if (priming) begin
-      priming <= (fill < FILL_CENTRE);
+      priming <= (fill < FILL_PRIMED);
     end else if (active && !enough) begin
       priming <= 1'b1;
     end
   end
 
-  // JC decision and PSI
-  logic [7:0] psi;
+  // JC decision. The fill is summed over the requests of a frame, valid once a whole frame has
+  // been summed in use.
+  // While the read side free-runs it makes exactly 1,888 words a frame, so JC stays 00 then. We
+  // follow the read side's lock rather than the aligner, because the read side keeps free-running
+  // from the aligner's return to frame until the write stream restarts.
+  logic [SUM_WIDTH-1:0] fill_sum;
+  logic                 fill_sum_full;
+
+  always_ff @(posedge clk) begin
+    if (!running || priming) begin
+      fill_sum <= '0;
+      fill_sum_full <= 1'b0;
+    end else if (word_first) begin
+      fill_sum <= SUM_WIDTH'(fill);
+      fill_sum_full <= 1'b1;
+    end else if (active) begin
+      fill_sum <= fill_sum + SUM_WIDTH'(fill);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!running) begin
       jc <= JC_NORMAL;
     end else if (word_first) begin
-      if (priming) begin
+      if (priming || !fill_sum_full || !locked_held) begin
         jc <= JC_NORMAL;
-      end else if (fill > FILL_HIGH) begin
+      end else if (fill_sum > SUM_HIGH) begin
         jc <= JC_NEGATIVE;
-      end else if (fill < FILL_LOW) begin
+      end else if (fill_sum < SUM_LOW) begin
         jc <= JC_POSITIVE;
       end else begin
         jc <= JC_NORMAL;
@@ -282,11 +311,15 @@ module amp_mapper #(
 
   assign frame_jc = jc;
 
+  // PSI. The frame's MFAS is taken at its first request, and the payload type when the PSI word
+  // is built, so an AMP_CTRL write shows in the next PSI that is sent.
+  logic psi_frame;
+
   always_ff @(posedge clk) begin
     if (!running) begin
-      psi <= 8'd0;
+      psi_frame <= 1'b0;
     end else if (request_sof) begin
-      psi <= (request_mfas == 8'd0) ? payload_type : 8'd0;
+      psi_frame <= (request_mfas == 8'd0);
     end
   end
 
@@ -339,8 +372,8 @@ module amp_mapper #(
       if ((s2_kind == GAP_JC) && (4'(lane) == s2_end - 4'd1)) begin
         s2_overhead[lane] = {6'd0, jc};
       end
-      if ((s2_kind == GAP_PSI) && (4'(lane) == s2_start)) begin
-        s2_overhead[lane] = psi;
+      if ((s2_kind == GAP_PSI) && (4'(lane) == s2_start) && psi_frame) begin
+        s2_overhead[lane] = payload_type;
       end
     end
   end
@@ -363,8 +396,15 @@ module amp_mapper #(
     end
   end
 
+  // A word written in this cycle lands at the same edge as the read, so we take it from the write
+  logic [63:0] s2_word;
+  logic [63:0] s2_word_next;
+
+  assign s2_word = (write_accept && (write_slot == s2_slot)) ? stm_data : buffer[s2_slot];
+  assign s2_word_next = (write_accept && (write_slot == s2_slot_next)) ? stm_data : buffer[s2_slot_next];
+
   always_ff @(posedge clk) begin
-    s3_window <= {buffer[s2_slot], buffer[s2_slot_next]};
+    s3_window <= {s2_word, s2_word_next};
     s3_source <= s2_source;
     s3_overhead <= s2_overhead;
     s3_mask <= s2_mask;
@@ -410,7 +450,7 @@ module amp_mapper #(
           demand_phase <= demand_phase_sum - FRAME_WORDS;
         end else begin
           demand_phase <= demand_phase_sum;
-          free_run_demand <= !in_frame_held;
+          free_run_demand <= !locked_held;
         end
       end
     end

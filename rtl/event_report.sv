@@ -29,36 +29,71 @@ module event_report (
   localparam logic [3:0] EVENT_DEFECT = 4'b1000;
 
   // Event flags, one row of eight lanes per channel index
-  logic [31:0] flags [32];
-  logic [4:0]  sweep_index;
-  logic        row_load;
-  logic        defect_all;
+  logic [31:0][31:0] flags;
+  logic [4:0]        sweep_index;
+  logic              row_load;
+  logic              defect_all;
+  logic [31:0]       defect_flags;
+  logic [31:0]       generator_flags;
 
   assign defect_all = read_frame_start & !in_frame & config_loaded;
+  assign defect_flags = defect_all ? {8{EVENT_DEFECT}} : 32'd0;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      generator_flags[4 * lane +: 4] = generator_event_valid[lane] ? EVENT_NDF : 4'd0;
+    end
+  end
+
+  // Next value of each row that is written this cycle. The swept row restarts from the flags that
+  // arrive with its load, and every row takes the defect flags of a frame start out of frame.
+  logic [31:0] load_row;
+  logic [31:0] writeback_row;
+  logic [31:0] generator_row;
+
+  always_comb begin
+    load_row = defect_flags;
+    if (writeback_valid && (writeback_index == sweep_index)) begin
+      load_row = load_row | writeback_event;
+    end
+    if (generator_event_index == sweep_index) begin
+      load_row = load_row | generator_flags;
+    end
+  end
+
+  always_comb begin
+    writeback_row = flags[writeback_index] | defect_flags | writeback_event;
+    if (row_load && (sweep_index == writeback_index)) begin
+      writeback_row = load_row;
+    end else if (generator_event_index == writeback_index) begin
+      writeback_row = writeback_row | generator_flags;
+    end
+  end
+
+  always_comb begin
+    generator_row = flags[generator_event_index] | defect_flags | generator_flags;
+    if (row_load && (sweep_index == generator_event_index)) begin
+      generator_row = load_row;
+    end else if (writeback_valid && (writeback_index == generator_event_index)) begin
+      generator_row = writeback_row;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 32; row++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (!rst_n) begin
-          flags[row][4 * lane +: 4] <= 4'd0;
-        end else begin
-          logic [3:0] flag_set;
-          flag_set = 4'd0;
-          if (writeback_valid && (writeback_index == 5'(row))) begin
-            flag_set = flag_set | writeback_event[4 * lane +: 4];
-          end
-          if (generator_event_valid[lane] && (generator_event_index == 5'(row))) begin
-            flag_set = flag_set | EVENT_NDF;
-          end
-          if (defect_all) begin
-            flag_set = flag_set | EVENT_DEFECT;
-          end
-          if (row_load && (sweep_index == 5'(row))) begin
-            flags[row][4 * lane +: 4] <= flag_set;
-          end else begin
-            flags[row][4 * lane +: 4] <= flags[row][4 * lane +: 4] | flag_set;
-          end
-        end
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      if (defect_all) begin
+        flags <= flags | {32{defect_flags}};
+      end
+      if (generator_event_valid != 8'd0) begin
+        flags[generator_event_index] <= generator_row;
+      end
+      if (writeback_valid) begin
+        flags[writeback_index] <= writeback_row;
+      end
+      if (row_load) begin
+        flags[sweep_index] <= load_row;
       end
     end
   end

@@ -33,7 +33,8 @@ module generator_lane (
   input  logic       s1_y,
   input  logic       s1_ones,
   input  logic       s1_channel_data,
-  input  logic       s1_ais_all,
+  input  logic       s1_force_ais,
+  input  logic       s1_free_run,
 
   input  logic [4:0] s3_index,
   input  logic [9:0] s3_unit,
@@ -62,13 +63,18 @@ module generator_lane (
   localparam logic [3:0] FILL_MAX  = 4'd9;
 
   // Per-channel state
-  logic [9:0]  pointer [32];
-  logic [1:0]  decision [32];
-  logic [1:0]  spacing [32];
-  logic [3:0]  fill [32];
-  logic [31:0] ndf;
-  logic [31:0] ais;
-  logic [31:0] fresh;
+  logic [9:0]       pointer [32];
+  logic [3:0]       fill [32];
+  logic [31:0][1:0] decision;
+  logic [31:0][1:0] spacing;
+  logic [31:0]      ndf;
+  logic [31:0]      ais;
+  logic [31:0]      fresh;
+
+  // The write-back changes a channel's state six slots before its pointer goes out, and
+  // force_au_ais may change at any time, so the payload follows the AIS state of the last pointer
+  // sent, taken at each H2. Out of frame the store holds no data and every byte is all ones at once.
+  logic [31:0]      ais_sent;
 
   // Write-back, first cycle
   logic       wb1_valid;
@@ -157,6 +163,7 @@ module generator_lane (
   logic [1:0] s1_decision;
   logic       s1_ndf;
   logic       s1_ais;
+  logic       s1_ais_sent;
   logic       s1_check;
 
   always_ff @(posedge clk) begin
@@ -173,6 +180,7 @@ module generator_lane (
     s1_decision <= select_decision;
     s1_ndf <= ndf[s0_index];
     s1_ais <= ais[s0_index] | fresh[s0_index];
+    s1_ais_sent <= ais_sent[s0_index];
     s1_check <= !ndf[s0_index] & !fresh[s0_index];
   end
 
@@ -183,13 +191,15 @@ module generator_lane (
   logic [9:0] pointer_down;
   logic [9:0] window_pointer;
   logic       ais_any;
+  logic       ais_payload;
   logic [7:0] local_byte;
 
   assign inversion = (s1_decision == ADJUST_INC) ? I_BITS : ((s1_decision == ADJUST_DEC) ? D_BITS : 10'd0);
   assign sent_pointer = s1_pointer ^ inversion;
   assign pointer_up = (s1_pointer == POINTER_MAX) ? 10'd0 : s1_pointer + 10'd1;
   assign pointer_down = (s1_pointer == 10'd0) ? POINTER_MAX : s1_pointer - 10'd1;
-  assign ais_any = s1_ais | s1_ais_all;
+  assign ais_any = s1_ais | s1_force_ais | s1_free_run;
+  assign ais_payload = s1_ais_sent | s1_free_run;
 
   always_comb begin
     case (s1_decision)
@@ -229,7 +239,7 @@ module generator_lane (
 
   always_ff @(posedge clk) begin
     s2_local <= local_byte;
-    s2_ones <= ais_any & s1_channel_data;
+    s2_ones <= ais_payload & s1_channel_data;
     s2_use_store <= read_enable;
     s2_pointer <= s1_pointer;
     s2_check <= s1_check;
@@ -256,48 +266,59 @@ module generator_lane (
   assign j1_moved = read_j1 & s3_check & ((s3_phase != 2'd0) | (s3_unit != s3_pointer));
 
   // Per-channel updates. The three ports never meet on one channel: the read side is 16 channels
-  // away from the write-back, and stages 1 and 3 are two words apart.
+  // away from the write-back, and stages 1 and 3 are two words apart. Each port writes its own
+  // channel only, and the statements are ordered so that the write-back, then the pointer window,
+  // then the J1 check would win on one field.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (wb1_valid && wb1_index == 5'(i) && recentre) begin
-        pointer[i] <= wb1_pointer;
-      end else if (s1_window && s1_index == 5'(i)) begin
-        pointer[i] <= window_pointer;
-      end else if (j1_moved && s3_index == 5'(i)) begin
-        pointer[i] <= s3_unit;
-      end
-      if (wb1_valid && wb1_index == 5'(i)) begin
-        fill[i] <= store_fill;
-      end
+    if (j1_moved) begin
+      pointer[s3_index] <= s3_unit;
+    end
+    if (s1_window) begin
+      pointer[s1_index] <= window_pointer;
+    end
+    if (wb1_valid && recentre) begin
+      pointer[wb1_index] <= wb1_pointer;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (!rst_n) begin
-        decision[i] <= ADJUST_NONE;
-        spacing[i] <= 2'd0;
-        ndf[i] <= 1'b0;
-        ais[i] <= 1'b1;
-        fresh[i] <= 1'b1;
-      end else if (restart) begin
-        fresh[i] <= 1'b1;
-      end else if (wb1_valid && wb1_index == 5'(i)) begin
-        decision[i] <= new_decision;
-        spacing[i] <= new_spacing;
-        ais[i] <= new_ais;
-        fresh[i] <= 1'b0;
+    if (wb1_valid) begin
+      fill[wb1_index] <= store_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision <= '0;
+      spacing <= '0;
+      ndf <= '0;
+      ais <= '1;
+      fresh <= '1;
+      ais_sent <= '1;
+    end else if (restart) begin
+      fresh <= '1;
+      ais_sent <= '1;
+    end else begin
+      if (j1_moved) begin
+        decision[s3_index] <= ADJUST_NONE;
+        spacing[s3_index] <= 2'd0;
+        ndf[s3_index] <= 1'b1;
+      end
+      if (s1_clear) begin
+        decision[s1_index] <= ADJUST_NONE;
+      end
+      if (s1_window) begin
+        ndf[s1_index] <= 1'b0;
+        ais_sent[s1_index] <= s1_ais | s1_force_ais;
+      end
+      if (wb1_valid) begin
+        decision[wb1_index] <= new_decision;
+        spacing[wb1_index] <= new_spacing;
+        ais[wb1_index] <= new_ais;
+        fresh[wb1_index] <= 1'b0;
         if (recentre) begin
-          ndf[i] <= 1'b1;
+          ndf[wb1_index] <= 1'b1;
         end
-      end else if (s1_window && s1_index == 5'(i)) begin
-        ndf[i] <= 1'b0;
-      end else if (s1_clear && s1_index == 5'(i)) begin
-        decision[i] <= ADJUST_NONE;
-      end else if (j1_moved && s3_index == 5'(i)) begin
-        decision[i] <= ADJUST_NONE;
-        spacing[i] <= 2'd0;
-        ndf[i] <= 1'b1;
       end
     end
   end

@@ -327,15 +327,20 @@ module pm_port_banks #(
 
   // Stale flags: all set in the bank that becomes running, one cleared at each write
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int channel = 0; channel < 256; channel++) begin
-        if (!rst_n) begin
-          stale[bank][channel] <= 1'b1;
-        end else if (tick && (bank != int'(running_bank))) begin
-          stale[bank][channel] <= 1'b1;
-        end else if (bank_write && bank_enable[bank] && (bank_address == 8'(channel))) begin
-          stale[bank][channel] <= 1'b0;
-        end
+    if (!rst_n) begin
+      stale <= '1;
+    end else begin
+      if (bank_write && bank_enable[0]) begin
+        stale[0][bank_address] <= 1'b0;
+      end
+      if (bank_write && bank_enable[1]) begin
+        stale[1][bank_address] <= 1'b0;
+      end
+      if (tick && running_bank) begin
+        stale[0] <= '1;
+      end
+      if (tick && !running_bank) begin
+        stale[1] <= '1;
       end
     end
   end

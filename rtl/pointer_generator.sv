@@ -33,11 +33,13 @@ module pointer_generator (
   input  logic [7:0]  read_j1,
 
   output logic        stm_valid,
+  output logic        stm_valid_next,
   output logic [63:0] stm_data,
 
   output logic [7:0]  generator_event_valid,
   output logic [4:0]  generator_event_index,
   output logic        read_frame_start,
+  output logic        read_locked,
 
   input  logic [7:0]  query_index,
   output logic [9:0]  query_pointer,
@@ -176,7 +178,8 @@ module pointer_generator (
   logic        s1_ones;
   logic        s1_channel_data;
   logic        s1_common;
-  logic        s1_ais_all;
+  logic        s1_force_ais;
+  logic        s1_free_run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,7 +204,8 @@ module pointer_generator (
     s1_ones <= s0_row3 & ((s0_column == 9'd4) | (s0_column == 9'd5));
     s1_channel_data <= !s0_overhead | (s0_row3 & (s0_column >= 9'd6));
     s1_common <= !s0_row3 & s0_overhead;
-    s1_ais_all <= force_au_ais | !locked;
+    s1_force_ais <= force_au_ais;
+    s1_free_run <= !locked;
   end
 
   assign read_index = s1_word[4:0];
@@ -353,7 +357,8 @@ module pointer_generator (
       .s1_y                 (s1_y),
       .s1_ones              (s1_ones),
       .s1_channel_data      (s1_channel_data),
-      .s1_ais_all           (s1_ais_all),
+      .s1_force_ais         (s1_force_ais),
+      .s1_free_run          (s1_free_run),
       .s3_index             (s3_index),
       .s3_unit              (s3_unit),
       .s3_phase             (s3_phase),
@@ -457,12 +462,20 @@ module pointer_generator (
     .write_mask    ({64{1'b1}})
   );
 
-  // B2 hold register, filled in row 0 and shifted out into row 4
+  // B2 hold register, filled in row 0 and shifted out into row 4. The gate's enable comes straight
+  // from a flop, so the gated clock depends on no logic of this cycle.
   logic        hold_shift;
   logic        hold_clk;
   logic [63:0] hold [96];
 
-  assign hold_shift = s4_copy | (s3_valid & s3_b2);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_shift <= 1'b0;
+    end else begin
+      hold_shift <= (s3_valid & b2_copy) | (s2_valid & s2_b2);
+    end
+  end
+
   assign b2_head = hold[0];
 
   clock_gate u_hold_gate (
@@ -525,6 +538,9 @@ module pointer_generator (
       stm_valid <= s4_valid;
     end
   end
+
+  assign stm_valid_next = s4_valid;
+  assign read_locked = locked;
 
   always_ff @(posedge clk) begin
     stm_data <= s4_scramble ? s4_word ^ scrambler_bits(s4_key_state) : s4_word;

@@ -140,6 +140,7 @@ module ring_segment (
   // Address decode
   logic address_mapped;
   logic address_writable;
+  logic address_readable;
   logic address_core;
 
   assign address_mapped = (address == ADDRESS_PORT_ID)
@@ -151,6 +152,7 @@ module ring_segment (
   assign address_writable = (address == ADDRESS_GEN_CTRL)
                           | (address == ADDRESS_AMP_CTRL)
                           | (address == ADDRESS_CHANNEL_SELECT);
+  assign address_readable = (address != ADDRESS_CHANNEL_SELECT);
   assign address_core = (address == ADDRESS_PORT_STATUS)
                       | (address == ADDRESS_CHANNEL_STATUS);
 
@@ -206,6 +208,8 @@ module ring_segment (
     end else if (!address_mapped) begin
       status = STATUS_ERROR;
     end else if ((operation == OPERATION_WRITE) && !address_writable) begin
+      status = STATUS_ERROR;
+    end else if ((operation == OPERATION_READ) && !address_readable) begin
       status = STATUS_ERROR;
     end else if ((operation == OPERATION_READ) && !read_answer_ready) begin
       status = STATUS_NOT_READY;
