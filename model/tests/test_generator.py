@@ -1,0 +1,119 @@
+import numpy as np
+import pytest
+from conftest import check_payload
+
+from model.generator import NOMINAL_FILL, PortGenerator, run_channel
+from model.interpreter import EVENT_DEFECT, EVENT_NDF
+from model.source import Source
+
+POINTERS = [(channel * 37) % 783 for channel in range(256)]
+
+
+def run(actions_by_frame, frames, spacing=4, force_au_ais=False):
+    source = Source(POINTERS)
+    incoming = [source.frame(actions_by_frame.get(number, {})) for number in range(frames)]
+    generator = PortGenerator(spacing, force_au_ais)
+    return generator, generator.run(incoming, frames * 77760), incoming
+
+
+def pointer_word(frame, channel):
+    return (int(frame[3, channel]) << 8) | int(frame[3, 768 + channel])
+
+
+def test_store_budget_back_to_back_opposite_adjustments():
+    results, low, high = run_channel([0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0])
+    assert (low, high) == (0, 15)
+    assert [fill for _, fill, _ in results][:3] == [6, 6, 6]
+
+
+def test_store_slips_when_spacing_is_too_long():
+    with pytest.raises(OverflowError):
+        run_channel([0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0], spacing=16)
+
+
+def test_nominal_fill_is_six_at_write_back_and_three_to_twelve_after_each_read():
+    # the table holds the fill after the slot's write and before its read
+    assert NOMINAL_FILL[3 * 270 + 6] == 6
+    assert (NOMINAL_FILL.min(), NOMINAL_FILL.max()) == (4, 13)
+
+
+@pytest.fixture(scope="module")
+def adjusting():
+    actions = {5: {1: ("increment",), 2: ("decrement",), 3: ("ndf", 500), 4: ("jump", 20)},
+               6: {4: ("jump", 20)}, 7: {4: ("jump", 20)},
+               9: {1: ("increment",), 2: ("decrement",)}}
+    return run(actions, 12)
+
+
+def test_through_timed_channel_is_passed_unchanged(adjusting):
+    generator, outgoing, incoming = adjusting
+    for number in range(3, 11):
+        assert np.array_equal(outgoing[number][3:, 2304:].reshape(6, 261, 256)[:, :, 10:],
+                              incoming[number][3:, 2304:].reshape(6, 261, 256)[:, :, 10:])
+        assert pointer_word(outgoing[number], 0) == pointer_word(incoming[number], 0)
+    assert all(fill[0] == 6 for fill in generator.fills)
+
+
+def test_restart_sends_ais_then_ndf_at_the_received_pointer(adjusting):
+    generator, outgoing, incoming = adjusting
+    assert [pointer_word(outgoing[number], 7) for number in range(4)] == [0xFFFF, 0xFFFF, 0x9000 | 0x800 | 259, 0x6800 | 259]
+    assert (outgoing[0][3:, 2304:].reshape(6, 261, 256)[:, :, 7] == 0xFF).all()
+
+
+def test_adjustments_are_followed_one_frame_late(adjusting):
+    generator, outgoing, incoming = adjusting
+    increment = 0x6800 | (37 ^ 0b1010101010)
+    decrement = 0x6800 | (74 ^ 0b0101010101)
+    assert [pointer_word(outgoing[number], 1) for number in (5, 6, 7)] == [0x6800 | 37, increment, 0x6800 | 38]
+    assert [pointer_word(outgoing[number], 2) for number in (5, 6, 7)] == [0x6800 | 74, decrement, 0x6800 | 73]
+    assert [fill[1] for fill in generator.fills[4:8]] == [6, 6, 3, 6]
+    assert [fill[2] for fill in generator.fills[4:8]] == [6, 6, 9, 6]
+    assert check_payload(outgoing, [0, 1, 2, 5, 6, 7, 8], range(2, 11)) == {}
+
+
+def test_moved_j1_gives_ndf_in_the_next_frame(adjusting):
+    generator, outgoing, incoming = adjusting
+    assert [pointer_word(outgoing[number], 3) for number in (5, 6, 7)] == [0x6800 | 111, 0x9800 | 500, 0x6800 | 500]
+    # a new offset without NDF counts as a candidate for three frames first
+    assert [pointer_word(outgoing[number], 4) for number in (7, 8, 9)] == [0x6800 | 148, 0x9800 | 20, 0x6800 | 20]
+    # the frame of the incoming NDF still goes out with the old offset
+    wrong = check_payload(outgoing, [3, 4], range(2, 11))
+    assert wrong == {5: {3, 4}, 6: {4}, 7: {4}}
+
+
+def test_ais_for_path_ais_lop_and_force():
+    actions = {number: {5: ("ais",)} for number in range(3, 8)}
+    actions.update({number: {**actions.get(number, {}), 6: ("invalid",)} for number in range(3, 12)})
+    generator, outgoing, incoming = run(actions, 12)
+    assert [pointer_word(outgoing[number], 5) for number in range(3, 12)] == \
+        [0x6800 | 185, 0x6800 | 185, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0x9800 | 185, 0x6800 | 185]
+    assert [pointer_word(outgoing[number], 6) for number in (9, 10, 11)] == [0x6800 | 222, 0xFFFF, 0xFFFF]
+    assert outgoing[10][3].reshape(270, 256)[6:9, 6].tolist() == [0xFF] * 3
+    defects = sorted(number for number, channel, code in generator.records if channel == 5 and code & EVENT_DEFECT)
+    assert defects == [0, 1, 5, 6, 7, 8, 9]
+
+    forced, outgoing, _ = run({}, 5, force_au_ais=True)
+    assert all(pointer_word(outgoing[3], channel) == 0xFFFF for channel in range(256))
+    assert (outgoing[3][4:, 2304:] == 0xFF).all()
+
+
+@pytest.mark.parametrize("kind, slip", [("decrement", "overflow"), ("increment", "underflow")])
+def test_recentring_on_overflow_and_underflow(kind, slip):
+    # At a 16-frame spacing the generator cannot follow upstream adjustments every four frames
+    actions = {number: {1: (kind,)} for number in (5, 9, 13)}
+    generator, outgoing, incoming = run(actions, 16, spacing=16)
+    slips = [(time // 2430, channel, found) for time, channel, found in generator.slips]
+    assert slips and all(channel == 1 and found == slip for _, channel, found in slips)
+    first = slips[0][0]
+
+    # the next pointer window carries the moved offset with NDF, and an NDF event is reported
+    place = generator.slips[0][0] % 2430
+    window = first + (place >= 3 * 270 + 12)
+    report = first + (place > 3 * 270 + 6)
+    assert pointer_word(outgoing[window], 1) >> 12 == 0b1001
+    assert any(number == report and channel == 1 and code & EVENT_NDF for number, channel, code in generator.records)
+    # only the pointer period in which a slip falls carries bytes out of place
+    wrong = check_payload(outgoing, [1], range(2, 15))
+    periods = {time // 2430 - (time % 2430 < 3 * 270 + 12) for time, _, _ in generator.slips}
+    assert set(wrong) == periods
+    assert all(3 <= fill[1] <= 9 for fill in generator.fills[window + 1:])
