@@ -1,23 +1,43 @@
 #!/bin/bash
-# Test command of the README: sign-off's function checks on both levels
+# Test command of the README: function checks of both levels, the partition through placement with its
+# floorplan check, and the early constraint checks of both levels
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build
 
 passed=0
 failed=0
-for level in mapper_port mapper_top; do
-  echo "== signoff run signoff/$level.toml --only lock,design,bench"
-  if signoff run "signoff/$level.toml" --only lock,design,bench; then
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    echo "== $name: passed"
     passed=$((passed + 1))
   else
+    echo "== $name: FAILED"
     failed=$((failed + 1))
   fi
+}
+
+# Reference model
+step "model" python3 -m pytest model/tests -q
+
+# Function checks
+for level in mapper_port mapper_top; do
+  step "function $level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff/$level.function"
 done
 
-# Not run yet, because the RTL and its netlist do not exist: signoff --early on each
-# level and the flow through global placement with its floorplan check. The README
-# lists them as open.
-echo "not run: signoff --early (no synthesized netlist yet), placement flow and floorplan check"
+# Partition through global placement, which stops on an unconstrained endpoint, an SDC line that matches
+# nothing, an illegal macro or an unconnected supply
+export TMPDIR=/tmp
+step "place mapper_port" make place-port
+step "floorplan check mapper_port" openroad -python -exit flow/check_floorplan.py mapper_port build/mapper_port/placed.odb
+step "early mapper_port" signoff run signoff/mapper_port.toml --early build/mapper_port/placed.odb
+
+# The top is not placed in CI, so its early run judges the synthesized netlist
+step "synthesis mapper_top" make synth-top
+step "early mapper_top" signoff run signoff/mapper_top.toml --early build/mapper_top/synth.v
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
