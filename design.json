@@ -65,11 +65,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pointers",
       "+test=ring",
-      "+test=resets",
-      "+test=lof",
-      "+test=counters"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

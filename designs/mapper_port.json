@@ -66,11 +66,8 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
-      "+test=pointers",
       "+test=ring",
-      "+test=resets",
-      "+test=lof",
-      "+test=counters"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

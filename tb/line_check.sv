@@ -3,30 +3,40 @@
 module line_check #(
   parameter int PORT = 0
 ) (
-  input  logic        clk,
-  input  logic        line_req,
-  input  logic        line_req_sof,
-  input  logic [7:0]  line_req_mfas,
-  input  logic [63:0] line_data,
-  input  logic        line_valid,
-  input  logic        line_sof,
-  input  logic        strict,
-  input  logic        in_reset,
-  input  logic        restart,
-  input  logic [7:0]  payload_type,
-  input  longint      cycle
+  input  logic         clk,
+  input  logic         line_req,
+  input  logic         line_req_sof,
+  input  logic [7:0]   line_req_mfas,
+  input  logic [63:0]  line_data,
+  input  logic         line_valid,
+  input  logic         line_sof,
+  input  logic         strict,
+  input  logic         in_reset,
+  input  logic         idle_request,
+  input  logic         relock_allowed,
+  input  logic         free_run,
+  input  logic         force_ais,
+  input  logic         expect_valid,
+  input  logic [255:0] expect_ais,
+  input  logic [7:0]   payload_type,
+  input  logic [7:0]   payload_type_other,
+  input  longint       cycle
 );
 
   localparam int ROW_BYTES = 69120;
   localparam int FRAME_BYTES = 9 * ROW_BYTES;
+  localparam int RESET_SETTLE = 20;
+  localparam int PATH_AIS = 4;
+  localparam int POINTER_JUMP = 7;
+  localparam int STEADY = 0;
 
   int errors = 0;
   longint words = 0;
-  longint data_bytes = 0;
 
   // answer timing
   logic [15:0] request_pipe = '0;
   logic [15:0] sof_pipe = '0;
+  logic [15:0] idle_pipe = '0;
   logic [7:0] mfas_pipe [16];
 
   // OPU3 state
@@ -36,13 +46,24 @@ module line_check #(
   logic [7:0] jc_bytes [3];
   logic [1:0] jc;
   int frame_data_bytes;
+  bit frame_free_run;
   longint opu_frames = 0;
-  int jc_counts [4] = '{0, 0, 0, 0};
+  longint psi_frames = 0;
+
+  // Out of frame the read side makes 1,888 words per OPU3 frame. After the JC has settled from
+  // the restart, the client bytes of the frames add up to that within two words.
+  longint free_run_frames = 0;
+  int free_run_run = 0;
+  int free_run_drift = 0;
 
   // STM-256 state
   bit stm_locked = 0;
   int a1_run = 0;
   int position;
+  int row;
+  int column;
+  int slot;
+  int channel;
   logic [6:0] scrambler;
   logic [7:0] b1_sum;
   logic [7:0] b1_expected;
@@ -51,8 +72,17 @@ module line_check #(
   logic [7:0] b2_expected [768];
   bit b2_ready = 0;
   longint stm_frames = 0;
-  int b1_errors = 0;
-  int b2_errors = 0;
+  int locks = 0;
+  int relocks = 0;
+  int moves = 0;
+  int b1_checked = 0;
+  int b2_checked = 0;
+
+  // Errors in the outgoing STM-256 are held until the A1 bytes of the next frame have passed,
+  // because a frame that the read side cuts short where it may move is not checked.
+  int pending = 0;
+  string pending_text;
+  int discarded = 0;
 
   // outgoing pointer per channel
   int out_pointer [256];
@@ -62,18 +92,16 @@ module line_check #(
   int ndf_count [256];
   int increment_count [256];
   int decrement_count [256];
-  int ais_frames [256];
   int mismatch_age [256];
   bit need_ndf [256];
   logic [7:0] h1_byte [256];
-  longint mismatches = 0;
 
-  function automatic int scenario_of(int channel);
-    return (channel + channel / 8 + PORT) % 8;
+  function automatic int scenario_of(int c);
+    return (c + c / 8 + PORT) % 8;
   endfunction
 
-  function automatic logic [7:0] content(int channel, int byte_number);
-    return 8'(byte_number + (byte_number >> 8) * 31 + channel * 7);
+  function automatic logic [7:0] content(int c, int byte_number);
+    return 8'(byte_number + (byte_number >> 8) * 31 + c * 7);
   endfunction
 
   function automatic int wrap(int value, int modulus);
@@ -88,7 +116,20 @@ module line_check #(
     if (errors <= 40) $display("BENCH FAIL port %0d cycle %0d: %s", PORT, cycle, text);
   endfunction
 
-  function automatic void reset_channels();
+  function automatic void frame_fail(string text);
+    if (pending == 0) pending_text = $sformatf("cycle %0d: %s", cycle, text);
+    pending++;
+  endfunction
+
+  function automatic void commit();
+    if (pending > 0) begin
+      errors += pending;
+      $display("BENCH FAIL port %0d %s (%0d errors in this STM-256 frame)", PORT, pending_text, pending);
+    end
+    pending = 0;
+  endfunction
+
+  function automatic void restart_channels();
     for (int c = 0; c < 256; c++) begin
       out_pointer[c] = -1;
       out_ais[c] = 0;
@@ -96,48 +137,68 @@ module line_check #(
       last_adjust[c] = -100;
       mismatch_age[c] = 0;
       need_ndf[c] = 1;
-    end
-  endfunction
-
-  function automatic void clear_counts();
-    for (int c = 0; c < 256; c++) begin
       ndf_count[c] = 0;
-      increment_count[c] = 0;
-      decrement_count[c] = 0;
-      ais_frames[c] = 0;
     end
   endfunction
 
   initial begin
-    reset_channels();
-    clear_counts();
+    restart_channels();
+    for (int c = 0; c < 256; c++) begin
+      increment_count[c] = 0;
+      decrement_count[c] = 0;
+    end
   end
 
   // outgoing AU-4 pointer
   function automatic void take_pointer(int c, logic [15:0] word);
     logic [3:0] flag;
     logic [9:0] offset;
+    logic [9:0] current;
     flag = word[15:12];
     offset = word[9:0];
+    current = 10'(out_pointer[c]);
     out_adjust[c] = 0;
-    if (mismatch_age[c] > 0) begin
+
+    // J1 moved: the NDF is due in the frame after the one in which the moved J1 leaves
+    if (mismatch_age[c] > 0 && !(flag == 4'b1001 || word == 16'hFFFF)) begin
       mismatch_age[c]++;
-      if (mismatch_age[c] > 6) begin
-        fail($sformatf("channel %0d: VC-4 bytes out of order for 5 frames without NDF", c));
+      if (mismatch_age[c] > ((scenario_of(c) == POINTER_JUMP) ? 5 : 3)) begin
+        frame_fail($sformatf("channel %0d: VC-4 bytes out of place without NDF", c));
         mismatch_age[c] = 0;
       end
     end
+
     if (word == 16'hFFFF) begin
+      if (expect_valid && !expect_ais[c] && !force_ais) frame_fail($sformatf("channel %0d: AU-AIS sent, normal pointer expected", c));
       out_ais[c] = 1;
       out_pointer[c] = -1;
-      ais_frames[c]++;
       mismatch_age[c] = 0;
       return;
     end
     out_ais[c] = 0;
-    if (word[11:10] != 2'b10) fail($sformatf("channel %0d: SS bits %b", c, word[11:10]));
+    if (free_run) frame_fail($sformatf("channel %0d: pointer %h sent out of frame, AU-AIS expected", c, word));
+    if (force_ais) frame_fail($sformatf("channel %0d: pointer %h sent with force_au_ais set", c, word));
+    if (expect_valid && expect_ais[c]) frame_fail($sformatf("channel %0d: pointer %h sent, AU-AIS expected", c, word));
+    if (word[11:10] != 2'b10) frame_fail($sformatf("channel %0d: SS bits %b", c, word[11:10]));
+
+    // increment and decrement, with the I or D bits inverted
+    if (flag == 4'b0110 && out_pointer[c] >= 0 && !need_ndf[c] && (offset == (current ^ 10'h2AA) || offset == (current ^ 10'h155))) begin
+      if (stm_frames - last_adjust[c] < 4) frame_fail($sformatf("channel %0d: adjustments %0d frames apart", c, stm_frames - last_adjust[c]));
+      last_adjust[c] = stm_frames;
+      if (offset == (current ^ 10'h2AA)) begin
+        out_adjust[c] = 1;
+        out_pointer[c] = (out_pointer[c] + 1) % 783;
+        increment_count[c]++;
+      end else begin
+        out_adjust[c] = 2;
+        out_pointer[c] = (out_pointer[c] + 782) % 783;
+        decrement_count[c]++;
+      end
+      return;
+    end
+
     if (offset > 782) begin
-      fail($sformatf("channel %0d: pointer offset %0d out of range", c, offset));
+      frame_fail($sformatf("channel %0d: pointer offset %0d out of range", c, offset));
       out_pointer[c] = -1;
       return;
     end
@@ -146,39 +207,27 @@ module line_check #(
       ndf_count[c]++;
       need_ndf[c] = 0;
       mismatch_age[c] = 0;
-      if (scenario_of(c) == 0 && ndf_count[c] > 1)
-        fail($sformatf("channel %0d: NDF on a steady channel (store overflow or underflow)", c));
+      if (scenario_of(c) == STEADY && ndf_count[c] > 1)
+        frame_fail($sformatf("channel %0d: NDF on a steady channel (store recentred)", c));
       return;
     end
     if (flag != 4'b0110) begin
-      fail($sformatf("channel %0d: NDF bits %b", c, flag));
+      frame_fail($sformatf("channel %0d: NDF bits %b", c, flag));
       return;
     end
     if (need_ndf[c]) begin
-      fail($sformatf("channel %0d: first pointer after start has no NDF", c));
+      frame_fail($sformatf("channel %0d: first pointer after a restart has no NDF", c));
       need_ndf[c] = 0;
       out_pointer[c] = offset;
       return;
     end
+    // after AU-AIS a receiver takes a steady pointer without NDF as well
     if (out_pointer[c] < 0) begin
       out_pointer[c] = offset;
       return;
     end
-    if (offset == 10'(out_pointer[c])) return;
-    if (stm_frames - last_adjust[c] < 4 && (offset == (10'(out_pointer[c]) ^ 10'h2AA) || offset == (10'(out_pointer[c]) ^ 10'h155)))
-      fail($sformatf("channel %0d: adjustments %0d frames apart", c, stm_frames - last_adjust[c]));
-    if (offset == (10'(out_pointer[c]) ^ 10'h2AA)) begin
-      out_adjust[c] = 1;
-      last_adjust[c] = stm_frames;
-      out_pointer[c] = (out_pointer[c] + 1) % 783;
-      increment_count[c]++;
-    end else if (offset == (10'(out_pointer[c]) ^ 10'h155)) begin
-      out_adjust[c] = 2;
-      last_adjust[c] = stm_frames;
-      out_pointer[c] = (out_pointer[c] + 782) % 783;
-      decrement_count[c]++;
-    end else begin
-      fail($sformatf("channel %0d: pointer %0d changed to %0d without NDF", c, out_pointer[c], offset));
+    if (offset != current) begin
+      frame_fail($sformatf("channel %0d: pointer %0d changed to %0d without NDF", c, out_pointer[c], offset));
       out_pointer[c] = offset;
     end
   endfunction
@@ -186,13 +235,13 @@ module line_check #(
   function automatic void check_payload(int c, int byte_position, logic [7:0] value);
     logic [7:0] expected;
     if (out_ais[c]) begin
-      if (value != 8'hFF) fail($sformatf("channel %0d: AU-AIS payload byte %h", c, value));
+      if (value != 8'hFF) frame_fail($sformatf("channel %0d: AU-AIS payload byte %h", c, value));
       return;
     end
     if (out_pointer[c] < 0) return;
+    if (scenario_of(c) == PATH_AIS && value == 8'hFF) return;
     expected = content(c, wrap(byte_position - 3 * out_pointer[c], 2349));
     if (value != expected) begin
-      mismatches++;
       if (mismatch_age[c] == 0) mismatch_age[c] = 1;
     end
   endfunction
@@ -206,172 +255,260 @@ module line_check #(
     return result;
   endfunction
 
+  function automatic void lock_frame();
+    stm_locked = 1;
+    position = 768;
+    row = 0;
+    column = 768;
+    slot = 3;
+    channel = 0;
+    b1_ready = 0;
+    b2_ready = 0;
+    b1_sum = 0;
+    for (int i = 0; i < 768; i++) b2_sum[i] = 0;
+  endfunction
+
   // one byte of the outgoing STM-256
   function automatic void stm_byte(logic [7:0] received);
     logic [7:0] value;
-    int row;
-    int column;
-    int slot;
-    int c;
+    bit found;
+
+    // framing search, also while locked, to see the read side lock again
+    found = 0;
+    if (received == 8'hF6) begin
+      a1_run++;
+    end else begin
+      found = (received == 8'h28) && a1_run >= 16;
+      a1_run = 0;
+    end
     if (!stm_locked) begin
-      if (received == 8'hF6) begin
-        a1_run++;
-        return;
-      end
-      if (received == 8'h28 && a1_run >= 16) begin
-        stm_locked = 1;
-        position = 768;
-        b1_ready = 0;
-        b2_ready = 0;
-        b1_sum = 0;
-        for (int i = 0; i < 768; i++) b2_sum[i] = 0;
+      if (!found) return;
+      locks++;
+      lock_frame();
+    end else if (found && position != 768) begin
+      if (relock_allowed) begin
+        discarded += pending;
+        pending = 0;
       end else begin
-        a1_run = 0;
-        return;
+        fail($sformatf("outgoing frame moved by %0d bytes", position - 768));
+        moves++;
+        commit();
       end
+      locks++;
+      relocks++;
+      restart_channels();
+      lock_frame();
     end
 
+    if (position == 768) commit();
     if (position == 0) begin
       stm_frames++;
-      if (!b1_ready && stm_frames > 1) b1_ready = 1;
+      if (stm_frames > 1) b1_ready = 1;
       b1_expected = b1_sum;
       b1_sum = 0;
+      b2_ready = b1_ready;
       for (int i = 0; i < 768; i++) begin
         b2_expected[i] = b2_sum[i];
         b2_sum[i] = 0;
       end
     end
-    row = position / ROW_BYTES;
-    column = position % ROW_BYTES;
-    slot = column / 256;
-    c = column % 256;
     b1_sum ^= received;
     if (position == 2304) scrambler = 7'h7F;
     value = (position >= 2304) ? (received ^ descramble_step()) : received;
-    if (row >= 3 || column >= 2304) b2_sum[column % 768] ^= value;
-    if (position == FRAME_BYTES - 1) b2_ready = b1_ready || stm_frames >= 1;
+    if (row >= 3 || slot >= 9) b2_sum[column % 768] ^= value;
+
+    if (relock_allowed && row == 0 && column < 768 && value != 8'hF6) begin
+      discarded += pending;
+      pending = 0;
+      stm_locked = 0;
+      restart_channels();
+      return;
+    end
 
     if (slot < 9) begin
       case (row)
         0: begin
-          if (column < 768 && value != 8'hF6) fail($sformatf("A1 byte %h at column %0d", value, column));
-          else if (column >= 768 && column < 1536 && value != 8'h28) fail($sformatf("A2 byte %h at column %0d", value, column));
-          else if (column == 1536 && value != 8'h01) fail($sformatf("J0 %h", value));
-          else if (column > 1536 && value != 8'hCC) fail($sformatf("Z0 %h at column %0d", value, column));
+          if (column < 768 && value != 8'hF6) frame_fail($sformatf("A1 byte %h at column %0d", value, column));
+          else if (column >= 768 && column < 1536 && value != 8'h28) frame_fail($sformatf("A2 byte %h at column %0d", value, column));
+          else if (column == 1536 && value != 8'h01) frame_fail($sformatf("J0 %h", value));
+          else if (column > 1536 && value != 8'hCC) frame_fail($sformatf("Z0 %h at column %0d", value, column));
         end
         1: begin
           if (column == 0) begin
-            if (b1_ready && value != b1_expected) begin
-              b1_errors++;
-              fail($sformatf("B1 %h, expected %h", value, b1_expected));
+            if (b1_ready) begin
+              b1_checked++;
+              if (value != b1_expected) frame_fail($sformatf("B1 %h, expected %h", value, b1_expected));
             end
-          end else if (value != 0) fail($sformatf("row 2 overhead byte %h at column %0d", value, column));
+          end else if (value != 0) frame_fail($sformatf("row 2 overhead byte %h at column %0d", value, column));
         end
         3: begin
           case (slot)
-            0: h1_byte[c] = value;
-            1, 2: if (value != 8'h93 && !(value == 8'hFF && h1_byte[c] == 8'hFF)) fail($sformatf("channel %0d: Y byte %h", c, value));
-            3: take_pointer(c, {h1_byte[c], value});
-            4, 5: if (value != 8'hFF) fail($sformatf("channel %0d: pointer all-ones byte %h", c, value));
+            0: h1_byte[channel] = value;
+            1, 2: if (value != 8'h93 && !(value == 8'hFF && h1_byte[channel] == 8'hFF)) frame_fail($sformatf("channel %0d: Y byte %h", channel, value));
+            3: take_pointer(channel, {h1_byte[channel], value});
+            4, 5: if (value != 8'hFF) frame_fail($sformatf("channel %0d: pointer all-ones byte %h", channel, value));
             default: begin
-              if (out_ais[c] && value != 8'hFF) fail($sformatf("channel %0d: AU-AIS H3 %h", c, value));
-              if (out_adjust[c] == 2) check_payload(c, slot - 9, value);
+              if (out_ais[channel] && value != 8'hFF) frame_fail($sformatf("channel %0d: AU-AIS H3 %h", channel, value));
+              if (out_adjust[channel] == 2) check_payload(channel, slot - 9, value);
             end
           endcase
         end
         4: begin
           if (column < 768) begin
-            if (b2_ready && stm_frames > 1 && value != b2_expected[column]) begin
-              b2_errors++;
-              if (b2_errors < 4) fail($sformatf("B2 byte %0d %h, expected %h", column, value, b2_expected[column]));
+            if (b2_ready) begin
+              b2_checked++;
+              if (value != b2_expected[column]) frame_fail($sformatf("B2 byte %0d %h, expected %h", column, value, b2_expected[column]));
             end
-          end else if (value != 0) fail($sformatf("row 5 overhead byte %h at column %0d", value, column));
+          end else if (value != 0) frame_fail($sformatf("row 5 overhead byte %h at column %0d", value, column));
         end
-        default: if (value != 0) fail($sformatf("row %0d overhead byte %h at column %0d", row + 1, value, column));
+        default: if (value != 0) frame_fail($sformatf("row %0d overhead byte %h at column %0d", row + 1, value, column));
       endcase
     end else begin
-      if (row == 3 && out_adjust[c] == 1 && slot < 12) begin
-        if (value != 0) fail($sformatf("channel %0d: increment stuff byte %h", c, value));
+      if (row == 3 && out_adjust[channel] == 1 && slot < 12) begin
+        if (value != 0) frame_fail($sformatf("channel %0d: increment stuff byte %h", channel, value));
       end else begin
-        check_payload(c, ((row + 6) % 9) * 261 + (slot - 9), value);
+        check_payload(channel, ((row + 6) % 9) * 261 + (slot - 9), value);
       end
     end
 
     position++;
-    if (position == FRAME_BYTES) position = 0;
+    column++;
+    channel++;
+    if (channel == 256) begin
+      channel = 0;
+      slot++;
+    end
+    if (column == ROW_BYTES) begin
+      column = 0;
+      slot = 0;
+      row++;
+    end
+    if (position == FRAME_BYTES) begin
+      position = 0;
+      row = 0;
+    end
   endfunction
 
   // one byte of the OPU3 frame
   function automatic void opu_byte(int index, logic [7:0] value);
-    int row;
-    int column;
-    row = index / 3810;
-    column = 15 + index % 3810;
-    if (column == 15) begin
-      if (row < 3 && value != 0) fail($sformatf("OPU3 reserved byte %h", value));
-      if (row == 3 && value != ((frame_mfas == 0) ? payload_type : 8'h00)) fail($sformatf("PSI %h at MFAS %0d", value, frame_mfas));
+    int opu_row;
+    int opu_column;
+    opu_row = index / 3810;
+    opu_column = 15 + index % 3810;
+    if (opu_column == 15) begin
+      if (opu_row < 3 && value != 0) fail($sformatf("OPU3 reserved byte %h", value));
+      if (opu_row == 3) begin
+        if (frame_mfas == 0) psi_frames++;
+        if (frame_mfas != 0 && value != 0) fail($sformatf("PSI %h at MFAS %0d", value, frame_mfas));
+        if (frame_mfas == 0 && value != payload_type && value != payload_type_other)
+          fail($sformatf("PSI[0] %h at MFAS 0, payload type %h expected", value, payload_type));
+      end
       return;
     end
-    if (column == 16 && row < 3) begin
-      jc_bytes[row] = value;
+    if (opu_column == 16 && opu_row < 3) begin
+      jc_bytes[opu_row] = value;
       if (value[7:2] != 0) fail($sformatf("JC byte %h", value));
-      if (row == 2) begin
+      if (opu_row == 2) begin
         if (jc_bytes[0] != jc_bytes[1] || jc_bytes[1] != jc_bytes[2]) fail("JC bytes differ");
         jc = value[1:0];
-        jc_counts[jc]++;
         if (jc == 2'b10) fail("JC 10 sent");
       end
       return;
     end
-    if (column == 16) begin
+    if (opu_column == 16) begin
       if (jc == 2'b01) begin
         frame_data_bytes++;
         stm_byte(value);
       end else if (value != 0) fail($sformatf("NJO %h with JC %b", value, jc));
       return;
     end
-    if (column == 17 && row == 3) begin
+    if (opu_column == 17 && opu_row == 3) begin
       if (jc != 2'b11) begin
         frame_data_bytes++;
         stm_byte(value);
       end else if (value != 0) fail($sformatf("PJO %h with JC 11", value));
       return;
     end
-    if ((column >= 1265 && column <= 1280) || (column >= 2545 && column <= 2560)) begin
-      if (value != 0) fail($sformatf("fixed stuff %h at column %0d", value, column));
+    if ((opu_column >= 1265 && opu_column <= 1280) || (opu_column >= 2545 && opu_column <= 2560)) begin
+      if (value != 0) fail($sformatf("fixed stuff %h at column %0d", value, opu_column));
       return;
     end
     frame_data_bytes++;
-    data_bytes++;
     stm_byte(value);
   endfunction
 
+  function automatic void opu_frame_end();
+    if (word_in_frame != 1905) fail($sformatf("OPU3 frame of %0d words", word_in_frame));
+    opu_frames++;
+    if (frame_data_bytes < 15103 || frame_data_bytes > 15105) fail($sformatf("OPU3 frame with %0d client bytes", frame_data_bytes));
+    if (!(frame_free_run && free_run)) begin
+      free_run_run = 0;
+      free_run_drift = 0;
+    end else begin
+      free_run_frames++;
+      free_run_run++;
+      if (free_run_run > 8) free_run_drift += frame_data_bytes - 15104;
+      if (free_run_drift > 16 || free_run_drift < -16)
+        fail($sformatf("out of frame the OPU3 frames carry %0d client bytes more than 1,888 words each", free_run_drift));
+    end
+  endfunction
+
+  // end of run: errors of the last partial frame count
+  function automatic void finish();
+    commit();
+  endfunction
+
+  // forced AU-AIS may end within a frame, so the payload after it is not checked until the next pointer
+  logic force_ais_seen = 0;
   always @(posedge clk) begin
-    if (restart) begin
+    if (force_ais) begin
+      for (int c = 0; c < 256; c++) need_ndf[c] = 0;
+    end
+    if (force_ais_seen && !force_ais) begin
+      for (int c = 0; c < 256; c++) begin
+        out_ais[c] = 0;
+        out_pointer[c] = -1;
+      end
+    end
+    force_ais_seen <= force_ais;
+  end
+
+  // outputs are judged once the reset has reached them
+  always @(posedge clk) begin
+    if (cycle < RESET_SETTLE) begin
+      request_pipe = '0;
+      idle_pipe = '0;
+    end else begin
+      port_cycle();
+    end
+  end
+
+  task automatic port_cycle();
+    // a core reset restarts the outgoing frame
+    if (in_reset) begin
       opu_locked = 0;
       stm_locked = 0;
       a1_run = 0;
-      reset_channels();
+      pending = 0;
+      restart_channels();
+      if (line_valid) fail("line_valid during core reset");
     end
 
     // answer exactly 8 cycles after the request
-    if (in_reset && line_valid) fail("line_valid during core reset");
-    if (line_valid && !request_pipe[8]) fail("line word without a request");
-    if (strict && !in_reset && request_pipe[8] && !line_valid) fail("request not answered after 8 cycles");
-    if (line_valid && line_sof != sof_pipe[8]) fail($sformatf("line_sof %b, request sof %b", line_sof, sof_pipe[8]));
+    if (line_valid && !request_pipe[7]) fail("line word without a request");
+    if (line_valid && idle_pipe[7]) fail("request answered while the port must be idle");
+    if (strict && !in_reset && request_pipe[7] && !line_valid) fail("request not answered after 8 cycles");
+    if (line_valid && line_sof != sof_pipe[7]) fail($sformatf("line_sof %b, request sof %b", line_sof, sof_pipe[7]));
 
     if (line_valid) begin
       words++;
       if (line_sof) begin
-        if (opu_locked && word_in_frame != 1905) fail($sformatf("OPU3 frame of %0d words", word_in_frame));
-        if (opu_locked) begin
-          opu_frames++;
-          if (frame_data_bytes < 15103 || frame_data_bytes > 15105) fail($sformatf("OPU3 frame with %0d client bytes", frame_data_bytes));
-        end
+        if (opu_locked) opu_frame_end();
         opu_locked = 1;
         word_in_frame = 0;
         frame_data_bytes = 0;
-        frame_mfas = mfas_pipe[8];
+        frame_mfas = mfas_pipe[7];
+        frame_free_run = free_run;
       end
       if (opu_locked && word_in_frame < 1905) begin
         for (int k = 0; k < 8; k++) opu_byte(word_in_frame * 8 + k, line_data[63 - 8 * k -: 8]);
@@ -381,8 +518,9 @@ module line_check #(
 
     request_pipe = {request_pipe[14:0], line_req};
     sof_pipe = {sof_pipe[14:0], line_req && line_req_sof};
+    idle_pipe = {idle_pipe[14:0], line_req && idle_request};
     for (int i = 15; i > 0; i--) mfas_pipe[i] = mfas_pipe[i - 1];
     mfas_pipe[0] = line_req_mfas;
-  end
+  endtask
 
 endmodule

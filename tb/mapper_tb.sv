@@ -43,12 +43,18 @@ module mapper_tb;
 
   logic [31:0] client_rate;
   logic [31:0] line_rate;
-  logic stop [4] = '{0, 0, 0, 0};
+  logic worst_client [4] = '{0, 1, 0, 1};
+  logic stop [4] = '{1, 1, 1, 1};
   logic corrupt [4] = '{0, 0, 0, 0};
-  int event_frame = -1;
+  int base_frame [4] = '{-1, -1, -1, -1};
+  logic states_checked [4] = '{1, 1, 1, 1};
+  logic relock_allowed [4] = '{1, 1, 1, 1};
+  logic free_run [4] = '{0, 0, 0, 0};
+  logic force_ais [4] = '{0, 0, 0, 0};
   logic strict = 0;
-  logic restart = 0;
+  logic idle_request = 0;
   logic [7:0] payload_type [4] = '{8'h02, 8'h02, 8'h02, 8'h02};
+  logic [7:0] payload_type_other [4] = '{8'h02, 8'h02, 8'h02, 8'h02};
 
   mapper_top dut (
     .core_clk(core_clk),
@@ -94,13 +100,18 @@ module mapper_tb;
 
   // sources and checkers per port
   for (genvar p = 0; p < 4; p++) begin : g_port
+    logic [255:0] expect_ais;
+
     stm_source #(.PORT(p)) u_source (
       .clk(core_clk),
       .rate(client_rate),
       .stop(stop[p]),
       .corrupt_framing(corrupt[p]),
-      .event_frame(event_frame),
+      .worst_client(worst_client[p]),
+      .base_frame(base_frame[p]),
+      .cycle(cycle),
       .data(client_data[p]),
+      .expect_ais(expect_ais),
       .valid(client_valid[p]),
       .sof(client_sof[p])
     );
@@ -115,8 +126,14 @@ module mapper_tb;
       .line_sof(line_sof[p]),
       .strict(strict),
       .in_reset(!core_rst_n),
-      .restart(restart),
+      .idle_request(idle_request),
+      .relock_allowed(relock_allowed[p]),
+      .free_run(free_run[p]),
+      .force_ais(force_ais[p]),
+      .expect_valid(states_checked[p] && base_frame[p] >= 0 && u_source.frame_number >= base_frame[p]),
+      .expect_ais(expect_ais),
       .payload_type(payload_type[p]),
+      .payload_type_other(payload_type_other[p]),
       .cycle(cycle)
     );
   end
@@ -129,11 +146,18 @@ module mapper_tb;
     line_words = 1905.0 * (40319218.983e3 * 1.00002 / 122368.0) * core_period * 1.0e-9;
     client_rate = 32'(longint'(client_words * 4294967296.0));
     line_rate = 32'(longint'(line_words * 4294967296.0));
+    // Ports 1 and 3 have the worst client that the interface allows, the others an even one. +client=even
+    // and +client=worst set all four ports, and the jitter run takes the worst client on all of them
+    // unless it is told otherwise.
+    if ($test$plusargs("client=worst") || ($test$plusargs("test=jitter") && !$test$plusargs("client=even"))) worst_client = '{1, 1, 1, 1};
+    else if ($test$plusargs("client=even")) worst_client = '{0, 0, 0, 0};
   end
 
-  // ODU3 request timing
+  // ODU3 request timing. MFAS steps from 2 back to 255, so PSI[0] is due in every fourth frame and a
+  // mapper that counts the MFAS itself is caught.
   logic [32:0] line_phase = '0;
   int request_index = 0;
+  logic [7:0] next_mfas = 8'd254;
   always @(negedge core_clk) begin
     logic [32:0] next_phase;
     next_phase = {1'b0, line_phase[31:0]} + {1'b0, line_rate};
@@ -141,7 +165,10 @@ module mapper_tb;
     line_req <= next_phase[32];
     line_req_sof <= next_phase[32] && request_index == 0;
     if (next_phase[32]) begin
-      if (request_index == 0) line_req_mfas <= line_req_mfas + 8'd1;
+      if (request_index == 0) begin
+        line_req_mfas <= next_mfas;
+        next_mfas <= (next_mfas == 8'd2) ? 8'd255 : next_mfas + 8'd1;
+      end
       request_index <= (request_index == 1904) ? 0 : request_index + 1;
     end
   end
@@ -152,13 +179,31 @@ module mapper_tb;
   endfunction
 
   // ring master
+  localparam logic [1:0] STATUS_SENT = 2'b00;
   localparam logic [1:0] STATUS_OK = 2'b01;
   localparam logic [1:0] STATUS_NOT_READY = 2'b10;
   localparam logic [1:0] STATUS_ERROR = 2'b11;
+  localparam logic [1:0] READ = 2'b01;
+  localparam logic [1:0] WRITE = 2'b10;
+  localparam int NO_ERROR = -1;
 
+  localparam logic [15:0] TOP_ID = 16'h0000;
+  localparam logic [15:0] TICK_PERIOD = 16'h0001;
+  localparam logic [15:0] SECOND_COUNT = 16'h0010;
+  localparam logic [15:0] COUNTER_SELECT = 16'h0020;
+  localparam logic [15:0] COUNTER_LOW = 16'h0021;
+  localparam logic [15:0] COUNTER_HIGH = 16'h0022;
+  localparam logic [15:0] PORT_ID = 16'h0000;
+  localparam logic [15:0] GEN_CTRL = 16'h0001;
+  localparam logic [15:0] AMP_CTRL = 16'h0002;
+  localparam logic [15:0] PORT_STATUS = 16'h0010;
+  localparam logic [15:0] CHANNEL_SELECT = 16'h0020;
+  localparam logic [15:0] CHANNEL_STATUS = 16'h0021;
+
+  logic [63:0] out_queue [$];
   logic [7:0] out_frame [8];
-  int out_frames = 0;
   int out_byte = 8;
+  bit ring_busy = 0;
 
   function automatic logic [5:0] crc6(logic [7:0] frame [8]);
     logic [5:0] crc;
@@ -174,21 +219,17 @@ module mapper_tb;
   endfunction
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n && (ring_out_sync || ring_out_data != 0)) fail("ring output active during ring reset");
+    if (cycle > 20 && !ring_rst_n && (ring_out_sync || ring_out_data != 0)) fail("ring output active during ring reset");
     if (ring_out_sync) out_byte = 0;
     if (out_byte < 8) begin
       out_frame[out_byte] = ring_out_data;
       out_byte++;
-      if (out_byte == 8) out_frames++;
+      if (out_byte == 8) out_queue.push_back({out_frame[0], out_frame[1], out_frame[2], out_frame[3], out_frame[4], out_frame[5], out_frame[6], out_frame[7]});
     end
   end
 
-  task automatic ring_access(input int hop, input logic [1:0] operation, input logic [15:0] address,
-                             input logic [31:0] write_data, input bit bad_check,
-                             output logic [1:0] status, output logic [31:0] read_data);
-    logic [7:0] frame [8];
-    int frames_before;
-    int waited;
+  function automatic void build_frame(int hop, logic [1:0] operation, logic [15:0] address, logic [31:0] write_data,
+                                      int error_byte, output logic [7:0] frame [8]);
     frame[0] = {4'(hop), operation, 2'b00};
     frame[1] = address[15:8];
     frame[2] = address[7:0];
@@ -196,39 +237,69 @@ module mapper_tb;
     frame[4] = write_data[23:16];
     frame[5] = write_data[15:8];
     frame[6] = write_data[7:0];
-    frame[7] = {2'b00, crc6(frame) ^ (bad_check ? 6'h01 : 6'h00)};
-    frames_before = out_frames;
+    frame[7] = {2'b00, crc6(frame)};
+    // a transmission error in one byte, after the check was computed
+    if (error_byte == 0) frame[0][0] = 1'b1;
+    else if (error_byte > 0) frame[error_byte] = frame[error_byte] ^ (8'h01 << (error_byte % 6));
+  endfunction
+
+  task automatic send_frame(logic [7:0] frame [8]);
     for (int i = 0; i < 8; i++) begin
       @(negedge ring_clk);
       ring_in_sync = (i == 0);
       ring_in_data = frame[i];
     end
-    @(negedge ring_clk);
-    ring_in_sync = 0;
-    ring_in_data = 0;
+  endtask
+
+  task automatic take_frame(int hop, logic [7:0] sent [8], int error_byte, output logic [1:0] status, output logic [31:0] read_data);
+    logic [63:0] word;
+    logic [7:0] frame [8];
+    int waited;
     waited = 0;
-    while (out_frames == frames_before && waited < 20) begin
+    while (out_queue.size() == 0 && waited < 30) begin
       @(negedge ring_clk);
       waited++;
     end
-    if (out_frames == frames_before) begin
-      fail($sformatf("ring frame to hop %0d address %h did not come out", hop, address));
-      status = 2'b00;
+    if (out_queue.size() == 0) begin
+      fail($sformatf("ring frame to hop %0d address %h did not come out", hop, {sent[1], sent[2]}));
+      status = STATUS_SENT;
       read_data = 0;
       return;
     end
-    status = out_frame[7][7:6];
-    read_data = {out_frame[3], out_frame[4], out_frame[5], out_frame[6]};
-    if (out_frame[0] != {4'(hop - 5), operation, 2'b00}) fail($sformatf("ring byte 0 out %h", out_frame[0]));
-    if (out_frame[1] != frame[1] || out_frame[2] != frame[2]) fail("ring address changed");
-    if (!bad_check && crc6(out_frame) != out_frame[7][5:0]) fail($sformatf("ring check wrong at ring_out, hop %0d", hop));
-    if (bad_check && crc6(out_frame) == out_frame[7][5:0]) fail($sformatf("bad ring check became good, hop %0d", hop));
+    word = out_queue.pop_front();
+    for (int i = 0; i < 8; i++) frame[i] = word[63 - 8 * i -: 8];
+    status = frame[7][7:6];
+    read_data = {frame[3], frame[4], frame[5], frame[6]};
+    if (frame[0] != {sent[0][7:4] - 4'd5, sent[0][3:0]}) fail($sformatf("ring byte 0 out %h, sent %h", frame[0], sent[0]));
+    if (frame[1] != sent[1] || frame[2] != sent[2]) fail("ring address changed");
+    if (error_byte == NO_ERROR && crc6(frame) != frame[7][5:0]) fail($sformatf("ring check wrong at ring_out, hop %0d", hop));
+    if (error_byte != NO_ERROR && crc6(frame) == frame[7][5:0]) fail($sformatf("ring error in byte %0d to hop %0d was cleared", error_byte, hop));
+  endtask
+
+  task automatic ring_lock();
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1;
+  endtask
+
+  task automatic ring_access(input int hop, input logic [1:0] operation, input logic [15:0] address,
+                             input logic [31:0] write_data, input int error_byte,
+                             output logic [1:0] status, output logic [31:0] read_data);
+    logic [7:0] frame [8];
+    ring_lock();
+    out_queue.delete();
+    build_frame(hop, operation, address, write_data, error_byte, frame);
+    send_frame(frame);
+    @(negedge ring_clk);
+    ring_in_sync = 0;
+    ring_in_data = 0;
+    take_frame(hop, frame, error_byte, status, read_data);
+    ring_busy = 0;
   endtask
 
   task automatic expect_read(int hop, logic [15:0] address, logic [1:0] want_status, logic [31:0] want_data);
     logic [1:0] status;
     logic [31:0] value;
-    ring_access(hop, 2'b01, address, 0, 0, status, value);
+    ring_access(hop, READ, address, 0, NO_ERROR, status, value);
     if (status != want_status) fail($sformatf("read hop %0d address %h: status %b, expected %b", hop, address, status, want_status));
     else if (status == STATUS_OK && value != want_data) fail($sformatf("read hop %0d address %h: %h, expected %h", hop, address, value, want_data));
     else if (status == STATUS_NOT_READY && value != 0) fail($sformatf("not-ready read hop %0d address %h returned data %h", hop, address, value));
@@ -237,12 +308,12 @@ module mapper_tb;
   task automatic expect_write(int hop, logic [15:0] address, logic [31:0] value, logic [1:0] want_status);
     logic [1:0] status;
     logic [31:0] ignored;
-    ring_access(hop, 2'b10, address, value, 0, status, ignored);
+    ring_access(hop, WRITE, address, value, NO_ERROR, status, ignored);
     if (status != want_status) fail($sformatf("write hop %0d address %h: status %b, expected %b", hop, address, status, want_status));
   endtask
 
   task automatic read_value(int hop, logic [15:0] address, output logic [1:0] status, output logic [31:0] value);
-    ring_access(hop, 2'b01, address, 0, 0, status, value);
+    ring_access(hop, READ, address, 0, NO_ERROR, status, value);
   endtask
 
   // two-step read with polling
@@ -250,27 +321,29 @@ module mapper_tb;
     logic [1:0] status;
     expect_write(hop, select_address, select, STATUS_OK);
     status = STATUS_NOT_READY;
-    for (int tries = 0; tries < 4 && status != STATUS_OK; tries++) read_value(hop, result_address, status, value);
-    if (status != STATUS_OK) fail($sformatf("two-step read hop %0d address %h stays not ready", hop, result_address));
+    // the result is due 64 core and 8 ring cycles after the commit, before the second read arrives
+    for (int tries = 0; tries < 2 && status == STATUS_NOT_READY; tries++) begin
+      read_value(hop, result_address, status, value);
+      if (status == STATUS_NOT_READY && value != 0) fail($sformatf("not-ready result at hop %0d returned data %h", hop, value));
+    end
+    if (status != STATUS_OK) fail($sformatf("two-step read hop %0d address %h: status %b", hop, result_address, status));
   endtask
 
   task automatic counter_word(int port, int channel, bit bank, output logic [63:0] word);
     logic [31:0] low;
     logic [31:0] high;
     logic [1:0] status;
-    two_step(0, 16'h0020, {19'd0, bank, 2'b00, 2'(port), 8'(channel)}, 16'h0021, low);
-    read_value(0, 16'h0022, status, high);
+    two_step(0, COUNTER_SELECT, {19'd0, bank, 2'b00, 2'(port), 8'(channel)}, COUNTER_LOW, low);
+    read_value(0, COUNTER_HIGH, status, high);
     if (status != STATUS_OK) fail("COUNTER_HIGH not ready after COUNTER_LOW");
     word = {high, low};
+    if (word[63:49] != 0) fail($sformatf("port %0d channel %0d: counter bits 63:49 are %h", port, channel, word[63:49]));
   endtask
 
+  // Long waits sleep instead of waking at every edge, which costs simulation time.
   task automatic core_cycles(int count);
-    repeat (count) @(negedge core_clk);
-  endtask
-
-  task automatic wait_frames(int count);
-    // one frame at the client rate
-    core_cycles(int'(count * 77760.0 * 4294967296.0 / real'(client_rate)));
+    if (count > 2) #((count - 1.25) * core_period);
+    @(negedge core_clk);
   endtask
 
   task automatic start_up();
@@ -280,190 +353,818 @@ module mapper_tb;
     ring_rst_n = 1;
     core_cycles(20);
     core_rst_n = 1;
-    restart = 1;
-    core_cycles(1);
-    restart = 0;
     core_cycles(400);
     strict = 1;
-  endtask
-
-  // register tests
-  task automatic ring_registers();
-    logic [1:0] status;
-    logic [31:0] value;
-    expect_read(0, 16'h0000, STATUS_OK, 32'h534D0100);
-    expect_read(0, 16'h0001, STATUS_OK, 32'd1000000000);
-    for (int hop = 1; hop <= 4; hop++) begin
-      expect_read(hop, 16'h0000, STATUS_OK, 32'h534D0001);
-      expect_read(hop, 16'h0001, STATUS_OK, 32'h0);
-      expect_read(hop, 16'h0002, STATUS_OK, 32'h2);
-      expect_read(hop, 16'h0021, STATUS_NOT_READY, 0);
-    end
-    expect_read(0, 16'h0021, STATUS_NOT_READY, 0);
-
-    // writes and read-back
-    expect_write(0, 16'h0001, 32'd123456789, STATUS_OK);
-    expect_read(0, 16'h0001, STATUS_OK, 32'd123456789);
-    for (int hop = 1; hop <= 4; hop++) begin
-      expect_write(hop, 16'h0001, 32'hFFFF_FFFF, STATUS_OK);
-      expect_read(hop, 16'h0001, STATUS_OK, 32'h0000_0100);
-      expect_write(hop, 16'h0001, 32'h0, STATUS_OK);
-      expect_write(hop, 16'h0002, 32'h0000_0040 + hop, STATUS_OK);
-      expect_read(hop, 16'h0002, STATUS_OK, 32'h40 + hop);
-      payload_type[hop - 1] = 8'h40 + 8'(hop);
-    end
-
-    // errors
-    for (int hop = 0; hop <= 4; hop++) begin
-      expect_write(hop, 16'h0000, 32'h1234, STATUS_ERROR);
-      expect_read(hop, 16'h0005, STATUS_ERROR, 0);
-      expect_write(hop, 16'h0010, 32'h1, STATUS_ERROR);
-      ring_access(hop, 2'b11, 16'h0000, 0, 0, status, value);
-      if (status != STATUS_ERROR) fail($sformatf("reserved operation at hop %0d: status %b", hop, status));
-      ring_access(hop, 2'b00, 16'h0000, 32'hA5A5A5A5, 0, status, value);
-      if (status != 2'b00 || value != 32'hA5A5A5A5) fail($sformatf("operation none at hop %0d changed the frame", hop));
-      // bad check on the way to each hop
-      ring_access(hop, 2'b10, hop == 0 ? 16'h0001 : 16'h0002, 32'h77, 1, status, value);
-      if (status != STATUS_ERROR) fail($sformatf("bad check to hop %0d: status %b", hop, status));
-    end
-    expect_read(0, 16'h0001, STATUS_OK, 32'd123456789);
-    for (int hop = 1; hop <= 4; hop++) expect_read(hop, 16'h0002, STATUS_OK, 32'h40 + hop);
-
-    // hop counts past the last segment are forwarded unchanged
-    ring_access(9, 2'b01, 16'h0000, 0, 0, status, value);
-    if (status != 2'b00) fail("frame for no segment was answered");
-
-    // channel status two-step read
-    for (int hop = 1; hop <= 4; hop++) begin
-      two_step(hop, 16'h0020, 32'd5, 16'h0021, value);
-      expect_read(hop, 16'h0020, STATUS_ERROR, 0);
-    end
-  endtask
-
-  // per-channel event counts against the counter words
-  task automatic check_counters();
-    logic [63:0] word;
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < 16; c++) begin
-        int increments;
-        int decrements;
-        int ndf;
-        int kind;
-        case (p)
-          0: begin increments = g_port[0].u_source.expected_increments[c]; decrements = g_port[0].u_source.expected_decrements[c]; ndf = g_port[0].u_source.expected_ndf[c]; kind = g_port[0].u_source.scenario_of(c); end
-          1: begin increments = g_port[1].u_source.expected_increments[c]; decrements = g_port[1].u_source.expected_decrements[c]; ndf = g_port[1].u_source.expected_ndf[c]; kind = g_port[1].u_source.scenario_of(c); end
-          2: begin increments = g_port[2].u_source.expected_increments[c]; decrements = g_port[2].u_source.expected_decrements[c]; ndf = g_port[2].u_source.expected_ndf[c]; kind = g_port[2].u_source.scenario_of(c); end
-          default: begin increments = g_port[3].u_source.expected_increments[c]; decrements = g_port[3].u_source.expected_decrements[c]; ndf = g_port[3].u_source.expected_ndf[c]; kind = g_port[3].u_source.scenario_of(c); end
-        endcase
-        counter_word(p, c, 1, word);
-        if (word[15:0] != 16'(increments)) fail($sformatf("port %0d channel %0d: %0d increments counted, %0d sent", p, c, word[15:0], increments));
-        if (word[31:16] != 16'(decrements)) fail($sformatf("port %0d channel %0d: %0d decrements counted, %0d sent", p, c, word[31:16], decrements));
-        if (kind != 4 && word[47:32] != 16'(ndf)) fail($sformatf("port %0d channel %0d: %0d NDF counted, %0d sent", p, c, word[47:32], ndf));
-        if ((kind == 4 || kind == 5) && !word[48]) fail($sformatf("port %0d channel %0d: no defect second", p, c));
-        if (word[63:49] != 0) fail($sformatf("port %0d channel %0d: counter bits 63:49 set", p, c));
-      end
-    end
+    stop = '{0, 0, 0, 0};
   endtask
 
   // watchdog
   initial begin
-    longint limit = 4000000;
+    longint limit = 2500000;
     void'($value$plusargs("max_cycles=%d", limit));
     wait (cycle >= limit);
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
 
-  int frames = 4;
-  initial begin
-    int total;
-    void'($value$plusargs("frames=%d", frames));
-    start_up();
+  function automatic int source_frame(int p);
+    case (p)
+      0: return g_port[0].u_source.frame_number;
+      1: return g_port[1].u_source.frame_number;
+      2: return g_port[2].u_source.frame_number;
+      default: return g_port[3].u_source.frame_number;
+    endcase
+  endfunction
 
-    if (test == "ring") begin
-      ring_registers();
-    end else if (test == "pointers" || test == "counters") begin
-      event_frame = 8;
-      wait_frames(8 + 12 + 3);
-      check_counters();
-    end else if (test == "resets") begin
-      logic [1:0] status;
-      logic [31:0] value;
-      wait_frames(3);
-      expect_write(1, 16'h0002, 32'h55, STATUS_OK);
-      payload_type[0] = 8'h55;
-      core_rst_n = 0;
-      strict = 0;
-      restart = 1;
-      core_cycles(1);
-      restart = 0;
-      expect_read(0, 16'h0010, STATUS_NOT_READY, 0);
-      expect_read(1, 16'h0010, STATUS_NOT_READY, 0);
-      core_cycles(100);
-      core_rst_n = 1;
-      wait_frames(3);
-      strict = 1;
-      expect_write(2, 16'h0002, 32'h66, STATUS_OK);
-      expect_write(2, 16'h0002, 32'h67, STATUS_OK);
-      payload_type[1] = 8'h67;
-      @(negedge ring_clk);
-      ring_rst_n = 0;
-      payload_type[0] = 8'h02;
-      payload_type[1] = 8'h02;
-      repeat (10) @(negedge ring_clk);
-      ring_rst_n = 1;
-      expect_read(1, 16'h0002, STATUS_OK, 32'h02);
-      wait_frames(3);
-    end else if (test == "lof") begin
-      wait_frames(6);
-      corrupt[1] = 1;
-      stop[2] = 1;
-      wait_frames(6);
-      corrupt[1] = 0;
-      stop[2] = 0;
-      wait_frames(6);
-    end else begin
-      int first_words [4];
-      int first_line [4];
-      longint start_cycle;
-      wait_frames(3);
-      start_cycle = cycle;
-      first_words = '{int'(g_port[0].u_source.words_sent), int'(g_port[1].u_source.words_sent), int'(g_port[2].u_source.words_sent), int'(g_port[3].u_source.words_sent)};
-      first_line = '{int'(g_port[0].u_check.words), int'(g_port[1].u_check.words), int'(g_port[2].u_check.words), int'(g_port[3].u_check.words)};
-      wait_frames(frames);
-      begin
-        real seconds;
-        real stm_lowest;
-        real opu_lowest;
-        seconds = real'(cycle - start_cycle) * core_period * 1.0e-9;
-        stm_lowest = real'(g_port[0].u_source.words_sent - first_words[0]);
-        if (real'(g_port[1].u_source.words_sent - first_words[1]) < stm_lowest) stm_lowest = real'(g_port[1].u_source.words_sent - first_words[1]);
-        if (real'(g_port[2].u_source.words_sent - first_words[2]) < stm_lowest) stm_lowest = real'(g_port[2].u_source.words_sent - first_words[2]);
-        if (real'(g_port[3].u_source.words_sent - first_words[3]) < stm_lowest) stm_lowest = real'(g_port[3].u_source.words_sent - first_words[3]);
-        opu_lowest = real'(g_port[0].u_check.words - first_line[0]);
-        if (real'(g_port[1].u_check.words - first_line[1]) < opu_lowest) opu_lowest = real'(g_port[1].u_check.words - first_line[1]);
-        if (real'(g_port[2].u_check.words - first_line[2]) < opu_lowest) opu_lowest = real'(g_port[2].u_check.words - first_line[2]);
-        if (real'(g_port[3].u_check.words - first_line[3]) < opu_lowest) opu_lowest = real'(g_port[3].u_check.words - first_line[3]);
-        $display("FIGURE stm256_mbps %0.1f", stm_lowest * 64.0 / seconds / 1.0e6);
-        $display("FIGURE opu3_mbps %0.1f", opu_lowest * 64.0 / seconds / 1.0e6);
-        $display("FIGURE cycles %0d", cycle);
+  function automatic int check_locks(int p);
+    case (p)
+      0: return g_port[0].u_check.locks;
+      1: return g_port[1].u_check.locks;
+      2: return g_port[2].u_check.locks;
+      default: return g_port[3].u_check.locks;
+    endcase
+  endfunction
+
+  function automatic int scenario_of(int p, int channel);
+    return (channel + channel / 8 + p) % 8;
+  endfunction
+
+  task automatic wait_frame(int p, int frame);
+    while (source_frame(p) < frame) core_cycles(64);
+  endtask
+
+  // In frame and locked: the first written frame is the one whose output the checker locks to
+  // after PORT_STATUS shows in frame.
+  task automatic wait_locked();
+    logic [1:0] status;
+    logic [31:0] value;
+    int locks_before [4];
+    bit pending [4];
+    for (int p = 0; p < 4; p++) pending[p] = 1;
+    while (pending[0] || pending[1] || pending[2] || pending[3]) begin
+      for (int p = 0; p < 4; p++) begin
+        if (pending[p]) begin
+          read_value(p + 1, PORT_STATUS, status, value);
+          if (status == STATUS_OK && value[0]) begin
+            pending[p] = 0;
+            locks_before[p] = check_locks(p);
+          end
+        end
+      end
+      if (cycle > 600000) begin
+        fail("ports not in frame after 600,000 cycles");
+        return;
+      end
+    end
+    for (int p = 0; p < 4; p++) pending[p] = 1;
+    while (pending[0] || pending[1] || pending[2] || pending[3]) begin
+      @(negedge core_clk);
+      for (int p = 0; p < 4; p++) begin
+        if (pending[p] && check_locks(p) > locks_before[p]) begin
+          pending[p] = 0;
+          base_frame[p] = source_frame(p);
+          $display("port %0d: in frame, first written frame %0d from cycle %0d", p, base_frame[p], cycle);
+        end
+      end
+      if (cycle > 900000) begin
+        fail("outgoing frames not locked to the incoming ones after 900,000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  task automatic print_cycles();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Counter seconds. TICK_PERIOD is set a little longer than a frame, so a defect that lasts a whole
+  // second has a record in it. Ticks are found by polling SECOND_COUNT, each within one poll.
+  localparam int TICK_CYCLES = 131072;
+  localparam int FRAME_CYCLES = 125003;
+  localparam int RECORD_WINDOW = 3000;
+  localparam int SAMPLES = 16;
+
+  int sampled [3][SAMPLES];
+  int sample_count [3];
+  int sum_increments [3][SAMPLES];
+  int sum_decrements [3][SAMPLES];
+  int sum_ndf [3][SAMPLES];
+  int defect_seconds [3][SAMPLES];
+  longint tick_low [64];
+  longint tick_high [64];
+  int ticks = 0;
+  bit counting = 0;
+  bit counting_done = 0;
+  longint stop_start = -1;
+  longint stop_end = -1;
+
+  function automatic void pick_samples();
+    int per_kind [8];
+    for (int p = 0; p < 2; p++) begin
+      sample_count[p] = 0;
+      for (int k = 0; k < 8; k++) per_kind[k] = 0;
+      for (int c = 0; c < 256; c++) begin
+        if (per_kind[scenario_of(p, c)] < 2 && (c % 8) == (per_kind[scenario_of(p, c)] * 5 + scenario_of(p, c)) % 8) begin
+          per_kind[scenario_of(p, c)]++;
+          sampled[p][sample_count[p]] = c;
+          sample_count[p]++;
+        end
+      end
+    end
+    sample_count[2] = 2;
+    sampled[2][0] = 0;
+    sampled[2][1] = 131;
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < SAMPLES; i++) begin
+        sum_increments[p][i] = 0;
+        sum_decrements[p][i] = 0;
+        sum_ndf[p][i] = 0;
+        defect_seconds[p][i] = 0;
+      end
+    end
+  endfunction
+
+  function automatic int expected_state(int p, int channel, int frame);
+    case (p)
+      0: return g_port[0].u_source.expected_state(channel, frame);
+      default: return g_port[1].u_source.expected_state(channel, frame);
+    endcase
+  endfunction
+
+  function automatic longint h3_cycle(int p, int frame);
+    if (frame < 0 || frame >= 64) return 0;
+    case (p)
+      0: return g_port[0].u_source.h3_cycle[frame];
+      default: return g_port[1].u_source.h3_cycle[frame];
+    endcase
+  endfunction
+
+  // whether a defect record must or may fall between two ticks, each known within bounds
+  task automatic defect_expectation(int p, int channel, longint start_low, longint start_high, longint end_low, longint end_high,
+                                    output bit must, output bit may);
+    longint first;
+    must = 0;
+    may = 0;
+    if (p == 2) begin
+      must = stop_start >= 0 && start_low > stop_start + 4000 && (stop_end < 0 || end_high < stop_end);
+      may = 1;
+      return;
+    end
+    // out of frame until the first written frame, with records at times the bench does not know
+    first = h3_cycle(p, base_frame[p]);
+    if (first == 0 || start_low < first + RECORD_WINDOW) may = 1;
+    for (int f = base_frame[p]; f < 64 && h3_cycle(p, f) > 0; f++) begin
+      if (expected_state(p, channel, f) > 0) begin
+        if (h3_cycle(p, f) + RECORD_WINDOW > start_low && h3_cycle(p, f) < end_high) may = 1;
+        if (h3_cycle(p, f) > start_high && h3_cycle(p, f) + RECORD_WINDOW < end_low) must = 1;
+      end
+    end
+  endtask
+
+  // the second between tick k - 1 and tick k, from the completed bank
+  task automatic check_second(int k);
+    logic [63:0] word;
+    bit must;
+    bit may;
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < sample_count[p]; i++) begin
+        counter_word(p, sampled[p][i], 0, word);
+        sum_increments[p][i] += int'(word[15:0]);
+        sum_decrements[p][i] += int'(word[31:16]);
+        sum_ndf[p][i] += int'(word[47:32]);
+        defect_seconds[p][i] += int'(word[48]);
+        defect_expectation(p, sampled[p][i], tick_low[k - 1], tick_high[k - 1], tick_low[k], tick_high[k], must, may);
+        if (must && !word[48]) fail($sformatf("port %0d channel %0d: no defect second in second %0d", p, sampled[p][i], k - 1));
+        if (!may && word[48]) fail($sformatf("port %0d channel %0d: defect second %0d without a defect", p, sampled[p][i], k - 1));
       end
     end
 
-    // summary
-    total = errors + g_port[0].u_check.errors + g_port[1].u_check.errors + g_port[2].u_check.errors + g_port[3].u_check.errors;
+    // the running bank reads as zero from the tick on
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < sample_count[p]; i++) begin
+        defect_expectation(p, sampled[p][i], tick_low[k], tick_low[k], cycle + 600, cycle + 600, must, may);
+        if (!may) begin
+          counter_word(p, sampled[p][i], 1, word);
+          if (word != 0) fail($sformatf("port %0d channel %0d: running bank reads %h after the tick", p, sampled[p][i], word));
+        end
+      end
+    end
+  endtask
+
+  task automatic count_seconds();
+    logic [1:0] status;
+    logic [31:0] last;
+    logic [31:0] now;
+    longint poll_start;
+    longint previous_start;
+    tick_low[0] = 0;
+    tick_high[0] = 0;
+    read_value(0, SECOND_COUNT, status, last);
+    previous_start = cycle;
+    while (counting) begin
+      poll_start = cycle;
+      read_value(0, SECOND_COUNT, status, now);
+      if (status != STATUS_OK) fail($sformatf("SECOND_COUNT status %b", status));
+      if (status == STATUS_OK && now != last) begin
+        if (now != last + 1) fail($sformatf("SECOND_COUNT went from %0d to %0d within one poll", last, now));
+        ticks++;
+        tick_low[ticks] = previous_start;
+        tick_high[ticks] = cycle;
+        last = now;
+        check_second(ticks);
+      end
+      previous_start = poll_start;
+      core_cycles(200);
+    end
+
+    // the running second, read while no tick comes
+    forever begin
+      logic [63:0] word;
+      logic [31:0] after;
+      int running_increments [3][SAMPLES];
+      int running_decrements [3][SAMPLES];
+      int running_ndf [3][SAMPLES];
+      poll_start = cycle;
+      read_value(0, SECOND_COUNT, status, now);
+      for (int p = 0; p < 3; p++) begin
+        for (int i = 0; i < sample_count[p]; i++) begin
+          counter_word(p, sampled[p][i], 1, word);
+          running_increments[p][i] = int'(word[15:0]);
+          running_decrements[p][i] = int'(word[31:16]);
+          running_ndf[p][i] = int'(word[47:32]);
+        end
+      end
+      read_value(0, SECOND_COUNT, status, after);
+      if (after == now && now == last) begin
+        for (int p = 0; p < 3; p++) begin
+          for (int i = 0; i < sample_count[p]; i++) begin
+            sum_increments[p][i] += running_increments[p][i];
+            sum_decrements[p][i] += running_decrements[p][i];
+            sum_ndf[p][i] += running_ndf[p][i];
+          end
+        end
+        break;
+      end
+      ticks++;
+      tick_low[ticks] = poll_start;
+      tick_high[ticks] = cycle;
+      last = after;
+      check_second(ticks);
+    end
+    counting_done = 1;
+  endtask
+
+  // port status at a known frame: the path AIS channels are in AIS
+  task automatic check_channels();
+    logic [1:0] status;
+    logic [31:0] value;
+    wait_frame(0, base_frame[0] + 6);
+    core_cycles(15000);
+    read_value(1, PORT_STATUS, status, value);
+    if (status != STATUS_OK || value[1:0] != 2'b01 || value[31:16] != 16'd32 || value[9:8] == 2'b10)
+      fail($sformatf("port 0 PORT_STATUS %b %h, in frame with 32 channels in AIS expected", status, value));
+    for (int c = 0; c < 16; c++) begin
+      int want_pointer;
+      int want_state;
+      want_pointer = g_port[0].u_source.pointer[c];
+      want_state = expected_state(0, c, base_frame[0] + 6);
+      two_step(1, CHANNEL_SELECT, c, CHANNEL_STATUS, value);
+      if (value[11:10] != 2'(want_state)) fail($sformatf("port 0 channel %0d: state %0d, expected %0d", c, value[11:10], want_state));
+      if (want_state == 0 && scenario_of(0, c) != 7 && value[9:0] != 10'(want_pointer)) fail($sformatf("port 0 channel %0d: received pointer %0d, expected %0d", c, value[9:0], want_pointer));
+      if (scenario_of(0, c) == 0 && g_port[0].u_check.out_pointer[c] >= 0 && value[25:16] != 10'(g_port[0].u_check.out_pointer[c]))
+        fail($sformatf("port 0 channel %0d: generated pointer %0d, %0d sent", c, value[25:16], g_port[0].u_check.out_pointer[c]));
+    end
+
+    // a select write that follows a pending one replaces it: channel 4 is in AIS, channel 0 is not
+    begin
+      logic [7:0] first [8];
+      logic [7:0] second [8];
+      logic [1:0] second_status;
+      ring_lock();
+      out_queue.delete();
+      build_frame(1, WRITE, CHANNEL_SELECT, 32'd4, NO_ERROR, first);
+      build_frame(1, WRITE, CHANNEL_SELECT, 32'd0, NO_ERROR, second);
+      send_frame(first);
+      send_frame(second);
+      @(negedge ring_clk);
+      ring_in_sync = 0;
+      ring_in_data = 0;
+      take_frame(1, first, NO_ERROR, status, value);
+      take_frame(1, second, NO_ERROR, second_status, value);
+      ring_busy = 0;
+      if (status != STATUS_OK || second_status != STATUS_OK) fail("back-to-back CHANNEL_SELECT writes not ok");
+      status = STATUS_NOT_READY;
+      for (int tries = 0; tries < 2 && status == STATUS_NOT_READY; tries++) read_value(1, CHANNEL_STATUS, status, value);
+      if (status != STATUS_OK || value[11:10] != 2'd0 || value[9:0] != 10'(g_port[0].u_source.pointer[0]))
+        fail($sformatf("CHANNEL_STATUS %h status %b after a replaced select, channel 0 expected", value, status));
+    end
+  endtask
+
+  // a client that stops: timeout, free run with AU-AIS, and its return
+  task automatic client_stop(int p);
+    logic [1:0] status;
+    logic [31:0] value;
+    int locks_before;
+    wait_frame(p, base_frame[p] + 4);
+    core_cycles(30000);
+    states_checked[p] = 0;
+    relock_allowed[p] = 1;
+    stop[p] = 1;
+    stop_start = cycle;
+    core_cycles(2000);
+    free_run[p] = 1;
+    read_value(p + 1, PORT_STATUS, status, value);
+    if (status != STATUS_OK || value[1:0] != 2'b10) fail($sformatf("port %0d PORT_STATUS %b %h with the client stopped", p, status, value));
+    core_cycles(270000);
+    free_run[p] = 0;
+    stop[p] = 0;
+    stop_end = cycle;
+    locks_before = check_locks(p);
+    // in frame after the next two framing patterns, which come within two frames
+    do begin
+      core_cycles(2000);
+      read_value(p + 1, PORT_STATUS, status, value);
+    end while (!(status == STATUS_OK && value[1:0] == 2'b01) && cycle < stop_end + 400000);
+    if (!(status == STATUS_OK && value[1:0] == 2'b01)) fail($sformatf("port %0d not in frame after the client returned", p));
+    else if (cycle > stop_end + 2 * FRAME_CYCLES + 5000) fail($sformatf("port %0d in frame %0d cycles after the client returned", p, cycle - stop_end));
+
+    // the read side locks to the incoming frame within 400 words and stays there
+    core_cycles(5000);
+    relock_allowed[p] = 0;
+    if (check_locks(p) == locks_before) fail($sformatf("port %0d: no outgoing frame found within 5,000 cycles of the return to frame", p));
+  endtask
+
+  // forced AU-AIS, then framing lost for four frames and found again
+  task automatic framing_loss(int p);
+    int locks_before;
+    wait_frame(p, base_frame[p] + 2);
+    states_checked[p] = 0;
+    expect_write(p + 1, GEN_CTRL, 32'h0000_0100, STATUS_OK);
+    core_cycles(200);
+    force_ais[p] = 1;
+    expect_read(p + 1, GEN_CTRL, STATUS_OK, 32'h0000_0100);
+    core_cycles(90000);
+    force_ais[p] = 0;
+    expect_write(p + 1, GEN_CTRL, 32'h0, STATUS_OK);
+    wait_frame(p, base_frame[p] + 3);
+    corrupt[p] = 1;
+    wait_frame(p, base_frame[p] + 6);
+    relock_allowed[p] = 1;
+    core_cycles(5000);
+    free_run[p] = 1;
+    wait_frame(p, base_frame[p] + 7);
+    corrupt[p] = 0;
+    core_cycles(60000);
+    locks_before = check_locks(p);
+
+    // in frame at the confirming pattern, which opens frame base + 8
+    wait_frame(p, base_frame[p] + 8);
+    free_run[p] = 0;
+    core_cycles(5000);
+    relock_allowed[p] = 0;
+    if (check_locks(p) == locks_before) fail($sformatf("port %0d: no outgoing frame found within 5,000 cycles of the return to frame", p));
+  endtask
+
+  task automatic workload();
+    longint start_cycle;
+    longint first_words [4];
+    longint first_line [4];
+    int frames;
+    pick_samples();
+    expect_write(0, TICK_PERIOD, TICK_CYCLES, STATUS_OK);
     for (int p = 0; p < 4; p++) begin
-      case (p)
-        0: $display("port 0: %0d STM-256 frames out, %0d OPU3 frames, %0d payload mismatches, %0d B1 and %0d B2 errors", g_port[0].u_check.stm_frames, g_port[0].u_check.opu_frames, g_port[0].u_check.mismatches, g_port[0].u_check.b1_errors, g_port[0].u_check.b2_errors);
-        1: $display("port 1: %0d STM-256 frames out, %0d OPU3 frames, %0d payload mismatches, %0d B1 and %0d B2 errors", g_port[1].u_check.stm_frames, g_port[1].u_check.opu_frames, g_port[1].u_check.mismatches, g_port[1].u_check.b1_errors, g_port[1].u_check.b2_errors);
-        2: $display("port 2: %0d STM-256 frames out, %0d OPU3 frames, %0d payload mismatches, %0d B1 and %0d B2 errors", g_port[2].u_check.stm_frames, g_port[2].u_check.opu_frames, g_port[2].u_check.mismatches, g_port[2].u_check.b1_errors, g_port[2].u_check.b2_errors);
-        default: $display("port 3: %0d STM-256 frames out, %0d OPU3 frames, %0d payload mismatches, %0d B1 and %0d B2 errors", g_port[3].u_check.stm_frames, g_port[3].u_check.opu_frames, g_port[3].u_check.mismatches, g_port[3].u_check.b1_errors, g_port[3].u_check.b2_errors);
-      endcase
+      payload_type_other[p] = payload_type[p];
+      payload_type[p] = 8'h20 + 8'(p);
+      expect_write(p + 1, AMP_CTRL, 32'h20 + p, STATUS_OK);
     end
-    if (total == 0 && g_port[0].u_check.stm_frames == 0) begin
-      $display("BENCH FAIL no outgoing STM-256 frame was found");
-      total++;
+    core_cycles(200);
+    for (int p = 0; p < 4; p++) payload_type_other[p] = payload_type[p];
+    counting = 1;
+    fork
+      count_seconds();
+    join_none
+    wait_locked();
+    for (int p = 0; p < 4; p++) relock_allowed[p] = 0;
+
+    fork
+      client_stop(2);
+      framing_loss(3);
+      check_channels();
+      begin
+        wait_frame(0, base_frame[0] + 1);
+        start_cycle = cycle;
+        for (int p = 0; p < 4; p++) begin
+          first_words[p] = (p == 0) ? g_port[0].u_source.words_sent : (p == 1) ? g_port[1].u_source.words_sent : (p == 2) ? g_port[2].u_source.words_sent : g_port[3].u_source.words_sent;
+          first_line[p] = (p == 0) ? g_port[0].u_check.words : (p == 1) ? g_port[1].u_check.words : (p == 2) ? g_port[2].u_check.words : g_port[3].u_check.words;
+        end
+        wait_frame(0, base_frame[0] + 3);
+        begin
+          real seconds;
+          real stm_lowest;
+          real opu_lowest;
+          longint sent;
+          longint answered;
+          seconds = real'(cycle - start_cycle) * core_period * 1.0e-9;
+          stm_lowest = 1.0e12;
+          opu_lowest = 1.0e12;
+          for (int p = 0; p < 4; p++) begin
+            sent = ((p == 0) ? g_port[0].u_source.words_sent : (p == 1) ? g_port[1].u_source.words_sent : (p == 2) ? g_port[2].u_source.words_sent : g_port[3].u_source.words_sent) - first_words[p];
+            answered = ((p == 0) ? g_port[0].u_check.words : (p == 1) ? g_port[1].u_check.words : (p == 2) ? g_port[2].u_check.words : g_port[3].u_check.words) - first_line[p];
+            if (real'(sent) < stm_lowest) stm_lowest = real'(sent);
+            if (real'(answered) < opu_lowest) opu_lowest = real'(answered);
+          end
+          $display("FIGURE stm256_mbps %0.1f", stm_lowest * 64.0 / seconds / 1.0e6);
+          $display("FIGURE opu3_mbps %0.1f", opu_lowest * 64.0 / seconds / 1.0e6);
+        end
+      end
+    join_none
+
+    // The last rules (LOP and the second adjustments) show in the pointers of frame base + 10, which
+    // leave about 42,300 cycles after that frame starts.
+    frames = 10;
+    void'($value$plusargs("frames=%d", frames));
+    wait_frame(0, base_frame[0] + frames);
+    wait_frame(1, base_frame[1] + frames);
+    core_cycles(42300 + RECORD_WINDOW);
+    counting = 0;
+    wait (counting_done);
+
+    // received events counted, and outgoing adjustments that follow them
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < sample_count[p]; i++) begin
+        int c;
+        int want_increments;
+        int want_decrements;
+        int want_ndf;
+        c = sampled[p][i];
+        want_increments = (p == 0) ? g_port[0].u_source.expected_increments[c] : g_port[1].u_source.expected_increments[c];
+        want_decrements = (p == 0) ? g_port[0].u_source.expected_decrements[c] : g_port[1].u_source.expected_decrements[c];
+        want_ndf = (p == 0) ? g_port[0].u_source.expected_ndf[c] : g_port[1].u_source.expected_ndf[c];
+        if (sum_increments[p][i] != want_increments) fail($sformatf("port %0d channel %0d: %0d increments counted, %0d sent", p, c, sum_increments[p][i], want_increments));
+        if (sum_decrements[p][i] != want_decrements) fail($sformatf("port %0d channel %0d: %0d decrements counted, %0d sent", p, c, sum_decrements[p][i], want_decrements));
+        if (sum_ndf[p][i] != want_ndf) fail($sformatf("port %0d channel %0d: %0d NDF counted, %0d sent", p, c, sum_ndf[p][i], want_ndf));
+      end
     end
+    begin
+      int total_defect_seconds;
+      total_defect_seconds = 0;
+      for (int i = 0; i < sample_count[0]; i++) total_defect_seconds += defect_seconds[0][i];
+      $display("counters: %0d seconds read, %0d defect seconds on %0d sampled channels of port 0", ticks, total_defect_seconds, sample_count[0]);
+    end
+    for (int i = 0; i < sample_count[2]; i++) begin
+      if (defect_seconds[2][i] == 0) fail($sformatf("port 2 channel %0d: no defect second while the client stopped", sampled[2][i]));
+    end
+    // a port whose outgoing frame moved has failed already and restarted its pointer checks
+    for (int c = 0; c < 256; c++) begin
+      int increments;
+      int decrements;
+      if (g_port[0].u_check.moves > 0 || g_port[1].u_check.moves > 0) break;
+      increments = g_port[0].u_check.increment_count[c];
+      decrements = g_port[0].u_check.decrement_count[c];
+      if (increments != g_port[0].u_source.expected_out_adjust(c, base_frame[0] + frames, 1) || decrements != g_port[0].u_source.expected_out_adjust(c, base_frame[0] + frames, 0))
+        fail($sformatf("port 0 channel %0d: %0d increments and %0d decrements generated, %0d and %0d expected", c, increments, decrements,
+                       g_port[0].u_source.expected_out_adjust(c, base_frame[0] + frames, 1), g_port[0].u_source.expected_out_adjust(c, base_frame[0] + frames, 0)));
+      increments = g_port[1].u_check.increment_count[c];
+      decrements = g_port[1].u_check.decrement_count[c];
+      if (increments != g_port[1].u_source.expected_out_adjust(c, base_frame[1] + frames, 1) || decrements != g_port[1].u_source.expected_out_adjust(c, base_frame[1] + frames, 0))
+        fail($sformatf("port 1 channel %0d: %0d increments and %0d decrements generated, %0d and %0d expected", c, increments, decrements,
+                       g_port[1].u_source.expected_out_adjust(c, base_frame[1] + frames, 1), g_port[1].u_source.expected_out_adjust(c, base_frame[1] + frames, 0)));
+    end
+    if (g_port[2].u_check.free_run_frames == 0) fail("port 2: no OPU3 frame checked out of frame");
+    if (g_port[3].u_check.free_run_frames == 0) fail("port 3: no OPU3 frame checked out of frame");
+  endtask
+
+  // register ring: registers, errors on every byte to every hop, two-step reads, core reset
+  task automatic ring_test();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [7:0] first [8];
+    logic [7:0] second [8];
+    logic [1:0] second_status;
+    logic [31:0] second_value;
+
+    expect_read(0, TOP_ID, STATUS_OK, 32'h534D0100);
+    expect_read(0, TICK_PERIOD, STATUS_OK, 32'd1000000000);
+    expect_read(0, COUNTER_LOW, STATUS_NOT_READY, 0);
+    for (int hop = 1; hop <= 4; hop++) begin
+      expect_read(hop, PORT_ID, STATUS_OK, 32'h534D0001);
+      expect_read(hop, GEN_CTRL, STATUS_OK, 32'h0);
+      expect_read(hop, AMP_CTRL, STATUS_OK, 32'h2);
+      expect_read(hop, CHANNEL_STATUS, STATUS_NOT_READY, 0);
+    end
+
+    // writes and read-back
+    expect_write(0, TICK_PERIOD, 32'd123456789, STATUS_OK);
+    expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
+    for (int hop = 1; hop <= 4; hop++) begin
+      expect_write(hop, GEN_CTRL, 32'hFFFF_FFFF, STATUS_OK);
+      expect_read(hop, GEN_CTRL, STATUS_OK, 32'h0000_0100);
+      expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
+      payload_type_other[hop - 1] = payload_type[hop - 1];
+      payload_type[hop - 1] = 8'h40 + 8'(hop);
+      expect_write(hop, AMP_CTRL, 32'h0000_0040 + hop, STATUS_OK);
+      expect_read(hop, AMP_CTRL, STATUS_OK, 32'h40 + hop);
+    end
+    core_cycles(100);
+    for (int p = 0; p < 4; p++) payload_type_other[p] = payload_type[p];
+
+    // operation and address errors
+    for (int hop = 0; hop <= 4; hop++) begin
+      expect_write(hop, 16'h0000, 32'h1234, STATUS_ERROR);
+      expect_read(hop, 16'h0005, STATUS_ERROR, 0);
+      expect_write(hop, 16'h0010, 32'h1, STATUS_ERROR);
+      ring_access(hop, 2'b11, 16'h0000, 0, NO_ERROR, status, value);
+      if (status != STATUS_ERROR) fail($sformatf("reserved operation at hop %0d: status %b", hop, status));
+      ring_access(hop, 2'b00, 16'h0000, 32'hA5A5A5A5, NO_ERROR, status, value);
+      if (status != STATUS_SENT || value != 32'hA5A5A5A5) fail($sformatf("operation none at hop %0d changed the frame", hop));
+    end
+
+    // An error in any byte poll_start any hop leaves the check wrong: the target refuses the write.
+    for (int hop = 0; hop <= 4; hop++) begin
+      for (int error_byte = 0; error_byte < 8; error_byte++) begin
+        ring_access(hop, WRITE, hop == 0 ? TICK_PERIOD : AMP_CTRL, 32'h77, error_byte, status, value);
+        if (status != STATUS_ERROR) fail($sformatf("error in byte %0d to hop %0d: status %b", error_byte, hop, status));
+      end
+    end
+    expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
+    for (int hop = 1; hop <= 4; hop++) expect_read(hop, AMP_CTRL, STATUS_OK, 32'h40 + hop);
+
+    // a frame cut short by a new sync is forwarded and not acted on
+    ring_lock();
+    out_queue.delete();
+    build_frame(2, WRITE, AMP_CTRL, 32'h99, NO_ERROR, first);
+    build_frame(2, READ, AMP_CTRL, 0, NO_ERROR, second);
+    for (int i = 0; i < 5; i++) begin
+      @(negedge ring_clk);
+      ring_in_sync = (i == 0);
+      ring_in_data = first[i];
+    end
+    send_frame(second);
+    @(negedge ring_clk);
+    ring_in_sync = 0;
+    ring_in_data = 0;
+    take_frame(2, second, NO_ERROR, second_status, second_value);
+    ring_busy = 0;
+    if (second_status != STATUS_OK || second_value != 32'h42) fail($sformatf("frame after a cut-short write: status %b value %h", second_status, second_value));
+
+    // hop counts past the last segment are forwarded unchanged
+    ring_access(9, READ, PORT_ID, 0, NO_ERROR, status, value);
+    if (status != STATUS_SENT) fail("frame for no segment was answered");
+
+    // early two-step reads: the result frame follows the select frame at once
+    for (int hop = 0; hop <= 4; hop++) begin
+      ring_lock();
+      out_queue.delete();
+      if (hop == 0) begin
+        build_frame(0, WRITE, COUNTER_SELECT, 32'h0000_0105, NO_ERROR, first);
+        build_frame(0, READ, COUNTER_LOW, 0, NO_ERROR, second);
+      end else begin
+        build_frame(hop, WRITE, CHANNEL_SELECT, 32'd7, NO_ERROR, first);
+        build_frame(hop, READ, CHANNEL_STATUS, 0, NO_ERROR, second);
+      end
+      send_frame(first);
+      send_frame(second);
+      @(negedge ring_clk);
+      ring_in_sync = 0;
+      ring_in_data = 0;
+      take_frame(hop, first, NO_ERROR, status, value);
+      take_frame(hop, second, NO_ERROR, second_status, second_value);
+      ring_busy = 0;
+      if (status != STATUS_OK) fail($sformatf("select write at hop %0d: status %b", hop, status));
+      if (second_status == STATUS_NOT_READY && second_value != 0) fail($sformatf("early not-ready result at hop %0d carries %h", hop, second_value));
+      if (second_status != STATUS_NOT_READY && second_status != STATUS_OK) fail($sformatf("early result at hop %0d: status %b", hop, second_status));
+      if (hop == 0) two_step(0, COUNTER_SELECT, 32'h0000_0105, COUNTER_LOW, value);
+      else two_step(hop, CHANNEL_SELECT, 32'd7, CHANNEL_STATUS, value);
+      expect_read(hop, hop == 0 ? COUNTER_SELECT : CHANNEL_SELECT, STATUS_ERROR, 0);
+    end
+
+    // ticks since the core reset at the shortest period
+    expect_write(0, TICK_PERIOD, 32'd4096, STATUS_OK);
+    core_cycles(5000);
+    read_value(0, SECOND_COUNT, status, value);
+    core_cycles(8192);
+    begin
+      logic [31:0] later;
+      read_value(0, SECOND_COUNT, status, later);
+      if (status != STATUS_OK || later - value < 1 || later - value > 3) fail($sformatf("SECOND_COUNT from %0d to %0d in 8,192 cycles", value, later));
+    end
+
+    // core reset alone: ring registers answer, core registers are not ready, requests are dropped
+    two_step(1, CHANNEL_SELECT, 32'd3, CHANNEL_STATUS, value);
+    strict = 0;
+    core_rst_n = 0;
+    core_cycles(20);
+    expect_read(0, SECOND_COUNT, STATUS_NOT_READY, 0);
+    expect_read(0, COUNTER_LOW, STATUS_NOT_READY, 0);
+    expect_read(0, TOP_ID, STATUS_OK, 32'h534D0100);
+    for (int hop = 1; hop <= 4; hop++) begin
+      expect_read(hop, PORT_STATUS, STATUS_NOT_READY, 0);
+      expect_read(hop, CHANNEL_STATUS, STATUS_NOT_READY, 0);
+      expect_read(hop, AMP_CTRL, STATUS_OK, 32'h40 + hop);
+    end
+    expect_write(2, CHANNEL_SELECT, 32'd4, STATUS_OK);
+    expect_read(2, CHANNEL_STATUS, STATUS_NOT_READY, 0);
+    core_rst_n = 1;
+    core_cycles(400);
+    strict = 1;
+    relock_allowed = '{1, 1, 1, 1};
+    expect_read(1, CHANNEL_STATUS, STATUS_NOT_READY, 0);
+    expect_read(2, CHANNEL_STATUS, STATUS_NOT_READY, 0);
+    read_value(0, SECOND_COUNT, status, value);
+    if (status != STATUS_OK || value > 1) fail($sformatf("SECOND_COUNT %0d status %b after the core reset", value, status));
+    two_step(2, CHANNEL_SELECT, 32'd4, CHANNEL_STATUS, value);
+    for (int hop = 1; hop <= 4; hop++) begin
+      read_value(hop, PORT_STATUS, status, value);
+      if (status != STATUS_OK || value[0]) fail($sformatf("PORT_STATUS %h status %b of hop %0d after the core reset", value, status, hop));
+    end
+
+    // PSI with the written payload types after the reload
+    begin
+      longint psi_before;
+      psi_before = g_port[0].u_check.psi_frames;
+      while (g_port[0].u_check.psi_frames < psi_before + 2) core_cycles(1000);
+    end
+  endtask
+
+  // release a reset just poll_start a cycle with a client word on every port and a line request
+  task automatic release_core_reset();
+    forever begin
+      @(negedge core_clk);
+      #0.1;
+      if (line_req && client_valid[0] && client_valid[1] && client_valid[2] && client_valid[3]) break;
+    end
+    core_rst_n = 1;
+    idle_request = 1;
+    @(posedge core_clk);
+    #0.1;
+    idle_request = 0;
+  endtask
+
+  task automatic wait_psi(int count);
+    longint psi_before [4];
+    for (int p = 0; p < 4; p++) psi_before[p] = (p == 0) ? g_port[0].u_check.psi_frames : (p == 1) ? g_port[1].u_check.psi_frames : (p == 2) ? g_port[2].u_check.psi_frames : g_port[3].u_check.psi_frames;
+    while (g_port[0].u_check.psi_frames < psi_before[0] + count || g_port[1].u_check.psi_frames < psi_before[1] + count
+           || g_port[2].u_check.psi_frames < psi_before[2] + count || g_port[3].u_check.psi_frames < psi_before[3] + count) core_cycles(500);
+  endtask
+
+  // core reset alone in mid-traffic after the given number of writes to AMP_CTRL of port 0
+  task automatic core_reset(int writes);
+    logic [1:0] status;
+    logic [31:0] value;
+    int locks_before [4];
+    for (int i = 0; i < writes; i++) expect_write(1, AMP_CTRL, 32'h50 + i, STATUS_OK);
+    payload_type_other[0] = payload_type[0];
+    payload_type[0] = 8'h50 + 8'(writes - 1);
+    core_cycles(100);
+    payload_type_other[0] = payload_type[0];
+    strict = 0;
+    relock_allowed = '{1, 1, 1, 1};
+    free_run = '{0, 0, 0, 0};
+    states_checked = '{0, 0, 0, 0};
+    for (int p = 0; p < 4; p++) locks_before[p] = check_locks(p);
+    core_rst_n = 0;
+    core_cycles(50);
+    expect_read(1, PORT_STATUS, STATUS_NOT_READY, 0);
+    expect_read(0, SECOND_COUNT, STATUS_NOT_READY, 0);
+    core_cycles(50);
+    fork
+      release_core_reset();
+      begin
+        // a ring read that arrives as the reset ends: not ready while the reload runs, or the status
+        @(posedge core_rst_n);
+        read_value(1, PORT_STATUS, status, value);
+        if (status == STATUS_NOT_READY && value != 0) fail("not-ready PORT_STATUS carries data");
+        if (status == STATUS_OK && value[0]) fail("PORT_STATUS in frame at the end of a core reset");
+        if (status != STATUS_NOT_READY && status != STATUS_OK) fail($sformatf("PORT_STATUS status %b after a core reset", status));
+      end
+    join
+    // the reload takes at most 32 ring cycles
+    core_cycles(170);
+    strict = 1;
+    core_cycles(3000);
+    free_run = '{1, 1, 1, 1};
+
+    // The read side restarts its frame at the reset and then free-runs, so once the checker has
+    // found that frame it must not move until the port is in frame again, at least a frame later.
+    begin
+      while (check_locks(0) == locks_before[0] || check_locks(1) == locks_before[1] || check_locks(2) == locks_before[2]
+             || check_locks(3) == locks_before[3]) begin
+        core_cycles(500);
+        if (cycle > 900000) break;
+      end
+      relock_allowed = '{0, 0, 0, 0};
+    end
+    wait_psi(2);
+    expect_read(1, AMP_CTRL, STATUS_OK, 32'h50 + writes - 1);
+  endtask
+
+  // ring reset alone in mid-traffic after the given number of writes to AMP_CTRL of port 1
+  task automatic ring_reset(int writes);
+    logic [7:0] frame [8];
+    logic [1:0] status;
+    logic [31:0] value;
+    for (int i = 0; i < writes; i++) expect_write(2, AMP_CTRL, 32'h70 + i, STATUS_OK);
+    payload_type_other[1] = payload_type[1];
+    payload_type[1] = 8'h70 + 8'(writes - 1);
+    core_cycles(100);
+    payload_type_other[1] = payload_type[1];
+    ring_lock();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (10) @(negedge ring_clk);
+    wait_psi(1);
+
+    // a frame whose byte 0 arrives in the first ring cycle after the reset
+    out_queue.delete();
+    payload_type_other[1] = 8'h02;
+    build_frame(2, READ, AMP_CTRL, 0, NO_ERROR, frame);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_in_sync = 1;
+    ring_in_data = frame[0];
+    for (int i = 1; i < 8; i++) begin
+      @(negedge ring_clk);
+      ring_in_sync = 0;
+      ring_in_data = frame[i];
+    end
+    @(negedge ring_clk);
+    ring_in_data = 0;
+    take_frame(2, frame, NO_ERROR, status, value);
+    ring_busy = 0;
+    if (status != STATUS_OK || value != 32'h02) fail($sformatf("AMP_CTRL read in the first ring cycle after the reset: status %b value %h", status, value));
+    for (int hop = 1; hop <= 4; hop++) expect_read(hop, AMP_CTRL, STATUS_OK, 32'h02);
+    core_cycles(200);
+    for (int p = 0; p < 4; p++) begin
+      payload_type[p] = 8'h02;
+      payload_type_other[p] = 8'h02;
+    end
+    wait_psi(1);
+  endtask
+
+  // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
+  // show whether the word buffer keeps the stream whole.
+  task automatic jitter_test();
+    wait_locked();
+    relock_allowed = '{0, 0, 0, 0};
+    wait_frame(0, base_frame[0] + 2);
+    core_cycles(60000);
+  endtask
+
+  task automatic resets_test();
+    logic [1:0] status;
+    logic [31:0] value;
+    bit in_frame;
+    in_frame = 0;
+    while (!in_frame && cycle < 400000) begin
+      read_value(1, PORT_STATUS, status, value);
+      in_frame = status == STATUS_OK && value[0];
+    end
+    if (!in_frame) fail("port 0 not in frame");
+    wait_locked();
+    relock_allowed = '{0, 0, 0, 0};
+    ring_reset(1);
+    ring_reset(2);
+    core_reset(1);
+    core_reset(2);
+
+    // one whole free-running frame after the reset, AU-AIS on every channel
+    begin
+      longint frames_before;
+      frames_before = g_port[0].u_check.stm_frames;
+      while (g_port[0].u_check.stm_frames == frames_before && cycle < 600000) core_cycles(1000);
+      if (g_port[0].u_check.stm_frames == frames_before) fail("no whole outgoing frame after the core reset");
+      core_cycles(2000);
+    end
+  endtask
+
+  initial begin
+    int total;
+    start_up();
+
+    if (test == "workload") workload();
+    else if (test == "ring") ring_test();
+    else if (test == "resets") resets_test();
+    else if (test == "jitter") jitter_test();
+    else fail($sformatf("unknown test %s", test));
+
+    // summary
+    print_cycles();
+    g_port[0].u_check.finish();
+    g_port[1].u_check.finish();
+    g_port[2].u_check.finish();
+    g_port[3].u_check.finish();
+    total = errors + g_port[0].u_check.errors + g_port[1].u_check.errors + g_port[2].u_check.errors + g_port[3].u_check.errors;
+    $display("outgoing frame locks per port: %0d %0d %0d %0d, errors set aside in frames cut short: %0d %0d %0d %0d",
+             g_port[0].u_check.locks, g_port[1].u_check.locks, g_port[2].u_check.locks, g_port[3].u_check.locks,
+             g_port[0].u_check.discarded, g_port[1].u_check.discarded, g_port[2].u_check.discarded, g_port[3].u_check.discarded);
+    $display("port 0: %0d STM-256 frames out, %0d OPU3 frames, %0d with PSI[0], %0d B1 and %0d B2 bytes checked",
+             g_port[0].u_check.stm_frames, g_port[0].u_check.opu_frames, g_port[0].u_check.psi_frames, g_port[0].u_check.b1_checked, g_port[0].u_check.b2_checked);
+    $display("port 1: %0d STM-256 frames out, %0d OPU3 frames, %0d with PSI[0], %0d B1 and %0d B2 bytes checked",
+             g_port[1].u_check.stm_frames, g_port[1].u_check.opu_frames, g_port[1].u_check.psi_frames, g_port[1].u_check.b1_checked, g_port[1].u_check.b2_checked);
+    $display("port 2: %0d STM-256 frames out, %0d OPU3 frames, %0d with PSI[0], %0d B1 and %0d B2 bytes checked",
+             g_port[2].u_check.stm_frames, g_port[2].u_check.opu_frames, g_port[2].u_check.psi_frames, g_port[2].u_check.b1_checked, g_port[2].u_check.b2_checked);
+    $display("port 3: %0d STM-256 frames out, %0d OPU3 frames, %0d with PSI[0], %0d B1 and %0d B2 bytes checked",
+             g_port[3].u_check.stm_frames, g_port[3].u_check.opu_frames, g_port[3].u_check.psi_frames, g_port[3].u_check.b1_checked, g_port[3].u_check.b2_checked);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", total);
     $finish;

@@ -7,8 +7,11 @@ module stm_source #(
   input  logic [31:0] rate,
   input  logic        stop,
   input  logic        corrupt_framing,
-  input  int          event_frame,
+  input  logic        worst_client,
+  input  int          base_frame,
+  input  longint      cycle,
   output logic [63:0] data,
+  output logic [255:0] expect_ais,
   output logic        valid,
   output logic        sof
 );
@@ -16,30 +19,70 @@ module stm_source #(
   localparam int ROW_BYTES = 69120;
   localparam int FRAME_BYTES = 9 * ROW_BYTES;
 
-  int rotation = (PORT * 3 + 1) % 8;
-  int byte_index = FRAME_BYTES - (PORT * 3 + 1) % 8;
+  // Scenario kinds, one per channel
+  localparam int STEADY = 0;
+  localparam int INCREMENTS = 1;
+  localparam int DECREMENTS = 2;
+  localparam int NEW_DATA_FLAG = 3;
+  localparam int PATH_AIS = 4;
+  localparam int LOSS_OF_POINTER = 5;
+  localparam int OPPOSITE = 6;
+  localparam int POINTER_JUMP = 7;
+
+  // Frames after the first written frame: the fresh LOP ends at NORM_FRAME, adjustments start at
+  // FIRST_EVENT (three normal frames later) and repeat at the four-frame limit.
+  localparam int NORM_FRAME = 2;
+  localparam int FIRST_EVENT = 5;
+  localparam int SECOND_EVENT = 9;
+  localparam int EARLY_EVENT = 7;
+  localparam int AIS_FIRST = 3;
+  localparam int AIS_LAST = 8;
+  localparam int INVALID_FIRST = 3;
+  localparam int LOP_FRAME = INVALID_FIRST + 7;
+
+  // Action codes of one frame
+  localparam int SEND_NORMAL = 0;
+  localparam int SEND_INCREMENT = 1;
+  localparam int SEND_DECREMENT = 2;
+  localparam int SEND_NDF = 3;
+  localparam int SEND_AIS = 4;
+  localparam int SEND_INVALID = 5;
+  localparam int SEND_JUMP = 6;
+  localparam int SEND_EARLY = 7;
+
   int frame_number = -1;
-  logic [32:0] phase = '0;
+  longint words_sent = 0;
+  longint h3_cycle [64];
+
+  // byte position, kept as counters to avoid divisions per byte
+  int byte_index = FRAME_BYTES - (PORT * 3 + 1) % 8;
+  int row = 8;
+  int column = ROW_BYTES - (PORT * 3 + 1) % 8;
+  int slot = 269;
+  int channel = 256 - (PORT * 3 + 1) % 8;
   logic [6:0] scrambler;
+
+  logic [32:0] phase = '0;
+  longint ideal_words = 0;
+  int worst_offset = 0;
+  int worst_timer = 0;
+  bit previous_start = 0;
 
   int pointer [256];
   int action [256];
-  bit ais_span [256];
   logic [15:0] pointer_word [256];
 
-  // expected received events per channel
+  // received events per channel, as the interpreter must count them
   int expected_increments [256];
   int expected_decrements [256];
   int expected_ndf [256];
-  bit expected_defect [256];
-  longint words_sent = 0;
 
-  function automatic int scenario_of(int channel);
-    return (channel + channel / 8 + PORT) % 8;
+  function automatic int scenario_of(int c);
+    return (c + c / 8 + PORT) % 8;
   endfunction
 
-  function automatic logic [7:0] content(int channel, int byte_number);
-    return 8'(byte_number + (byte_number >> 8) * 31 + channel * 7);
+  function automatic logic [7:0] content(int c, int byte_number);
+    return 8'(byte_number + (byte_number >> 8) * 31 + c * 7);
   endfunction
 
   function automatic int wrap(int value, int modulus);
@@ -49,86 +92,125 @@ module stm_source #(
     return result;
   endfunction
 
+  // interpreter state expected after the write-back of frame f (0 NORM, 1 AIS, 2 LOP)
+  function automatic int expected_state(int c, int f);
+    int relative;
+    relative = f - base_frame;
+    if (relative < 0) return -1;
+    if (relative < NORM_FRAME) return 2;
+    case (scenario_of(c))
+      PATH_AIS: if (relative >= AIS_FIRST + 2 && relative <= AIS_LAST) return 1;
+      LOSS_OF_POINTER: if (relative >= LOP_FRAME) return 2;
+      default: ;
+    endcase
+    return 0;
+  endfunction
+
+  // outgoing adjustments expected up to frame f: the generator follows one frame late
+  function automatic int expected_out_adjust(int c, int f, bit increment);
+    int relative;
+    int count;
+    relative = f - base_frame;
+    count = 0;
+    case (scenario_of(c))
+      INCREMENTS: if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
+      DECREMENTS: if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
+      OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(relative >= SECOND_EVENT + 1);
+      default: ;
+    endcase
+    return count;
+  endfunction
+
   initial begin
+    for (int f = 0; f < 64; f++) h3_cycle[f] = 0;
     for (int c = 0; c < 256; c++) begin
       pointer[c] = (c * 37 + PORT * 11) % 783;
-      ais_span[c] = 0;
+      action[c] = SEND_NORMAL;
       expected_increments[c] = 0;
       expected_decrements[c] = 0;
       expected_ndf[c] = 0;
-      expected_defect[c] = 0;
     end
   end
+
+  // A new offset without NDF that no majority vote reads as an increment or decrement
+  function automatic int jump_target(int from);
+    int target;
+    logic [9:0] change;
+    int inverted_i;
+    int inverted_d;
+    target = (from + 200) % 783;
+    forever begin
+      change = 10'(from) ^ 10'(target);
+      inverted_i = int'(change[9]) + int'(change[7]) + int'(change[5]) + int'(change[3]) + int'(change[1]);
+      inverted_d = int'(change[8]) + int'(change[6]) + int'(change[4]) + int'(change[2]) + int'(change[0]);
+      if (inverted_i < 3 && inverted_d < 3) return target;
+      target = (target + 1) % 783;
+    end
+  endfunction
 
   // pointer action at H1
   function automatic void decide(int c);
     int relative;
-    int kind;
-    relative = frame_number - event_frame;
-    kind = scenario_of(c);
-    action[c] = 0;
-    if (event_frame >= 0 && relative >= 0) begin
-      case (kind)
-        1, 2: if (relative == 0 || relative == 4) action[c] = kind;
-        3: if (relative == 0) action[c] = 3;
-        4: begin
-          if (relative < 4) action[c] = 4;
-          else if (relative == 4) action[c] = 3;
+    relative = frame_number - base_frame;
+    action[c] = SEND_NORMAL;
+    if (base_frame >= 0 && relative >= 0) begin
+      case (scenario_of(c))
+        INCREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
+        DECREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
+        NEW_DATA_FLAG: begin
+          if (relative == FIRST_EVENT) action[c] = SEND_NDF;
+          else if (relative == EARLY_EVENT) action[c] = SEND_EARLY;
         end
-        5: if (relative < 9) action[c] = 5;
-        6: begin
-          if (relative == 0) action[c] = 1;
-          else if (relative == 4) action[c] = 2;
+        PATH_AIS: begin
+          if (relative >= AIS_FIRST && relative <= AIS_LAST) action[c] = SEND_AIS;
+          else if (relative == AIS_LAST + 1) action[c] = SEND_NDF;
         end
-        7: if (relative == 0) action[c] = 6;
-        default: action[c] = 0;
+        LOSS_OF_POINTER: if (relative >= INVALID_FIRST) action[c] = SEND_INVALID;
+        OPPOSITE: begin
+          if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
+          else if (relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
+        end
+        POINTER_JUMP: if (relative == FIRST_EVENT) action[c] = SEND_JUMP;
+        default: ;
       endcase
     end
-    ais_span[c] = 0;
+    expect_ais[c] = expected_state(c, frame_number) > 0;
     case (action[c])
-      1: begin
+      SEND_INCREMENT: begin
         pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c]) ^ 10'h2AA};
         pointer[c] = (pointer[c] + 1) % 783;
         expected_increments[c]++;
       end
-      2: begin
+      SEND_DECREMENT: begin
         pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c]) ^ 10'h155};
         pointer[c] = (pointer[c] + 782) % 783;
         expected_decrements[c]++;
       end
-      3: begin
+      // The NDF flag is decoded with one bit in error, so the NDF scenario sends 1101.
+      SEND_NDF: begin
         pointer[c] = (pointer[c] + 391) % 783;
-        pointer_word[c] = {4'b1001, 2'b10, 10'(pointer[c])};
-        if (kind == 3) expected_ndf[c]++;
+        pointer_word[c] = {(scenario_of(c) == NEW_DATA_FLAG) ? 4'b1101 : 4'b1001, 2'b10, 10'(pointer[c])};
+        expected_ndf[c]++;
       end
-      4: begin
-        pointer_word[c] = 16'hFFFF;
-        ais_span[c] = 1;
-        expected_defect[c] = 1;
-      end
-      5: begin
-        pointer_word[c] = {4'b0110, 2'b01, 10'(pointer[c])};
-        expected_defect[c] = 1;
-      end
-      6: begin
-        pointer[c] = (pointer[c] + 200) % 783;
+      // An increment two frames after an NDF breaks the three-normal-frame rule. It must be
+      // ignored, so the data is not shifted.
+      SEND_EARLY: pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c]) ^ 10'h2AA};
+      SEND_AIS: pointer_word[c] = 16'hFFFF;
+      SEND_INVALID: pointer_word[c] = {4'b0110, 2'b01, 10'(pointer[c])};
+      SEND_JUMP: begin
+        pointer[c] = jump_target(pointer[c]);
         pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c])};
       end
-      default: pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c])};
+      // The last normal pointer before the first increment has the flag 0111, which still counts
+      // as normal, or the increment is refused.
+      default: begin
+        if (scenario_of(c) == INCREMENTS && relative == FIRST_EVENT - 1) pointer_word[c] = {4'b0111, 2'b10, 10'(pointer[c])};
+        else pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c])};
+      end
     endcase
   endfunction
 
-  function automatic logic [7:0] frame_byte(int index);
-    int row;
-    int column;
-    int slot;
-    int c;
-    int position;
-    row = index / ROW_BYTES;
-    column = index % ROW_BYTES;
-    slot = column / 256;
-    c = column % 256;
-
+  function automatic logic [7:0] frame_byte();
     // section overhead
     if (slot < 9 && row != 3) begin
       if (row == 0 && column < 768) return corrupt_framing ? 8'h00 : 8'hF6;
@@ -142,25 +224,24 @@ module stm_source #(
     if (row == 3 && slot < 9) begin
       case (slot)
         0: begin
-          decide(c);
-          return pointer_word[c][15:8];
+          decide(channel);
+          return pointer_word[channel][15:8];
         end
-        1, 2: return ais_span[c] ? 8'hFF : 8'h93;
-        3: return pointer_word[c][7:0];
+        1, 2: return action[channel] == SEND_AIS ? 8'hFF : 8'h93;
+        3: return pointer_word[channel][7:0];
         4, 5: return 8'hFF;
         default: begin
-          if (ais_span[c]) return 8'hFF;
-          if (action[c] == 2) return content(c, wrap(slot - 9 - 3 * pointer[c], 2349));
+          if (action[channel] == SEND_AIS) return 8'hFF;
+          if (action[channel] == SEND_DECREMENT) return content(channel, wrap(slot - 9 - 3 * pointer[channel], 2349));
           return 8'h00;
         end
       endcase
     end
 
     // payload
-    if (ais_span[c]) return 8'hFF;
-    position = ((row + 6) % 9) * 261 + (slot - 9);
-    if (row == 3 && action[c] == 1 && slot < 12) return 8'h00;
-    return content(c, wrap(position - 3 * pointer[c], 2349));
+    if (action[channel] == SEND_AIS) return 8'hFF;
+    if (row == 3 && action[channel] == SEND_INCREMENT && slot < 12) return 8'h00;
+    return content(channel, wrap(((row + 6) % 9) * 261 + slot - 9 - 3 * pointer[channel], 2349));
   endfunction
 
   function automatic logic [7:0] scramble_byte();
@@ -172,44 +253,72 @@ module stm_source #(
     return result;
   endfunction
 
-  function automatic logic [7:0] next_byte(output bit frame_start);
+  function automatic logic [7:0] next_byte();
     logic [7:0] value;
-    frame_start = 0;
     if (frame_number < 0) begin
       value = 8'h00;
     end else begin
-      value = frame_byte(byte_index);
+      value = frame_byte();
       if (byte_index == 2304) scrambler = 7'h7F;
       if (byte_index >= 2304) value = value ^ scramble_byte();
     end
+    if (row == 3 && column == 1536 && frame_number >= 0 && frame_number < 64) h3_cycle[frame_number] = cycle;
     byte_index++;
+    channel++;
+    column++;
+    if (channel == 256) begin
+      channel = 0;
+      slot++;
+    end
+    if (column == ROW_BYTES) begin
+      column = 0;
+      slot = 0;
+      row++;
+    end
     if (byte_index == FRAME_BYTES) begin
       byte_index = 0;
+      row = 0;
       frame_number++;
     end
-    if (byte_index == 0) frame_start = 1;
     return value;
   endfunction
 
-  // drive on the falling edge
+  // Word pacing. The frame before the first written one only trains the aligner, so it is sent in
+  // every cycle to shorten the runs. After it the words follow the phase of the client rate, evenly
+  // spread, or for the worst allowed client one word late and one word early in turn.
   always @(negedge clk) begin
     logic [32:0] next_phase;
-    bit start;
+    bit send;
     bit word_start;
     next_phase = {1'b0, phase[31:0]} + {1'b0, rate};
     phase <= next_phase;
+    ideal_words += longint'(next_phase[32]);
+    if (worst_client) begin
+      worst_timer++;
+      if (worst_timer == 997) begin
+        worst_timer = 0;
+        worst_offset = (worst_offset == 0) ? 1 : 0;
+      end
+      send = words_sent < ideal_words + longint'(worst_offset) - 1;
+    end else begin
+      send = next_phase[32];
+    end
+    if (frame_number < 1) send = 1;
     valid <= 0;
     sof <= 0;
-    if (next_phase[32] && !stop) begin
-      word_start = (byte_index == 0);
-      for (int k = 0; k < 8; k++) begin
-        data[63 - 8 * k -: 8] <= next_byte(start);
-        if (k < 7 && start) word_start = 1;
-      end
+    if (send && !stop) begin
+      word_start = (byte_index == 0) || (byte_index > FRAME_BYTES - 8);
+      for (int k = 0; k < 8; k++) data[63 - 8 * k -: 8] <= next_byte();
       valid <= 1;
-      sof <= word_start && frame_number >= 0;
+      // The frame hint is held low on port 3 and marks the wrong word on port 2, because the port
+      // must not depend on it.
+      if (PORT == 3) sof <= 0;
+      else if (PORT == 2) sof <= previous_start;
+      else sof <= word_start && frame_number >= 0;
+      previous_start = word_start && frame_number >= 0;
       words_sent++;
     end
+    if (stop || frame_number < 1) ideal_words = words_sent;
   end
 
 endmodule
