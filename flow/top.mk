@@ -45,7 +45,7 @@ PORT_VIEW_SOURCE := $(if $(PORT_STAGE),$(PORT_STAGE),$(PORT_OUT)/synth.v)
 TOP_VIEWS := $(TOP_OUT)/views
 TOP_VIEW_STAMP := $(call top_stamp,views,$(PORT_VIEW_SOURCE) constraints/mapper_port.sdc flow/top_views.tcl flow/top_setup.tcl)
 views-top: $(TOP_VIEWS)/mapper_port.lef
-$(TOP_VIEWS)/mapper_port.lef: $(TOP_VIEW_STAMP) $(PORT_VIEW_SOURCE) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_LIBS)
+$(TOP_VIEWS)/mapper_port.lef: $(TOP_VIEW_STAMP) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_LIBS)
 	@mkdir -p $(TOP_VIEWS) $(TOP_OUT)/logs $(TOP_OUT)/reports
 	for corner in SS FF TT; do \
 	  TOP_PORT_SOURCE=$(PORT_VIEW_SOURCE) TOP_CORNER=$$corner \
@@ -53,7 +53,7 @@ $(TOP_VIEWS)/mapper_port.lef: $(TOP_VIEW_STAMP) $(PORT_VIEW_SOURCE) $(TOP_SS_LIB
 	done
 
 # Floorplan, power grid and placement
-TOP_FLOORPLAN_STAMP := $(call top_stamp,floorplan,flow/top_floorplan.tcl flow/top_setup.tcl constraints/mapper_top.sdc)
+TOP_FLOORPLAN_STAMP := $(call top_stamp,floorplan,flow/top_floorplan.tcl flow/top_setup.tcl)
 floorplan-top: $(TOP_OUT)/floorplan.odb
 $(TOP_OUT)/floorplan.odb: $(TOP_FLOORPLAN_STAMP) $(TOP_OUT)/synth.v $(TOP_VIEWS)/mapper_port.lef
 	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/floorplan.log flow/top_floorplan.tcl

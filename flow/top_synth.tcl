@@ -19,6 +19,10 @@ read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --blackboxed-module
   --top $top {*}$::env(TOP_RTL)
 hierarchy -check -top $top
 synth -top $top -run :fine
+
+# Each port's counter logic keeps its module through mapping, so that its
+# cells carry the instance name and the floorplan can size its region.
+setattr -mod -set keep_hierarchy 1 pm_port_banks*
 synth -top $top -flatten -noabc -run coarse:fine
 synth -top $top -noabc -run fine:check
 opt -purge
@@ -56,6 +60,8 @@ tee -o $out/reports/synth_check.txt check
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
 
 # Counts of the top's own cells
+setattr -mod -unset keep_hierarchy *
+flatten
 tee -q -o $out/reports/synth_stat.txt stat {*}$liberty_args
 
 proc count {selection} {

@@ -16,9 +16,9 @@ sdc = ["constraints/mapper_top.sdc"]
 
 [[macro]]
 name = "mapper_port"
-lef = "build/mapper_port/views/mapper_port.lef"
+lef = "build/mapper_top/views/mapper_port.lef"
 gds = "build/mapper_port/final.gds"
-lib = { slow = "build/mapper_port/views/mapper_port_SS.lib", fast = "build/mapper_port/views/mapper_port_FF.lib", typical = "build/mapper_port/views/mapper_port_TT.lib" }
+lib = { slow = "build/mapper_top/views/mapper_port_SS.lib", fast = "build/mapper_top/views/mapper_port_FF.lib", typical = "build/mapper_top/views/mapper_port_TT.lib" }
 
 [[macro]]
 name = "fakeram_32x46"

@@ -1,0 +1,172 @@
+# mapper_top placement of the top's own cells, and the first look at timing and congestion
+source flow/top_setup.tcl
+
+foreach lib $::env(TOP_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_liberty $views/mapper_port_$corner.lib
+read_db $out/pdn.odb
+
+# Scan flops, before placement so that the placer sees their size
+source flow/scan_swap.tcl
+global_connect
+
+read_sdc constraints/mapper_top.sdc
+# The flow leaves the scan enable free, because the electrical repair skips
+# nets that case analysis holds and its 5,800 loads need a tree. The
+# sign-off modes hold it.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops > $out/reports/place_check_setup.txt
+
+# Pin registers
+# The first client stage, the line request registers and the last line stage
+# stand next to their pins, because only the port budget's remainder is left
+# for the wire. The placer would put them anywhere between pin and partition,
+# where every position has the same wire length, so they are held at the
+# edge through global placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The flop that an input drives, directly or through one gate (the reset of
+# a control bit), with that gate
+proc input_register {net depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        return [list $inst]
+      }
+    } elseif {$depth > 0 && [output_net $inst] ne "NULL"} {
+      set behind [input_register [output_net $inst] [expr {$depth - 1}]]
+      if {[llength $behind]} {
+        return [concat $inst $behind]
+      }
+    }
+  }
+  return {}
+}
+
+# The flop that drives an output, directly or through two gates (the
+# inverter of a QN flop and the reset of a control bit), with those gates
+proc output_register {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      return [list $inst]
+    }
+    if {$depth == 0} {
+      return {}
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set behind [output_register [$input getNet] [expr {$depth - 1}]]
+        if {[llength $behind]} {
+          return [concat $inst $behind]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc pin_registers {bterm} {
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [input_register [$bterm getNet] 1]
+  }
+  return [output_register [$bterm getNet] 2]
+}
+
+set held {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(client\d|line\d|line_req)} [$bterm getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst [pin_registers $bterm] {
+    set width [[$inst getMaster] getWidth]
+    if {[$box xMin] <= [$die xMin]} {
+      set x [expr {[$die xMin] + $dbu}]
+    } else {
+      set x [expr {[$die xMax] - $dbu - $width}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "pin registers held at the edge: [llength $held]"
+
+# Global placement
+# The top's own logic fills a few percent of the free area, so the target
+# density only bounds local clusters next to the pins and partitions.
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_placement -timing_driven -skip_io -density 0.60
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+write_db $out/global_place.odb
+
+# Port buffers
+# Each switching port gets a buffer at its pin. The port buffering skips
+# inputs held by case analysis, so the scan enable and test mode get theirs
+# explicitly.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach name {scan_en test_mode} {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# Electrical and timing repair, then legal placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/placed.odb
+
+# Timing at the slow corner, in the func mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set timing [open $out/reports/place_timing.txt w]
+puts $timing [format "setup_wns_ps        %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $timing [format "setup_tns_ps        %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $timing [format "hold_wns_ps         %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $timing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $out/reports/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.txt
+tee -quiet -file $out/reports/place_cells.txt {report_cell_usage}
+
+# Global route for the congestion map
+set_global_routing_layer_adjustment M2-M7 0.25
+tee -file $out/reports/global_route.txt \
+  {global_route -allow_congestion -verbose -congestion_report_file $out/reports/congestion.rpt}
+write_db $out/global_route.odb

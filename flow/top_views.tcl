@@ -1,0 +1,121 @@
+# Abstract and timing model of mapper_port for the top, one corner a session
+source flow/top_setup.tcl
+set source $::env(TOP_PORT_SOURCE)
+
+foreach lib $::env(PORT_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+if {[file extension $source] eq ".odb"} {
+  read_db $source
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(PORT_MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $source
+  link_design mapper_port
+}
+
+# The views leave out the SDC's port drivers, because write_timing_model
+# would count the clock port's driver into every arc.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc constraints/mapper_port.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Interim outline
+# Before the partition has a floorplan, its outline comes from the netlist as
+# the partition's floorplan will size it: cells (flops as their scan twins)
+# and macros at 52% utilization, width to height 1 to 1.6, with pins on the
+# planned edges.
+if {[file extension $source] ne ".odb"} {
+  set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+  set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match DFFHQN* [$master getName]]} {
+      set area [expr {$area + $scan_area}]
+    } else {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set grid 2.16
+  set margin 2.16
+  set core_width [expr {$grid * round(sqrt($area / 0.52 / 1.6) / $grid)}]
+  set core_height [expr {$grid * round($core_width * 1.6 / $grid)}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $platform/openRoad/make_tracks.tcl
+
+  set west {}
+  set east {}
+  set south {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match client* $name]} {
+      lappend west $name
+    } elseif {[string match line* $name] || [string match odu* $name]} {
+      lappend east $name
+    } else {
+      lappend south $name
+    }
+  }
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -pin_names $south -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+
+  # Supply pins: a VDD and VSS pair of M5 straps every 5.4 um, as in the
+  # partition's grid
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set strap [expr {round(0.12 * $dbu)}]
+  set pitch [expr {round(5.4 * $dbu)}]
+  set core [$block getCoreArea]
+  foreach {name type offset} {VDD POWER 0.6 VSS GROUND 3.3} {
+    set net [odb::dbNet_create $block $name]
+    $net setSpecial
+    $net setSigType $type
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
+    for {set x [expr {[$core xMin] + round($offset * $dbu)}]} {$x + $strap < [$core xMax]} {incr x $pitch} {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m5 $x [$core yMin] [expr {$x + $strap}] [$core yMax]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# Partition routing
+# The partition routes M1 to M5 everywhere, so the abstract blocks all five
+# layers over the whole outline, whatever the stage it is written from.
+set die [$block getDieArea]
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
+if {[file tail $source] eq "placed.odb"} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name mapper_port_$corner -cell_name mapper_port $views/mapper_port_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/mapper_port.lef
+  set report [open $out/reports/views.txt w]
+  puts $report "source              $source"
+  puts $report [format "outline_um          %.3f x %.3f" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  close $report
+}
