@@ -11,3 +11,16 @@ all: port top
 
 include flow/port.mk
 include flow/top.mk
+
+# Pictures of the placed levels
+IMAGE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+image = echo "read_db $(1); write_def $(2:.png=.def)" | $(OPENROAD) -no_init -exit && \
+  IMAGE_DEF=$(2:.png=.def) IMAGE_LEFS="$(IMAGE_LEFS) $(3)" IMAGE_PNG=$(2) IMAGE_WIDTH=$(4) \
+  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py
+
+.PHONY: images
+images: build/mapper_port/layout.png build/mapper_top/layout.png
+build/mapper_port/layout.png: build/mapper_port/placed.odb flow/layout_image.py
+	$(call image,$<,$@,$(MACRO_LEFS),500)
+build/mapper_top/layout.png: build/mapper_top/placed.odb flow/layout_image.py
+	$(call image,$<,$@,$(PLATFORM)/lef/fakeram_256x64.lef build/mapper_top/views/mapper_port.lef,900)
