@@ -6,6 +6,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 THREADS := 4
 
+.DELETE_ON_ERROR:
 .PHONY: all port top
 all: port top
 

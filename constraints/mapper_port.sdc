@@ -100,14 +100,17 @@ set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # Asynchronous resets
 # core_rst_n is asynchronous at the pin and enters the core domain through its
-# reset synchronizer (or, in shift mode, its bypass), so we bound the delay
-# and leave hold out.
-set_max_delay [expr {$mode eq "func" ? $core_period : $core_half}] -from [get_ports core_rst_n]
-# core_rst_n has no clock at the pin, so it has no hold relation.
+# reset synchronizer (or, in shift mode, its bypass). It is given its clock's
+# input delay so that its paths are timed, and a bound of one period (half in
+# shift mode) without clock latency.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_max_delay [expr {$mode eq "func" ? $core_period : $core_half}] -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n is asynchronous at the pin, so it has no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n likewise enters the ring domain through its own synchronizer.
-set_max_delay [expr {$mode eq "func" ? $ring_period : $ring_half}] -from [get_ports ring_rst_n]
-# ring_rst_n has no clock at the pin, so it has no hold relation.
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+set_max_delay [expr {$mode eq "func" ? $ring_period : $ring_half}] -ignore_clock_latency -from [get_ports ring_rst_n]
+# ring_rst_n is asynchronous at the pin, so it has no hold relation.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock domain crossings

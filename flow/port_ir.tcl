@@ -1,5 +1,8 @@
 # Static IR drop of mapper_port, fed only where the top's via stacks land
 source flow/port_setup.tcl
+foreach lib [concat $::env(PORT_SS_LIBS) $::env(PORT_MACRO_LIBS)] {
+  read_liberty $lib
+}
 set stage $::env(PORT_IR_STAGE)
 read_db $out/$stage.odb
 read_sdc constraints/mapper_port.sdc

@@ -1,5 +1,6 @@
 # mapper_port power grid: M1 and M2 followpins, M5 straps, M4 to M5 at the macros
 source flow/port_setup.tcl
+source flow/port_checks.tcl
 read_db $out/floorplan.odb
 
 set block [ord::get_db_block]
@@ -83,8 +84,6 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+check_supplies
 
 write_db $out/pdn.odb

@@ -1,30 +1,43 @@
-# mapper_port placement, scan insertion and the first look at timing and congestion
+# mapper_port scan chains, repair, legal placement and timing at the slow corner
 source flow/port_setup.tcl
-read_db $out/pdn.odb
-
-# Scan flops, before placement so that the placer sees their size
-source flow/scan_swap.tcl
-global_connect
-
-read_sdc constraints/mapper_port.sdc
+source flow/port_checks.tcl
+foreach lib [concat $::env(PORT_SS_LIBS) $::env(PORT_MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $out/global_place.odb
+read_constraints $::env(PORT_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
-
-# Global placement
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* ICG* SDF*}
 set_routing_layers -signal M2-M5 -clock M2-M5
-global_placement -timing_driven -skip_io -density 0.60
-write_db $out/global_place.odb
 
 # Scan chains
 source flow/scan_stitch.tcl
 global_connect
+check_constrained $out/reports/place_constrained.txt
 
 # Electrical repair and legal placement
+# scan_en and test_mode are held by case analysis in the functional mode, so
+# repair_design would leave their nets unbuffered (scan_en reaches every
+# flop). They are freed for the repair and held again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# Setup repair on the worst 5% of failing endpoints by buffer removal,
+# sizing and pin swaps only. Rebuffering took hours on this netlist, and
+# threshold swaps are left out to hold the SLVT share.
+estimate_parasitics -placement
+report_tns > $out/reports/place_before_repair.txt
+report_wns >> $out/reports/place_before_repair.txt
+repair_timing -setup -repair_tns 5 -skip_last_gasp -sequence "unbuffer,sizeup,swap"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+global_connect
+check_supplies
 write_db $out/placed.odb
 
 # Timing at the slow corner
@@ -36,9 +49,49 @@ puts $timing [format "hold_wns_ps         %.1f" [sta::time_sta_ui [sta::worst_sl
 close $timing
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 > $out/reports/place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.txt
-report_cell_usage > $out/reports/place_cells.txt
 
-# Global route for the congestion map
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -allow_congestion -congestion_report_file $out/reports/congestion.rpt
+# Worst paths by unit
+# Each of the 5,000 worst endpoints counts once, under the units of its
+# startpoint and endpoint (lanes merged), with its slack. Stages are half
+# the pins on the worst path.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_[a-z]+)/g_lane} $name -> unit]} {
+    return "$unit lane"
+  }
+  if {[regexp {^(u_[a-z]+)/} $name -> unit]} {
+    return $unit
+  }
+  if {[string first / $name] < 0} {
+    return port
+  }
+  return mapper_port
+}
+set groups [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set end [[$path_end vertex] pin]
+  set key [list [unit_of $start] [unit_of $end]]
+  if {![dict exists $groups $key]} {
+    set cells [expr {[llength [$path pins]] / 2}]
+    dict set groups $key [list 0 0 $slack [get_full_name $start] [get_full_name $end] $cells]
+  }
+  if {$slack < 0} {
+    lassign [dict get $groups $key] count total worst start_name end_name cells
+    dict set groups $key [list [incr count] [expr {$total + $slack}] $worst $start_name $end_name $cells]
+  }
+}
+set file [open $out/reports/place_paths_by_unit.txt w]
+puts $file [format "%-22s %-22s %9s %10s %11s %6s  %s" from to failing tns_ps worst_ps stages "worst path"]
+foreach key [lsort -command {apply {{a b} {expr {[lindex [dict get $::groups $a] 2] < [lindex [dict get $::groups $b] 2] ? -1 : 1}}}} [dict keys $groups]] {
+  lassign [dict get $groups $key] count total worst start_name end_name cells
+  puts $file [format "%-22s %-22s %9d %10.1f %11.1f %6d  %s -> %s" {*}$key $count $total $worst $cells $start_name $end_name]
+}
+close $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.txt
+utl::redirectFileBegin $out/reports/place_cells.txt
+report_cell_usage
+report_design_area
+utl::redirectFileEnd

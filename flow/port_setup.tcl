@@ -3,6 +3,3 @@ set platform $::env(PLATFORM)
 set out $::env(PORT_OUT)
 set_thread_count $::env(THREADS)
 
-foreach lib [concat $::env(PORT_SS_LIBS) $::env(PORT_MACRO_LIBS)] {
-  read_liberty $lib
-}

@@ -18,7 +18,12 @@ synth -top $top -run :fine
 
 # Each byte lane keeps its own module, so that equal registers of different
 # lanes are not merged into one flop that fans out across the partition.
+# The units keep theirs too, so that placement and path reports can find
+# their cells by name.
 setattr -mod -set keep_hierarchy 1 *_lane
+foreach unit {port_aligner pointer_interpreter elastic_store pointer_generator amp_mapper event_report ring_segment} {
+  setattr -mod -set keep_hierarchy 1 $unit*
+}
 synth -top $top -flatten -noabc -run coarse:fine
 synth -top $top -noabc -run fine:check
 opt -purge
@@ -58,7 +63,7 @@ flatten
 tee -q -o $out/reports/synth_stat.txt stat {*}$liberty_args
 
 proc count {selection} {
-  regexp {(\d+) objects} [tee -q -s result.string select -count $selection] -> number
+  regexp {(\d+) objects} [tee -q -s result.string select -count {*}$selection] -> number
   return $number
 }
 set cells [count {t:*_ASAP7_75t_*}]
