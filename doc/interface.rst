@@ -199,7 +199,7 @@ The top gives every `client<p>_*` path the same number of flop stages and every 
 Client side
 -----------
 
-The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. Over any window of `n` cycles the number of valid words lies within `r n - d` and `r n + d`, where `r` is the long-term rate, at most 0.65, and the tolerated deviation `d` depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 3 words at depth 16. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
+The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. The number of valid words received up to any cycle `t` stays within `d` words of an even schedule `r t + c`, where `r` is the long-term rate, at most 0.65, `c` is a fixed phase, and the tolerated deviation `d` depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 3 words at depth 16. For example, a client that alternates every thousand cycles between an even schedule and one word behind it keeps within `d = 1`. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
 
 The aligner searches for the 768 A1 (0xF6) and 768 A2 (0x28) bytes at all eight byte offsets of the word. It declares in-frame after two consecutive frames with the framing pattern at the expected place, and out-of-frame after four consecutive frames without it. The framing pattern checked is the last 8 A1 bytes followed by the first 8 A2 bytes. Out-of-frame is also declared when `client_valid` stays low for 64 consecutive cycles, which is far beyond the spread bound above, because otherwise a client that stops would freeze the read side (see Loss of frame).
 
@@ -271,7 +271,7 @@ A channel in AIS or LOP, or every channel while `force_au_ais` is set or the por
 Line side
 ---------
 
-`line_req` comes in ODU3 timing, about 62.7% of cycles. Like `client_valid`, it is spread evenly: over any window of `n` cycles the number of requests lies within `r n - 1` and `r n + 1`, where `r` is the long-term request rate. A request with `line_req_sof` asks for the first word of an OPU3 frame, and `line_req_mfas` gives that frame's MFAS. The framer issues exactly 1,905 requests per OPU3 frame. Each request is answered by one word on every port exactly 8 cycles after the cycle in which `line_req` is sampled at the top (4 of those cycles are inside the partition, from `odu_req` to `line_data`). The answer to a request with `line_req_sof` has `line<p>_sof` set. `line<p>_valid` is low in every cycle that answers no request.
+`line_req` comes in ODU3 timing, about 62.7% of cycles. Like `client_valid`, it is spread evenly: the number of requests up to any cycle stays within one request of an even schedule at the long-term request rate. A request with `line_req_sof` asks for the first word of an OPU3 frame, and `line_req_mfas` gives that frame's MFAS. The framer issues exactly 1,905 requests per OPU3 frame. Each request is answered by one word on every port exactly 8 cycles after the cycle in which `line_req` is sampled at the top (4 of those cycles are inside the partition, from `odu_req` to `line_data`). The answer to a request with `line_req_sof` has `line<p>_sof` set. After a core reset the port places client data only from the first OPU3 frame that starts after the configuration reload, so the words that answer earlier requests carry no client data. `line<p>_valid` is low in every cycle that answers no request.
 
 An OPU3 frame is sent as 4 rows of 3,810 bytes (columns 15 to 3824), row after row, packed eight bytes to a word, so 1,905 words a frame. The mapping is asynchronous CBR40G per G.709:
 

@@ -36,6 +36,8 @@ stamp = $(shell flow/stamp.sh $(PORT_OUT)/stamps/$(1) $(2))
 
 # Synthesis
 SYNTH_STAMP := $(call stamp,synth,$(PORT_RTL) flow/port_synth.tcl $(notdir $(SS_LIBS) $(MACRO_LIBS)))
+port: place-port
+
 synth-port: $(PORT_OUT)/synth.v
 $(PORT_OUT)/synth.v: $(SYNTH_STAMP) $(SS_LIBS)
 	@mkdir -p $(PORT_OUT)/reports $(PORT_OUT)/logs

@@ -95,6 +95,7 @@ module line_check #(
   int mismatch_age [256];
   bit need_ndf [256];
   logic [7:0] h1_byte [256];
+  logic [15:0] y_bytes [256];
 
   function automatic int scenario_of(int c);
     return (c + c / 8 + PORT) % 8;
@@ -344,8 +345,13 @@ module line_check #(
         3: begin
           case (slot)
             0: h1_byte[channel] = value;
-            1, 2: if (value != 8'h93 && !(value == 8'hFF && h1_byte[channel] == 8'hFF)) frame_fail($sformatf("channel %0d: Y byte %h", channel, value));
-            3: take_pointer(channel, {h1_byte[channel], value});
+            1, 2: y_bytes[channel] = {y_bytes[channel][7:0], value};
+            // AU-AIS covers the Y bytes as well
+            3: begin
+              take_pointer(channel, {h1_byte[channel], value});
+              if (out_ais[channel] && y_bytes[channel] != 16'hFFFF) frame_fail($sformatf("channel %0d: Y bytes %h in AU-AIS", channel, y_bytes[channel]));
+              if (!out_ais[channel] && y_bytes[channel] != 16'h9393) frame_fail($sformatf("channel %0d: Y bytes %h", channel, y_bytes[channel]));
+            end
             4, 5: if (value != 8'hFF) frame_fail($sformatf("channel %0d: pointer all-ones byte %h", channel, value));
             default: begin
               if (out_ais[channel] && value != 8'hFF) frame_fail($sformatf("channel %0d: AU-AIS H3 %h", channel, value));
@@ -471,6 +477,19 @@ module line_check #(
       end
     end
     force_ais_seen <= force_ais;
+  end
+
+  // Out of frame every channel sends AU-AIS, and it restarts with an NDF-enabled pointer, whether or
+  // not the outgoing frame moves when the port is in frame again.
+  logic free_run_seen = 0;
+  always @(posedge clk) begin
+    if (free_run && !free_run_seen) begin
+      for (int c = 0; c < 256; c++) begin
+        need_ndf[c] = 1;
+        ndf_count[c] = 0;
+      end
+    end
+    free_run_seen <= free_run;
   end
 
   // outputs are judged once the reset has reached them

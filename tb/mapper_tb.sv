@@ -26,6 +26,22 @@ module mapper_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // Reset of each domain as its two-stage synchronizer gives it: the flops take the reset from the
+  // third edge after the pin falls to the second after it rises, so outputs sampled at the next edge
+  // hold reset values.
+  logic [1:0] core_sync = '0;
+  logic [1:0] ring_sync = '0;
+  logic core_domain_reset = 1;
+  logic ring_domain_reset = 1;
+  always @(posedge core_clk) begin
+    core_sync <= {core_sync[0], core_rst_n};
+    core_domain_reset <= !core_sync[1];
+  end
+  always @(posedge ring_clk) begin
+    ring_sync <= {ring_sync[0], ring_rst_n};
+    ring_domain_reset <= !ring_sync[1];
+  end
+
   // client and line ports
   logic [63:0] client_data [4];
   logic client_valid [4];
@@ -44,6 +60,7 @@ module mapper_tb;
   logic [31:0] client_rate;
   logic [31:0] line_rate;
   logic worst_client [4] = '{0, 1, 0, 1};
+  int deviation = 2;
   logic stop [4] = '{1, 1, 1, 1};
   logic corrupt [4] = '{0, 0, 0, 0};
   int base_frame [4] = '{-1, -1, -1, -1};
@@ -108,6 +125,7 @@ module mapper_tb;
       .stop(stop[p]),
       .corrupt_framing(corrupt[p]),
       .worst_client(worst_client[p]),
+      .deviation(deviation),
       .base_frame(base_frame[p]),
       .cycle(cycle),
       .data(client_data[p]),
@@ -125,7 +143,7 @@ module mapper_tb;
       .line_valid(line_valid[p]),
       .line_sof(line_sof[p]),
       .strict(strict),
-      .in_reset(!core_rst_n),
+      .in_reset(core_domain_reset),
       .idle_request(idle_request),
       .relock_allowed(relock_allowed[p]),
       .free_run(free_run[p]),
@@ -148,7 +166,10 @@ module mapper_tb;
     line_rate = 32'(longint'(line_words * 4294967296.0));
     // Ports 1 and 3 have the worst client that the interface allows, the others an even one. +client=even
     // and +client=worst set all four ports, and the jitter run takes the worst client on all of them
-    // unless it is told otherwise.
+    // unless it is told otherwise. At the default BUFFER_DEPTH of 8 a client may run up to 1 word off an
+    // even schedule, which the worst client does by alternating between on time and 1 word late
+    // (+deviation=2). +deviation=N sets another bound (4 for depth 16).
+    void'($value$plusargs("deviation=%d", deviation));
     if ($test$plusargs("client=worst") || ($test$plusargs("test=jitter") && !$test$plusargs("client=even"))) worst_client = '{1, 1, 1, 1};
     else if ($test$plusargs("client=even")) worst_client = '{0, 0, 0, 0};
   end
@@ -172,6 +193,30 @@ module mapper_tb;
       request_index <= (request_index == 1904) ? 0 : request_index + 1;
     end
   end
+
+  // whether the request driven the given number of falling edges after this one is set
+  function automatic bit request_ahead(int steps);
+    logic [32:0] next_phase;
+    next_phase = {1'b0, line_phase[31:0]};
+    for (int i = 0; i < steps; i++) next_phase = {1'b0, next_phase[31:0]} + {1'b0, line_rate};
+    return next_phase[32];
+  endfunction
+
+  // falling edges from this one to the one that drives the next request with line_req_sof
+  function automatic int sof_steps();
+    logic [32:0] next_phase;
+    int index;
+    next_phase = {1'b0, line_phase[31:0]};
+    index = request_index;
+    for (int step = 1; step < 4000; step++) begin
+      next_phase = {1'b0, next_phase[31:0]} + {1'b0, line_rate};
+      if (next_phase[32]) begin
+        if (index == 0) return step;
+        index = (index == 1904) ? 0 : index + 1;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic void fail(string text);
     errors++;
@@ -219,7 +264,7 @@ module mapper_tb;
   endfunction
 
   always @(posedge ring_clk) begin
-    if (cycle > 20 && !ring_rst_n && (ring_out_sync || ring_out_data != 0)) fail("ring output active during ring reset");
+    if (cycle > 20 && ring_domain_reset && (ring_out_sync || ring_out_data != 0)) fail("ring output active during ring reset");
     if (ring_out_sync) out_byte = 0;
     if (out_byte < 8) begin
       out_frame[out_byte] = ring_out_data;
@@ -696,7 +741,6 @@ module mapper_tb;
 
   // forced AU-AIS, then framing lost for four frames and found again
   task automatic framing_loss(int p);
-    int locks_before;
     wait_frame(p, base_frame[p] + 2);
     states_checked[p] = 0;
     expect_write(p + 1, GEN_CTRL, 32'h0000_0100, STATUS_OK);
@@ -715,14 +759,13 @@ module mapper_tb;
     wait_frame(p, base_frame[p] + 7);
     corrupt[p] = 0;
     core_cycles(60000);
-    locks_before = check_locks(p);
 
-    // in frame at the confirming pattern, which opens frame base + 8
+    // In frame at the confirming pattern, which opens frame base + 8. The client kept its rate while
+    // the framing was lost, so the outgoing frame need not move when the read side locks again.
     wait_frame(p, base_frame[p] + 8);
     free_run[p] = 0;
     core_cycles(5000);
     relock_allowed[p] = 0;
-    if (check_locks(p) == locks_before) fail($sformatf("port %0d: no outgoing frame found within 5,000 cycles of the return to frame", p));
   endtask
 
   task automatic workload();
@@ -832,6 +875,11 @@ module mapper_tb;
     end
     if (g_port[2].u_check.free_run_frames == 0) fail("port 2: no OPU3 frame checked out of frame");
     if (g_port[3].u_check.free_run_frames == 0) fail("port 3: no OPU3 frame checked out of frame");
+    // The channels of port 2 leave LOP only about when the run ends, so port 3 alone is checked here.
+    for (int c = 0; c < 256; c++) begin
+      if (scenario_of(3, c) == 0 && (g_port[3].u_check.need_ndf[c] || g_port[3].u_check.out_pointer[c] < 0))
+        fail($sformatf("port 3 channel %0d: no NDF-enabled pointer after the return to frame", c));
+    end
   endtask
 
   // register ring: registers, errors on every byte to every hop, two-step reads, core reset
@@ -879,7 +927,7 @@ module mapper_tb;
       if (status != STATUS_SENT || value != 32'hA5A5A5A5) fail($sformatf("operation none at hop %0d changed the frame", hop));
     end
 
-    // An error in any byte poll_start any hop leaves the check wrong: the target refuses the write.
+    // An error in any byte on any hop leaves the check wrong: the target refuses the write.
     for (int hop = 0; hop <= 4; hop++) begin
       for (int error_byte = 0; error_byte < 8; error_byte++) begin
         ring_access(hop, WRITE, hop == 0 ? TICK_PERIOD : AMP_CTRL, 32'h77, error_byte, status, value);
@@ -986,15 +1034,29 @@ module mapper_tb;
     end
   endtask
 
-  // release a reset just poll_start a cycle with a client word on every port and a line request
+  // Release the core reset so that the first cycle after it, sampled at the third edge, carries a
+  // client word on every port and a line request. That request must not be answered. The port
+  // cannot place the words it answers before the next OPU3 frame start, so that start is requested
+  // 165 to 190 cycles after the first cycle, just after the reload (32 ring cycles, 160 cycles, at
+  // most), and the start of the outgoing frame that the reset restarts still shows in the words
+  // after it.
   task automatic release_core_reset();
-    forever begin
+    int steps;
+    for (int tries = 0; tries <= 20000; tries++) begin
       @(negedge core_clk);
       #0.1;
-      if (line_req && client_valid[0] && client_valid[1] && client_valid[2] && client_valid[3]) break;
+      steps = (request_index > 1750) ? sof_steps() : 0;
+      if (steps >= 2 + 165 && steps <= 2 + 190 && request_ahead(2) && g_port[0].u_source.sends_ahead(2)
+          && g_port[1].u_source.sends_ahead(2) && g_port[2].u_source.sends_ahead(2) && g_port[3].u_source.sends_ahead(2)) break;
+      if (tries == 20000) fail("no cycle found to release the core reset");
     end
     core_rst_n = 1;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    #0.1;
     idle_request = 1;
+    if (!(line_req && client_valid[0] && client_valid[1] && client_valid[2] && client_valid[3]))
+      fail("no client word or line request in the first cycle after the core reset");
     @(posedge core_clk);
     #0.1;
     idle_request = 0;
@@ -1052,14 +1114,18 @@ module mapper_tb;
         core_cycles(500);
         if (cycle > 900000) break;
       end
+      if (cycle > 900000) fail("outgoing frame not found after the core reset");
       relock_allowed = '{0, 0, 0, 0};
     end
-    wait_psi(2);
+    // every PSI since the lock was sent after the reload
+    wait_psi(1);
     expect_read(1, AMP_CTRL, STATUS_OK, 32'h50 + writes - 1);
   endtask
 
-  // ring reset alone in mid-traffic after the given number of writes to AMP_CTRL of port 1
-  task automatic ring_reset(int writes);
+  // Ring reset alone, with traffic running, after the given number of writes to AMP_CTRL of port 1. The
+  // pin rises between ring edges 0 and 1. A write whose byte 0 arrives at edge 2, the last in reset,
+  // is lost, and a read whose byte 0 arrives at edge 3, the first cycle after the reset, is answered.
+  task automatic ring_reset(int writes, bit lost_write);
     logic [7:0] frame [8];
     logic [1:0] status;
     logic [31:0] value;
@@ -1074,24 +1140,31 @@ module mapper_tb;
     repeat (10) @(negedge ring_clk);
     wait_psi(1);
 
-    // a frame whose byte 0 arrives in the first ring cycle after the reset
+    // the configuration of every port returns to its reset values
     out_queue.delete();
-    payload_type_other[1] = 8'h02;
-    build_frame(2, READ, AMP_CTRL, 0, NO_ERROR, frame);
+    for (int p = 0; p < 4; p++) payload_type_other[p] = 8'h02;
     @(negedge ring_clk);
     ring_rst_n = 1;
-    ring_in_sync = 1;
-    ring_in_data = frame[0];
-    for (int i = 1; i < 8; i++) begin
+    if (lost_write) begin
+      build_frame(2, WRITE, AMP_CTRL, 32'h5A, NO_ERROR, frame);
+      send_frame(frame);
       @(negedge ring_clk);
       ring_in_sync = 0;
-      ring_in_data = frame[i];
+      ring_in_data = 0;
+      repeat (30) @(negedge ring_clk);
+      if (out_queue.size() != 0) fail("ring frame whose byte 0 arrived in the last ring cycle of the reset was answered");
+      ring_busy = 0;
+    end else begin
+      build_frame(2, READ, AMP_CTRL, 0, NO_ERROR, frame);
+      @(negedge ring_clk);
+      send_frame(frame);
+      @(negedge ring_clk);
+      ring_in_sync = 0;
+      ring_in_data = 0;
+      take_frame(2, frame, NO_ERROR, status, value);
+      ring_busy = 0;
+      if (status != STATUS_OK || value != 32'h02) fail($sformatf("AMP_CTRL read in the first ring cycle after the reset: status %b value %h", status, value));
     end
-    @(negedge ring_clk);
-    ring_in_data = 0;
-    take_frame(2, frame, NO_ERROR, status, value);
-    ring_busy = 0;
-    if (status != STATUS_OK || value != 32'h02) fail($sformatf("AMP_CTRL read in the first ring cycle after the reset: status %b value %h", status, value));
     for (int hop = 1; hop <= 4; hop++) expect_read(hop, AMP_CTRL, STATUS_OK, 32'h02);
     core_cycles(200);
     for (int p = 0; p < 4; p++) begin
@@ -1122,19 +1195,24 @@ module mapper_tb;
     if (!in_frame) fail("port 0 not in frame");
     wait_locked();
     relock_allowed = '{0, 0, 0, 0};
-    ring_reset(1);
-    ring_reset(2);
     core_reset(1);
     core_reset(2);
 
-    // one whole free-running frame after the reset, AU-AIS on every channel
-    begin
-      longint frames_before;
-      frames_before = g_port[0].u_check.stm_frames;
-      while (g_port[0].u_check.stm_frames == frames_before && cycle < 600000) core_cycles(1000);
-      if (g_port[0].u_check.stm_frames == frames_before) fail("no whole outgoing frame after the core reset");
-      core_cycles(2000);
-    end
+    // One whole free-running frame after the reset, AU-AIS on every channel. The ring resets run
+    // meanwhile and must not disturb it. The port is in frame again only two incoming frames later.
+    fork
+      begin
+        ring_reset(1, 1);
+        ring_reset(2, 0);
+      end
+      begin
+        longint frames_before;
+        frames_before = g_port[0].u_check.stm_frames;
+        while (g_port[0].u_check.stm_frames == frames_before && cycle < 600000) core_cycles(1000);
+        if (g_port[0].u_check.stm_frames == frames_before) fail("no whole outgoing frame after the core reset");
+        core_cycles(2000);
+      end
+    join
   endtask
 
   initial begin

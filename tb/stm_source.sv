@@ -8,6 +8,7 @@ module stm_source #(
   input  logic        stop,
   input  logic        corrupt_framing,
   input  logic        worst_client,
+  input  int          deviation,
   input  int          base_frame,
   input  longint      cycle,
   output logic [63:0] data,
@@ -64,7 +65,7 @@ module stm_source #(
 
   logic [32:0] phase = '0;
   longint ideal_words = 0;
-  int worst_offset = 0;
+  bit worst_late = 1;
   int worst_timer = 0;
   bit previous_start = 0;
 
@@ -283,9 +284,43 @@ module stm_source #(
     return value;
   endfunction
 
+  // whether the word driven the given number of falling edges after this one is valid
+  function automatic bit sends_ahead(int steps);
+    logic [32:0] next_phase;
+    longint ideal;
+    longint sent;
+    bit late;
+    int timer;
+    bit send;
+    next_phase = phase;
+    ideal = ideal_words;
+    sent = words_sent;
+    late = worst_late;
+    timer = worst_timer;
+    send = 0;
+    for (int i = 0; i < steps; i++) begin
+      next_phase = {1'b0, next_phase[31:0]} + {1'b0, rate};
+      ideal += longint'(next_phase[32]);
+      if (worst_client) begin
+        timer++;
+        if (timer == 997) begin
+          timer = 0;
+          late = !late;
+        end
+        send = sent < ideal - (late ? longint'(deviation - 1) : 0);
+      end else begin
+        send = next_phase[32];
+      end
+      if (frame_number < 1) send = 1;
+      if (send) sent++;
+    end
+    return send && !stop;
+  endfunction
+
   // Word pacing. The frame before the first written one only trains the aligner, so it is sent in
   // every cycle to shorten the runs. After it the words follow the phase of the client rate, evenly
-  // spread, or for the worst allowed client one word late and one word early in turn.
+  // spread, or for the worst client on time and deviation - 1 words late in turn, 997 cycles each,
+  // so that the words of any window of n cycles stay within r n - deviation and r n + deviation.
   always @(negedge clk) begin
     logic [32:0] next_phase;
     bit send;
@@ -297,9 +332,9 @@ module stm_source #(
       worst_timer++;
       if (worst_timer == 997) begin
         worst_timer = 0;
-        worst_offset = (worst_offset == 0) ? 1 : 0;
+        worst_late = !worst_late;
       end
-      send = words_sent < ideal_words + longint'(worst_offset) - 1;
+      send = words_sent < ideal_words - (worst_late ? longint'(deviation - 1) : 0);
     end else begin
       send = next_phase[32];
     end
