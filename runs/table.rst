@@ -39,3 +39,23 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - 3,439
+   * - `place-1 <place-1.rst>`_
+     - mapper_port
+     - 8a7d9bc
+     - placement, global route
+     - -0.031
+     - -1.470
+     - -0.009 (SS, ideal clocks)
+     - 0
+     - \-
+     - 27,950
+   * - `ir-port-1 <ir-port-1.rst>`_
+     - mapper_port
+     - 8a7d9bc
+     - power grid, IR estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
