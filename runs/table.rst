@@ -59,3 +59,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `place-top-1 <place-top-1.rst>`_
+     - mapper_top
+     - cf8fb82
+     - placement, global route
+     - -0.025
+     - -0.124
+     - +0.012 (SS, ideal clocks)
+     - 0
+     - \-
+     - 4,217
