@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Every finding below was fixed in the plan or the interface, and the last column names the test or run that covers it. "Planned" marks a test or run that has not been run yet.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Every finding below was fixed in the plan or the interface, and the last column names the test or run that covers it. The covering column says what was run and what was not.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -16,79 +16,79 @@ The plan was reviewed against the requirements before design work started, by wo
      - With the outgoing frame timed from the ODU3, the incoming and outgoing section overhead slide past each other and a channel's fill swings 9 bytes every row. A generated increment followed within three frames by an upstream decrement needs 9 + 3 + 3 + 3 bytes, more than the 16 of the store, and the VC-4 slips.
      - high
      - The outgoing frame is through-timed from the incoming one, so the fill moves only with adjustments and the fixed 9-byte overhead dip. Delay and thresholds are derived from 9 + 3 + 3 + 1 bytes.
-     - Bench run with opposite adjustments back to back at the four-frame limit on many channels, with an assertion that no store overflows or underflows (planned). Model unit test of the same sequence.
+     - Bench run workload: opposite adjustments at the four-frame limit on channels of ports 0 and 1, checked byte by byte on the line. No fill assertion inside the RTL yet, so an overflow is seen only through the payload it corrupts. Model unit test of the same sequence.
    * - R2
      - The ring status sat in byte 0, which a one-cycle segment forwards before the address and the check have arrived. An early two-step read returned ok with stale data, a bad check was reported as done, and not ready could not be sent during a core reset.
      - high
      - The status moves to byte 7 with a 6-bit check over bytes 0 to 6. The acting segment writes byte 7 last and commits a write only on a good check.
-     - Bench cases for an early read, an unmapped address, a bad check and a core status read during core reset (planned).
+     - Bench runs ring and resets: an early two-step read, a select replaced while pending, an unmapped address, a bad check in each byte to each hop, and a core status read during core reset.
    * - R3
      - The ECO's spacing count is stepped at the incoming write-back, but adjustments are decided on the outgoing frame. With a frequency offset the windows pass each other, and setting 4 gives spacings of 3 or 5 frames.
      - high
      - Through-timing (R1) fixes the order of write-back and outgoing decision in every frame, so a count stepped at each write-back counts outgoing frames exactly.
-     - ECO bench runs at 4, 6, 8 and 16 frames with requests at the edge of the window, and the base bench at 4 frames with the same stimulus (planned).
+     - ECO bench runs at 4, 6, 8 and 16 frames with requests at the edge of the window, and the base bench at 4 frames with the same stimulus (not run yet).
    * - R4
      - B1 was inserted after the scrambler, so it left unscrambled and the far end counted a B1 error in every frame.
      - high
      - All overhead, B1 and B2 included, is inserted before the scrambler. B2 is accumulated before scrambling and B1 after it.
-     - The bench checks B1 and B2 on the line output in every run (planned). The reference model computes both the same way.
+     - The bench checks B1 and B2 on the line output in every frame of every run against its own G.707 computation. The reference model computes both the same way.
    * - R5
      - With a toggle handshake, a core reset alone after an even number of writes leaves the toggle and its copy equal, and the core runs on reset values. A ring reset alone clears the toggle and the core takes the ring's reset values as a new transfer.
      - high
      - The configuration crosses as one set through a four-phase request and acknowledge. After its reset the core requests a full reload and stays idle until it completes, and it ignores the crossing while a stretched copy of the ring reset is asserted.
-     - Bench runs of each reset alone in mid-traffic, after an odd and an even number of writes, each followed by an access in the first cycle after the reset (planned).
+     - Bench run resets: each reset alone in mid-traffic after an odd and an even number of writes, with an access in the first cycle after the reset ends and a frame lost while the ring is still in reset.
    * - R6
      - Reserved bits that read as zero leave no capture flops in the core, and ECO flops may only join the ring clock's leaves. About 18 cells per lane of count logic also puts the ECO near its 150-instance limit.
      - high
      - The base carries two reserved `GEN_CTRL` bits through the crossing into kept core capture flops. The ECO adds the two ring-clock field flops on an existing ring chain and combinational logic in eight lane copies.
-     - Synthesis of the ECO patch before RTL freeze, with added cells, new flops and their clock counted (planned).
+     - Synthesis of the ECO patch before RTL freeze, with added cells, new flops and their clock counted (not run yet).
    * - R7
      - The word buffer's fill swings about 2 words at each fixed stuff block, plus OPU3 overhead, JC and one word for the output rotator, so at `BUFFER_DEPTH` 4 the first one-word deviation of `client_valid` overflows or underflows it.
      - high
      - The plan derives the fill budget and states the `client_valid` deviation each depth tolerates. The JC decision keeps the fill centred.
-     - Bench runs at depth 4 with the smoothest allowed client and at depth 16 with the worst allowed, with an assertion on the fill (planned).
+     - Still open. Measured with a stepped client on port 0: depth 4 fails even with an even client, depth 8 tolerates 1 word and depth 16 at least 3 (plan, word buffer section). Depths below 8 are not supported. The bench has no depth-16 run yet, because it cannot change the depth.
    * - R8
      - 30,000 SDFHx1 flops need 10,935 um2, while a 100 x 160 um outline at 52% leaves 5,622 um2 for all cells. One lane's in-flight register needs 2.6 times its channel, and 1,704 macro inputs with 50 ps of hold each would take about 8,500 hold buffers.
      - high
      - The outline is derived from the first synthesis at 52% (about 150 x 240 um expected) and channel widths from the lane logic's area. Each macro's clock is taken early from its own tap.
-     - First synthesis count, placed utilization at floorplan, and hold buffer count after clock tree synthesis (planned).
+     - Runs synth-1 and place-1: the outline from the synthesized area is 184.7 x 293.0 um at 52.0%. The hold buffer count after clock tree synthesis is not measured yet.
    * - R9
      - A top strip fixed at 110 um gives an aspect ratio of 1.77:1 to 1.84:1 for partitions 128 to 148 um wide, not 1.6:1.
      - medium
      - The strip height follows the measured partition width (S = 0.9 W + 29 um).
-     - Top floorplan script and the floorplan check of the aspect ratio (planned).
+     - Run place-top-1: 785.2 x 491.7 um, 1.597 to 1, with the strip from the measured width. The floorplan check holds the aspect ratio.
    * - R10
      - An elastic bank draws 3.57 mA through one or two 0.12 um M5 straps. With via stacks every 20 um the strap drop is 12 to 25 mV (1.8% to 3.5%) against the 0.5% share, yet a partition run fed along its whole pins passes.
      - high
      - The partition's IR run is fed only at the top's via-stack sites. Straps over the macro columns are widened, and stacks are at most about 7.5 um apart along them.
-     - Partition IR run with those sources (planned).
+     - Run ir-port-1: 0.31% on VDD and 0.39% on VSS with sources only at the stack sites, an estimate at assumed logic activity.
    * - R11
      - Over a partition the SRAMs draw about 2 W/mm2 and logic brings it near 4 W/mm2. The kit's measured 1.3% at 1.6 W/mm2 with 50 um bumps scales past the top's 1.5% share.
      - medium
      - The M8 and M9 mesh and the bump pitch are sized for the measured density, with wider M9 and denser M8 over the macro columns.
-     - Top IR run on the first floorplan before routing, and the top IR in every full run (planned).
+     - Not run yet.
    * - S1
      - The PSI multiframe was counted inside the mapper, so PSI[0] could land in a frame whose MFAS is not 0 and the far end would read the wrong payload type.
      - high
      - The top takes `line_req_mfas` with `line_req_sof` and passes it to every port as `odu_mfas`. PSI[0] is sent in the frame whose MFAS is 0.
-     - Bench check of PSI against the requested MFAS, starting at a non-zero MFAS (planned). The reference model places PSI[0] from the given MFAS.
+     - Bench runs workload, ring and resets check PSI[0] against the framer's MFAS, which jumps from 2 back to 255, also after each reset alone. Model unit tests place PSI[0] from the given MFAS after a restart of the mapper's own count.
    * - S2
      - A client that stops sending words left the aligner in frame, so the read side, which advances only with incoming words, froze and the line carried no valid frame.
      - high
      - Out-of-frame is declared after 64 cycles without `client_valid`. The read side then free-runs at 1,888 words per OPU3 frame with AU-AIS on every channel.
-     - Bench case that stops the client in mid-frame and checks loss of frame, AU-AIS and the defect records (planned).
+     - Bench run workload: port 2's client stops, and the bench checks the status bits, AU-AIS on every channel, free-run frames of 1,888 words, the defect seconds and the return to frame. Model unit test of the free run.
    * - S3
      - Under the ECO's longer spacings the generator follows fewer upstream adjustments, and a channel's store can overflow or underflow with no defined outcome.
      - high
      - Overflow and underflow are detected per channel. The read pointer is recentred at the nominal fill, the next frame carries the new offset with NDF enabled, and an NDF event is reported.
-     - Bench case at spacing 16 with upstream adjustments faster than it tolerates, checking recentring and NDF (planned). Model unit test of recentring.
+     - Model unit tests of recentring in both directions. The bench cannot provoke a slip at the base spacing (329 legal upstream sequences in the model stay within the store), so the bench case waits for the ECO's spacing of 16.
    * - S4
      - A check computed once at the controller is wrong after each segment decrements the hop count, and a check rewritten by each segment hides an error made on an earlier hop.
      - medium
      - Every segment updates the CRC-6 by the CRC of its own change, which the CRC's linearity allows, so an error on any hop stays detectable.
-     - Bench cases with a corrupted byte on each hop, expecting status error and no write (planned).
+     - Bench run ring: an error in each of the 8 bytes of a frame sent to each of hops 0 to 4 is refused and leaves the register unchanged, and correct writes to every port commit. The bench injects at ring_in only, which stands for an error on an earlier hop because the check is linear. Model unit test flips every bit at each hop.
    * - S5
      - Defect seconds and the clearing of a counter bank were not defined, and clearing 256 words per port at each tick collides with updates.
      - medium
      - Counter words hold per-second fields. A channel in defect sends a defect record every frame. A bank is cleared lazily through per-channel cleared flags, each word cleared on its first update or read after the tick.
-     - Bench case across a tick with records on both sides of it and reads of both banks (planned).
+     - Bench run ring and workload: TICK_PERIOD is shortened over the ring, each completed bank is read and its defect seconds and counts are checked against the events sent. Events exactly on a tick occur only by chance.
