@@ -60,7 +60,7 @@ module mapper_tb;
   logic [31:0] client_rate;
   logic [31:0] line_rate;
   logic worst_client [4] = '{0, 1, 0, 1};
-  int deviation = 2;
+  int deviation = 3;
   logic stop [4] = '{1, 1, 1, 1};
   logic corrupt [4] = '{0, 0, 0, 0};
   int base_frame [4] = '{-1, -1, -1, -1};
@@ -166,9 +166,9 @@ module mapper_tb;
     line_rate = 32'(longint'(line_words * 4294967296.0));
     // Ports 1 and 3 have the worst client that the interface allows, the others an even one. +client=even
     // and +client=worst set all four ports, and the jitter run takes the worst client on all of them
-    // unless it is told otherwise. At the default BUFFER_DEPTH of 8 a client may run up to 1 word off an
-    // even schedule, which the worst client does by alternating between on time and 1 word late
-    // (+deviation=2). +deviation=N sets another bound (4 for depth 16).
+    // unless it is told otherwise. At the default BUFFER_DEPTH of 8 a client may run up to 1 word either
+    // side of an even schedule, which the worst client does by alternating between 1 word early and
+    // 1 word late (+deviation=3, a band of 2 words). +deviation=7 gives depth 16's 3 words.
     void'($value$plusargs("deviation=%d", deviation));
     if ($test$plusargs("client=worst") || ($test$plusargs("test=jitter") && !$test$plusargs("client=even"))) worst_client = '{1, 1, 1, 1};
     else if ($test$plusargs("client=even")) worst_client = '{0, 0, 0, 0};
