@@ -1,8 +1,9 @@
 // AMP mapper of one port: places the outgoing STM-256 into OPU3 frames in the framer's timing.
 // Each request takes the next OPU3 word, whose overhead and stuff bytes come from a table of gap
 // words and whose data bytes come from a byte window of the word buffer. The JC of each frame is
-// decided from the mean buffer fill over the frame before, which keeps the fill centred, and out of
-// frame we pace the generator's free-running read side at 1,888 words per OPU3 frame.
+// decided from the mean buffer fill over the frame before, which keeps the fill centred. Out of frame
+// we pace the generator's free-running read side at 1,888 words per OPU3 frame, and hold the fill at
+// the same centre by moving the requests that make no word.
 module amp_mapper #(
   parameter int BUFFER_DEPTH = 8
 ) (
@@ -51,10 +52,6 @@ module amp_mapper #(
   localparam logic [SUM_WIDTH-1:0]  SUM_LOW = SUM_WIDTH'(FILL_TARGET * 1905 - 952);
 
   localparam logic [10:0] LAST_WORD = 11'd1904;
-
-  // Free-run pacing: 17 of every 1,905 requests make no word
-  localparam logic [10:0] FRAME_WORDS = 11'd1905;
-  localparam logic [10:0] SKIPPED_WORDS = 11'd17;
 
   localparam logic [1:0] JC_NORMAL = 2'b00;
   localparam logic [1:0] JC_NEGATIVE = 2'b01;
@@ -431,27 +428,52 @@ module amp_mapper #(
     end
   end
 
-  // Free-run demand
-  logic [10:0] demand_phase;
-  logic [10:0] demand_phase_now;
-  logic [10:0] demand_phase_sum;
+  // Free-run demand. The read side makes one word at each of 1,888 evenly spread requests of a
+  // frame, so the fill takes the same course through a frame as with an even client in frame, and
+  // JC 00 takes exactly those words. Nothing else moves the fill then, so we steer its frame mean to
+  // the JC target by moving the phase of the skipped requests. A step of 238 moves the mean by one
+  // byte and a step of a whole frame (1,905) by one word, which we use when the mean is more than
+  // half a word off. The read side then locks again with the fill where JC holds it in frame.
+  localparam logic [SUM_WIDTH-1:0] WORD_SUM_HIGH = SUM_WIDTH'((FILL_TARGET + 4) * 1905);
+  localparam logic [SUM_WIDTH-1:0] WORD_SUM_LOW = SUM_WIDTH'((FILL_TARGET - 4) * 1905);
+  localparam int                   PHASE_WIDTH = 13;
+  localparam logic signed [PHASE_WIDTH-1:0] FRAME_PHASE = PHASE_WIDTH'(1905);
+  localparam logic signed [PHASE_WIDTH-1:0] SKIP_STEP = PHASE_WIDTH'(17);
+  localparam logic signed [PHASE_WIDTH-1:0] BYTE_STEP = PHASE_WIDTH'(238);
 
-  assign demand_phase_now = request_sof ? 11'd0 : demand_phase;
-  assign demand_phase_sum = demand_phase_now + SKIPPED_WORDS;
+  logic signed [PHASE_WIDTH-1:0] demand_phase;
+  logic signed [PHASE_WIDTH-1:0] demand_step;
+  logic signed [PHASE_WIDTH-1:0] demand_phase_sum;
+  logic                          demand_skip;
 
+  always_comb begin
+    demand_step = SKIP_STEP;
+    if (word_first && !locked_held && fill_sum_full && !priming) begin
+      if (fill_sum > WORD_SUM_HIGH) begin
+        demand_step = SKIP_STEP + FRAME_PHASE;
+      end else if (fill_sum > SUM_HIGH) begin
+        demand_step = SKIP_STEP + BYTE_STEP;
+      end else if (fill_sum < WORD_SUM_LOW) begin
+        demand_step = SKIP_STEP - FRAME_PHASE;
+      end else if (fill_sum < SUM_LOW) begin
+        demand_step = SKIP_STEP - BYTE_STEP;
+      end
+    end
+  end
+
+  assign demand_phase_sum = demand_phase + demand_step;
+  assign demand_skip = (demand_phase_sum >= FRAME_PHASE);
+
+  // A phase below zero only puts the next skip off, and one above a frame skips the next requests
   always_ff @(posedge clk) begin
     if (!running) begin
-      demand_phase <= 11'd0;
+      demand_phase <= '0;
       free_run_demand <= 1'b0;
     end else begin
       free_run_demand <= 1'b0;
       if (active) begin
-        if (demand_phase_sum >= FRAME_WORDS) begin
-          demand_phase <= demand_phase_sum - FRAME_WORDS;
-        end else begin
-          demand_phase <= demand_phase_sum;
-          free_run_demand <= !locked_held;
-        end
+        demand_phase <= demand_skip ? demand_phase_sum - FRAME_PHASE : demand_phase_sum;
+        free_run_demand <= !locked_held & !demand_skip;
       end
     end
   end

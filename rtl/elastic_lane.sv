@@ -5,22 +5,24 @@
 // a recentring from the generator after an overflow or underflow moves that channel's read pointer by
 // the multiple of three bytes that brings the fill nearest the nominal fill, so the J1 stays where a
 // pointer can reach it. A recentring at a restart or at the end of AIS sets the nominal fill exactly.
+// The lane keeps its own copy of the write stream, write-back and read index registers and of the
+// core reset, so that no single flop of the partition drives all eight lanes.
 module elastic_lane (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       resync,
 
-  input  logic       write_valid,
-  input  logic [4:0] write_index,
-  input  logic [7:0] write_byte,
-  input  logic       write_j1,
+  input  logic       stream_resync,
+  input  logic       stream_valid,
+  input  logic [4:0] stream_index,
+  input  logic [7:0] stream_byte,
+  input  logic       stream_j1,
 
-  input  logic       sample_valid,
-  input  logic [4:0] sample_index,
+  input  logic       writeback_early_valid,
+  input  logic [4:0] writeback_early_index,
   output logic [3:0] sample_fill,
   input  logic       recentre,
 
-  input  logic [4:0] read_index,
+  input  logic [4:0] read_early_index,
   input  logic       read_enable,
   output logic [7:0] read_byte,
   output logic       read_j1
@@ -33,6 +35,44 @@ module elastic_lane (
   // at the end of AIS, when the J1 position is new anyway.
   localparam logic [3:0] RANGE_LOW = 4'd3;
   localparam logic [3:0] RANGE_HIGH = 4'd9;
+
+  // Local reset, one cycle behind the port's synchronized reset. The lane has no output to a port.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Input registers
+  logic       resync;
+  logic       write_valid;
+  logic [4:0] write_index;
+  logic [7:0] write_byte;
+  logic       write_j1;
+  logic       sample_valid;
+  logic [4:0] sample_index;
+  logic [4:0] read_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      resync <= 1'b0;
+      write_valid <= 1'b0;
+      write_j1 <= 1'b0;
+      sample_valid <= 1'b0;
+    end else begin
+      resync <= stream_resync;
+      write_valid <= stream_valid;
+      write_j1 <= stream_valid & stream_j1;
+      sample_valid <= writeback_early_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index <= stream_index;
+    write_byte <= stream_byte;
+    sample_index <= writeback_early_index;
+    read_index <= read_early_index;
+  end
 
   // Per-channel pointers and tags
   logic [3:0]  write_pointers [32];
@@ -103,7 +143,7 @@ module elastic_lane (
   logic recentre_allowed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sample_valid_1 <= 1'b0;
       recentre_allowed <= 1'b0;
     end else begin
@@ -114,7 +154,7 @@ module elastic_lane (
 
   // Pointer updates, one channel each per cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int i = 0; i < 32; i++) begin
         write_pointers[i] <= 4'd0;
       end
@@ -125,7 +165,7 @@ module elastic_lane (
 
   // A recentring of the channel being read wins over the read's advance
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int i = 0; i < 32; i++) begin
         read_pointers[i] <= 4'd0;
       end
@@ -142,7 +182,7 @@ module elastic_lane (
   // A tag stays valid only while its byte is in the store, so a skipped J1 never matches later.
   // A write to the channel being read wins over the read's clear.
   always_ff @(posedge clk) begin
-    if (!rst_n || resync) begin
+    if (!reset_n || resync) begin
       tag_valid <= '0;
     end else begin
       if (read_tag_hit) begin
@@ -169,7 +209,7 @@ module elastic_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       select_j1 <= 1'b0;
       read_j1 <= 1'b0;
     end else begin

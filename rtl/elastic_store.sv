@@ -10,59 +10,39 @@ module elastic_store (
   input  logic [7:0]  write_j1,
   input  logic        write_resync,
 
-  input  logic        writeback_valid,
-  input  logic [4:0]  writeback_index,
+  input  logic        writeback_early_valid,
+  input  logic [4:0]  writeback_early_index,
   output logic [31:0] store_fill,
   input  logic [7:0]  store_recentre,
 
-  input  logic [4:0]  read_index,
+  input  logic [4:0]  read_early_index,
   input  logic [7:0]  read_enable,
   output logic [63:0] read_byte,
   output logic [7:0]  read_j1
 );
 
-  // Write stream register
-  logic [63:0] stage_data;
-  logic [4:0]  stage_index;
-  logic [7:0]  stage_enable;
-  logic [7:0]  stage_j1;
-  logic        stage_resync;
+  // Each lane registers its own part of the write stream
+  logic [7:0] stream_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_enable <= 8'd0;
-      stage_j1 <= 8'd0;
-      stage_resync <= 1'b0;
-    end else begin
-      stage_enable <= write_valid ? write_enable : 8'd0;
-      stage_j1 <= write_valid ? write_j1 : 8'd0;
-      stage_resync <= write_resync;
-    end
-  end
+  assign stream_valid = write_valid ? write_enable : 8'd0;
 
-  always_ff @(posedge clk) begin
-    stage_data <= write_data;
-    stage_index <= write_index;
-  end
-
-  // Lanes
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     elastic_lane u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .resync       (stage_resync),
-      .write_valid  (stage_enable[lane]),
-      .write_index  (stage_index),
-      .write_byte   (stage_data[63 - 8 * lane -: 8]),
-      .write_j1     (stage_j1[lane]),
-      .sample_valid (writeback_valid),
-      .sample_index (writeback_index),
-      .sample_fill  (store_fill[4 * lane +: 4]),
-      .recentre     (store_recentre[lane]),
-      .read_index   (read_index),
-      .read_enable  (read_enable[lane]),
-      .read_byte    (read_byte[8 * lane +: 8]),
-      .read_j1      (read_j1[lane])
+      .clk                   (clk),
+      .rst_n                 (rst_n),
+      .stream_resync         (write_resync),
+      .stream_valid          (stream_valid[lane]),
+      .stream_index          (write_index),
+      .stream_byte           (write_data[63 - 8 * lane -: 8]),
+      .stream_j1             (write_j1[lane]),
+      .writeback_early_valid (writeback_early_valid),
+      .writeback_early_index (writeback_early_index),
+      .sample_fill           (store_fill[4 * lane +: 4]),
+      .recentre              (store_recentre[lane]),
+      .read_early_index      (read_early_index),
+      .read_enable           (read_enable[lane]),
+      .read_byte             (read_byte[8 * lane +: 8]),
+      .read_j1               (read_j1[lane])
     );
   end
 

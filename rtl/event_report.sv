@@ -9,8 +9,8 @@ module event_report (
   input  logic        config_loaded,
   input  logic        in_frame,
 
-  input  logic        writeback_valid,
-  input  logic [4:0]  writeback_index,
+  input  logic        writeback_early_valid,
+  input  logic [4:0]  writeback_early_index,
   input  logic [15:0] writeback_state,
   input  logic [31:0] writeback_event,
 
@@ -27,6 +27,29 @@ module event_report (
 
   localparam logic [3:0] EVENT_NDF = 4'b0100;
   localparam logic [3:0] EVENT_DEFECT = 4'b1000;
+
+  // Local reset and write-back registers. The flags and the sweep take the reset one cycle behind
+  // the port's synchronized reset, which is not seen at the event port: the output registers keep
+  // the port's reset, and the port is idle until its configuration is reloaded.
+  logic       reset_n;
+  logic       writeback_valid;
+  logic [4:0] writeback_index;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      writeback_valid <= 1'b0;
+    end else begin
+      writeback_valid <= writeback_early_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_index <= writeback_early_index;
+  end
 
   // Event flags, one row of eight lanes per channel index
   logic [31:0][31:0] flags;
@@ -80,7 +103,7 @@ module event_report (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       flags <= '0;
     end else begin
       if (defect_all) begin
@@ -127,9 +150,11 @@ module event_report (
 
   assign send = !row_load & !send_wait;
 
+  // The sweep leaves reset one cycle after the rest of the port, so it starts one row on, at the
+  // row that the port's own reset would have given it by then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_index <= 5'd0;
+    if (!reset_n) begin
+      sweep_index <= 5'd1;
       row_index <= 5'd0;
       row_flags <= 32'd0;
       send_wait <= 1'b0;
@@ -176,7 +201,7 @@ module event_report (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       count_valid <= 1'b0;
     end else begin
       count_valid <= writeback_valid;
@@ -194,7 +219,7 @@ module event_report (
   assign count_total = (count_first ? 9'd0 : count_sum) + {5'd0, count_row};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       count_sum <= 9'd0;
       defect_channels <= 16'd0;
     end else if (count_valid) begin

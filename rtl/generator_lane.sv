@@ -7,10 +7,10 @@
 module generator_lane (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       restart,
+  input  logic       write_resync,
 
-  input  logic       writeback_valid,
-  input  logic [4:0] writeback_index,
+  input  logic       writeback_early_valid,
+  input  logic [4:0] writeback_early_index,
   input  logic [1:0] writeback_state,
   input  logic [9:0] writeback_pointer,
   input  logic [3:0] writeback_spare,
@@ -25,7 +25,6 @@ module generator_lane (
   input  logic       s0_first_three,
   output logic       read_enable,
 
-  input  logic [4:0] s1_index,
   input  logic       s1_window,
   input  logic       s1_clear,
   input  logic       s1_h1,
@@ -36,7 +35,6 @@ module generator_lane (
   input  logic       s1_force_ais,
   input  logic       s1_free_run,
 
-  input  logic [4:0] s3_index,
   input  logic [9:0] s3_unit,
   input  logic [1:0] s3_phase,
   input  logic [7:0] read_byte,
@@ -61,6 +59,38 @@ module generator_lane (
   localparam logic [3:0] FILL_HIGH = 4'd7;
   localparam logic [3:0] FILL_MIN  = 4'd3;
   localparam logic [3:0] FILL_MAX  = 4'd9;
+
+  // Local reset and copies of the common registers, so that no single flop of the partition drives
+  // all eight lanes. The reset is one cycle behind the port's synchronized reset, which no port of
+  // the partition can see, because the port is idle until its configuration is reloaded.
+  logic       reset_n;
+  logic       restart;
+  logic       writeback_valid;
+  logic [4:0] writeback_index;
+  logic [4:0] s1_index;
+  logic [4:0] s2_index;
+  logic [4:0] s3_index;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restart <= 1'b0;
+      writeback_valid <= 1'b0;
+    end else begin
+      restart <= write_resync;
+      writeback_valid <= writeback_early_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_index <= writeback_early_index;
+    s1_index <= s0_index;
+    s2_index <= s1_index;
+    s3_index <= s2_index;
+  end
 
   // Per-channel state
   logic [9:0]       pointer [32];
@@ -88,7 +118,7 @@ module generator_lane (
   logic [1:0] wb1_spacing;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       wb1_valid <= 1'b0;
     end else begin
       wb1_valid <= writeback_valid;
@@ -139,7 +169,7 @@ module generator_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       store_recentre <= 1'b0;
       event_recentre <= 1'b0;
     end else begin
@@ -167,7 +197,7 @@ module generator_lane (
   logic       s1_check;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_enable <= 1'b0;
     end else begin
       read_enable <= (s0_payload_read & !(s0_first_three & (select_decision == ADJUST_INC)))
@@ -220,7 +250,7 @@ module generator_lane (
     end else if (s1_ones) begin
       local_byte = 8'hFF;
     end
-    if (ais_any && (s1_h1 || s1_h2)) begin
+    if (ais_any && (s1_h1 || s1_y || s1_h2)) begin
       local_byte = 8'hFF;
     end
   end
@@ -288,7 +318,7 @@ module generator_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       decision <= '0;
       spacing <= '0;
       ndf <= '0;
@@ -309,7 +339,7 @@ module generator_lane (
       end
       if (s1_window) begin
         ndf[s1_index] <= 1'b0;
-        ais_sent[s1_index] <= s1_ais | s1_force_ais;
+        ais_sent[s1_index] <= s1_ais | s1_force_ais | s1_free_run;
       end
       if (wb1_valid) begin
         decision[wb1_index] <= new_decision;

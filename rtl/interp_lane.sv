@@ -10,7 +10,7 @@ module interp_lane (
 
   input  logic [4:0]  align_index,
   input  logic        align_read,
-  input  logic        restart,
+  input  logic        in_frame,
 
   input  logic        hold_shift,
   input  logic        s2_h2,
@@ -18,13 +18,12 @@ module interp_lane (
   input  logic        s2_h3,
   input  logic        s2_first_three,
   input  logic        s2_payload,
-  input  logic [4:0]  s2_previous_index,
   input  logic [7:0]  s2_byte,
 
   input  logic [11:0] s3_offset,
 
-  input  logic        bank_write,
-  input  logic [4:0]  bank_write_index,
+  input  logic        bank_wait,
+  input  logic [4:0]  bank_wait_index,
   input  logic [3:0]  writeback_spare_next,
   output logic [1:0]  writeback_state,
   output logic [9:0]  writeback_pointer,
@@ -76,19 +75,30 @@ module interp_lane (
          | (bits[2] & bits[3] & bits[4]);
   endfunction
 
-  // Stage 1: local select of the lane's channel
+  // Stage 1: local select of the lane's channel. The lane keeps its own copies of the channel
+  // indices, the bank write and the restart, so that no single flop drives all eight lanes.
   logic [4:0] s1_index;
+  logic [4:0] s2_previous_index;
   logic       s1_read;
+  logic       restart;
+  logic       bank_write;
+  logic [4:0] bank_write_index;
 
   always_ff @(posedge clk) begin
     s1_index <= align_index;
+    s2_previous_index <= s1_index - 5'd1;
+    bank_write_index <= bank_wait_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_read <= 1'b0;
+      restart <= 1'b1;
+      bank_write <= 1'b0;
     end else begin
       s1_read <= align_read;
+      restart <= !in_frame;
+      bank_write <= bank_wait;
     end
   end
 

@@ -107,7 +107,8 @@ module mapper_port #(
   logic [7:0]  write_j1;
   logic        write_resync;
 
-  logic        writeback_valid;
+  logic        writeback_early_valid;
+  logic [4:0]  writeback_early_index;
   logic [4:0]  writeback_index;
   logic [15:0] writeback_state;
   logic [79:0] writeback_pointer;
@@ -119,60 +120,61 @@ module mapper_port #(
   logic [1:0]  query_received_state;
 
   pointer_interpreter u_interpreter (
-    .clk                  (core_clk),
-    .rst_n                (core_reset_n),
-    .scan_en              (scan_en),
-    .align_valid          (align_valid),
-    .align_data           (align_data),
-    .align_row            (align_row),
-    .align_word           (align_word),
-    .align_frame_start    (align_frame_start),
-    .in_frame             (in_frame),
-    .write_valid          (write_valid),
-    .write_data           (write_data),
-    .write_row            (write_row),
-    .write_word           (write_word),
-    .write_frame_start    (write_frame_start),
-    .write_enable         (write_enable),
-    .write_j1             (write_j1),
-    .write_resync         (write_resync),
-    .writeback_valid      (writeback_valid),
-    .writeback_index      (writeback_index),
-    .writeback_state      (writeback_state),
-    .writeback_pointer    (writeback_pointer),
-    .writeback_event      (writeback_event),
-    .writeback_spare      (writeback_spare),
-    .writeback_spare_next (writeback_spare_next),
-    .query_index          (channel_query_index),
-    .query_pointer        (query_received_pointer),
-    .query_state          (query_received_state)
+    .clk                   (core_clk),
+    .rst_n                 (core_reset_n),
+    .scan_en               (scan_en),
+    .align_valid           (align_valid),
+    .align_data            (align_data),
+    .align_row             (align_row),
+    .align_word            (align_word),
+    .align_frame_start     (align_frame_start),
+    .in_frame              (in_frame),
+    .write_valid           (write_valid),
+    .write_data            (write_data),
+    .write_row             (write_row),
+    .write_word            (write_word),
+    .write_frame_start     (write_frame_start),
+    .write_enable          (write_enable),
+    .write_j1              (write_j1),
+    .write_resync          (write_resync),
+    .writeback_early_valid (writeback_early_valid),
+    .writeback_early_index (writeback_early_index),
+    .writeback_index       (writeback_index),
+    .writeback_state       (writeback_state),
+    .writeback_pointer     (writeback_pointer),
+    .writeback_event       (writeback_event),
+    .writeback_spare       (writeback_spare),
+    .writeback_spare_next  (writeback_spare_next),
+    .query_index           (channel_query_index),
+    .query_pointer         (query_received_pointer),
+    .query_state           (query_received_state)
   );
 
   // Elastic store and read side
   logic [31:0] store_fill;
   logic [7:0]  store_recentre;
-  logic [4:0]  read_index;
+  logic [4:0]  read_early_index;
   logic [7:0]  read_enable;
   logic [63:0] read_byte;
   logic [7:0]  read_j1;
 
   elastic_store u_store (
-    .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .write_valid     (write_valid),
-    .write_data      (write_data),
-    .write_index     (write_word[4:0]),
-    .write_enable    (write_enable),
-    .write_j1        (write_j1),
-    .write_resync    (write_resync),
-    .writeback_valid (writeback_valid),
-    .writeback_index (writeback_index),
-    .store_fill      (store_fill),
-    .store_recentre  (store_recentre),
-    .read_index      (read_index),
-    .read_enable     (read_enable),
-    .read_byte       (read_byte),
-    .read_j1         (read_j1)
+    .clk                   (core_clk),
+    .rst_n                 (core_reset_n),
+    .write_valid           (write_valid),
+    .write_data            (write_data),
+    .write_index           (write_word[4:0]),
+    .write_enable          (write_enable),
+    .write_j1              (write_j1),
+    .write_resync          (write_resync),
+    .writeback_early_valid (writeback_early_valid),
+    .writeback_early_index (writeback_early_index),
+    .store_fill            (store_fill),
+    .store_recentre        (store_recentre),
+    .read_early_index      (read_early_index),
+    .read_enable           (read_enable),
+    .read_byte             (read_byte),
+    .read_j1               (read_j1)
   );
 
   logic        stm_valid;
@@ -197,7 +199,8 @@ module mapper_port #(
     .write_row             (write_row),
     .write_word            (write_word),
     .write_resync          (write_resync),
-    .writeback_valid       (writeback_valid),
+    .writeback_early_valid (writeback_early_valid),
+    .writeback_early_index (writeback_early_index),
     .writeback_index       (writeback_index),
     .writeback_state       (writeback_state),
     .writeback_pointer     (writeback_pointer),
@@ -205,7 +208,7 @@ module mapper_port #(
     .writeback_spare_next  (writeback_spare_next),
     .store_fill            (store_fill),
     .store_recentre        (store_recentre),
-    .read_index            (read_index),
+    .read_early_index      (read_early_index),
     .read_enable           (read_enable),
     .read_byte             (read_byte),
     .read_j1               (read_j1),
@@ -253,8 +256,8 @@ module mapper_port #(
     .rst_n                 (core_reset_n),
     .config_loaded         (config_loaded),
     .in_frame              (in_frame),
-    .writeback_valid       (writeback_valid),
-    .writeback_index       (writeback_index),
+    .writeback_early_valid (writeback_early_valid),
+    .writeback_early_index (writeback_early_index),
     .writeback_state       (writeback_state),
     .writeback_event       (writeback_event),
     .generator_event_valid (generator_event_valid),

@@ -18,7 +18,8 @@ module pointer_generator (
   input  logic [13:0] write_word,
   input  logic        write_resync,
 
-  input  logic        writeback_valid,
+  input  logic        writeback_early_valid,
+  input  logic [4:0]  writeback_early_index,
   input  logic [4:0]  writeback_index,
   input  logic [15:0] writeback_state,
   input  logic [79:0] writeback_pointer,
@@ -27,7 +28,7 @@ module pointer_generator (
 
   input  logic [31:0] store_fill,
   output logic [7:0]  store_recentre,
-  output logic [4:0]  read_index,
+  output logic [4:0]  read_early_index,
   output logic [7:0]  read_enable,
   input  logic [63:0] read_byte,
   input  logic [7:0]  read_j1,
@@ -75,9 +76,10 @@ module pointer_generator (
          ^ word[31:24] ^ word[23:16] ^ word[15:8] ^ word[7:0];
   endfunction
 
-  // Lock to the write stream
+  // Lock to the write stream. After the resync we go on free-running until the first written word,
+  // so that no word of the AMP's demand is lost between the two and the word buffer keeps its fill.
   logic        locked;
-  logic        restart;
+  logic        locking;
   logic        follow_valid;
   logic [3:0]  follow_row;
   logic [13:0] follow_word;
@@ -85,12 +87,16 @@ module pointer_generator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
-      restart <= 1'b0;
+      locking <= 1'b0;
       follow_valid <= 1'b0;
     end else begin
-      restart <= write_resync;
       follow_valid <= write_valid;
       if (write_resync) begin
+        locking <= 1'b1;
+      end else if (write_valid || !in_frame) begin
+        locking <= 1'b0;
+      end
+      if ((write_resync || locking) && write_valid) begin
         locked <= 1'b1;
       end else if (!in_frame) begin
         locked <= 1'b0;
@@ -109,41 +115,61 @@ module pointer_generator (
   logic [13:0] s0_word;
   logic        make;
   logic        follow_wrap;
+  logic [3:0]  follow_next_row;
+  logic [13:0] follow_next_word;
+  logic [3:0]  free_next_row;
+  logic [13:0] free_next_word;
   logic [3:0]  next_row;
   logic [13:0] next_word;
 
-  assign make = locked ? follow_valid : free_run_demand;
+  // At the loss of frame the words already on their way from the write stream are still made,
+  // beside the AMP's demand, which starts a few cycles later. A word asked for by both in one
+  // cycle is made in the next, so the word buffer keeps its fill across the change.
+  logic make_owed;
+
+  assign make = locked ? follow_valid : (free_run_demand | follow_valid | make_owed);
   assign follow_wrap = (follow_word < STORE_DELAY);
 
   always_comb begin
-    if (locked) begin
-      next_word = follow_wrap ? follow_word + (ROW_WORDS - STORE_DELAY) : follow_word - STORE_DELAY;
-      if (!follow_wrap) begin
-        next_row = follow_row;
-      end else if (follow_row == 4'd0) begin
-        next_row = 4'd8;
-      end else begin
-        next_row = follow_row - 4'd1;
-      end
+    follow_next_word = follow_wrap ? follow_word + (ROW_WORDS - STORE_DELAY) : follow_word - STORE_DELAY;
+    if (!follow_wrap) begin
+      follow_next_row = follow_row;
+    end else if (follow_row == 4'd0) begin
+      follow_next_row = 4'd8;
     end else begin
-      next_word = (s0_word == LAST_WORD) ? 14'd0 : s0_word + 14'd1;
-      if (s0_word != LAST_WORD) begin
-        next_row = s0_row;
-      end else if (s0_row == 4'd8) begin
-        next_row = 4'd0;
-      end else begin
-        next_row = s0_row + 4'd1;
-      end
+      follow_next_row = follow_row - 4'd1;
     end
   end
+
+  always_comb begin
+    free_next_word = (s0_word == LAST_WORD) ? 14'd0 : s0_word + 14'd1;
+    if (s0_word != LAST_WORD) begin
+      free_next_row = s0_row;
+    end else if (s0_row == 4'd8) begin
+      free_next_row = 4'd0;
+    end else begin
+      free_next_row = s0_row + 4'd1;
+    end
+  end
+
+  assign next_row = locked ? follow_next_row : free_next_row;
+  assign next_word = locked ? follow_next_word : free_next_word;
+
+  // The outgoing frame moves when the read side locks to a frame at another place. A lock that
+  // lands on the free-running frame's own place keeps the frame and its B1 and B2 going.
+  logic read_moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
+      make_owed <= 1'b0;
       s0_row <= 4'd8;
       s0_word <= LAST_WORD;
+      read_moved <= 1'b0;
     end else begin
       s0_valid <= make;
+      make_owed <= !locked & ((free_run_demand & follow_valid) | (make_owed & (free_run_demand | follow_valid)));
+      read_moved <= make & locked & ((follow_next_row != free_next_row) | (follow_next_word != free_next_word));
       if (make) begin
         s0_row <= next_row;
         s0_word <= next_word;
@@ -208,7 +234,8 @@ module pointer_generator (
     s1_free_run <= !locked;
   end
 
-  assign read_index = s1_word[4:0];
+  // The store lanes register their own copy of the read index
+  assign read_early_index = s0_word[4:0];
 
   // Stage 2: offset of the word in pointer units, and the overhead byte kinds
   logic        s2_valid;
@@ -326,48 +353,43 @@ module pointer_generator (
   logic [7:0] lane_byte [8];
   logic [9:0] lane_query_pointer [8];
   logic [3:0] lane_query_fill [8];
-  logic [4:0] s3_index;
-
-  assign s3_index = s3_word[4:0];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     generator_lane u_lane (
-      .clk                  (clk),
-      .rst_n                (rst_n),
-      .restart              (restart),
-      .writeback_valid      (writeback_valid),
-      .writeback_index      (writeback_index),
-      .writeback_state      (writeback_state[2 * lane +: 2]),
-      .writeback_pointer    (writeback_pointer[10 * lane +: 10]),
-      .writeback_spare      (writeback_spare[4 * lane +: 4]),
-      .store_fill           (store_fill[4 * lane +: 4]),
-      .writeback_spare_next (writeback_spare_next[4 * lane +: 4]),
-      .store_recentre       (store_recentre[lane]),
-      .event_recentre       (generator_event_valid[lane]),
-      .s0_index             (s0_word[4:0]),
-      .s0_payload_read      (s0_payload_read),
-      .s0_h3_read           (s0_h3_read),
-      .s0_first_three       (s0_first_three),
-      .read_enable          (read_enable[lane]),
-      .s1_index             (s1_word[4:0]),
-      .s1_window            (s1_window),
-      .s1_clear             (s1_clear),
-      .s1_h1                (s1_h1),
-      .s1_h2                (s1_h2),
-      .s1_y                 (s1_y),
-      .s1_ones              (s1_ones),
-      .s1_channel_data      (s1_channel_data),
-      .s1_force_ais         (s1_force_ais),
-      .s1_free_run          (s1_free_run),
-      .s3_index             (s3_index),
-      .s3_unit              (s3_unit),
-      .s3_phase             (s3_phase),
-      .read_byte            (read_byte[8 * lane +: 8]),
-      .read_j1              (read_j1[lane]),
-      .lane_byte            (lane_byte[lane]),
-      .query_index          (query_select[7:3]),
-      .query_pointer        (lane_query_pointer[lane]),
-      .query_fill           (lane_query_fill[lane])
+      .clk                   (clk),
+      .rst_n                 (rst_n),
+      .write_resync          (write_resync),
+      .writeback_early_valid (writeback_early_valid),
+      .writeback_early_index (writeback_early_index),
+      .writeback_state       (writeback_state[2 * lane +: 2]),
+      .writeback_pointer     (writeback_pointer[10 * lane +: 10]),
+      .writeback_spare       (writeback_spare[4 * lane +: 4]),
+      .store_fill            (store_fill[4 * lane +: 4]),
+      .writeback_spare_next  (writeback_spare_next[4 * lane +: 4]),
+      .store_recentre        (store_recentre[lane]),
+      .event_recentre        (generator_event_valid[lane]),
+      .s0_index              (s0_word[4:0]),
+      .s0_payload_read       (s0_payload_read),
+      .s0_h3_read            (s0_h3_read),
+      .s0_first_three        (s0_first_three),
+      .read_enable           (read_enable[lane]),
+      .s1_window             (s1_window),
+      .s1_clear              (s1_clear),
+      .s1_h1                 (s1_h1),
+      .s1_h2                 (s1_h2),
+      .s1_y                  (s1_y),
+      .s1_ones               (s1_ones),
+      .s1_channel_data       (s1_channel_data),
+      .s1_force_ais          (s1_force_ais),
+      .s1_free_run           (s1_free_run),
+      .s3_unit               (s3_unit),
+      .s3_phase              (s3_phase),
+      .read_byte             (read_byte[8 * lane +: 8]),
+      .read_j1               (read_j1[lane]),
+      .lane_byte             (lane_byte[lane]),
+      .query_index           (query_select[7:3]),
+      .query_pointer         (lane_query_pointer[lane]),
+      .query_fill            (lane_query_fill[lane])
     );
   end
 
@@ -376,7 +398,7 @@ module pointer_generator (
     query_fill <= lane_query_fill[query_lane];
   end
 
-  // B1 and B2 results are sent only once a whole frame has been accumulated since the restart
+  // B1 and B2 results are sent only once a whole frame has been accumulated since the frame moved
   logic [1:0]  b1_phase;
   logic [7:0]  b1_value;
   logic [1:0]  b2_phase;
@@ -495,7 +517,7 @@ module pointer_generator (
   logic copy_started;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || read_moved) begin
       copy_started <= 1'b0;
       b2_phase <= 2'd0;
     end else if (s4_copy && s4_copy_first) begin
@@ -551,7 +573,7 @@ module pointer_generator (
   logic [7:0] b1_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || read_moved) begin
       b1_phase <= 2'd0;
     end else if (stm_valid && s5_frame_start && b1_phase != 2'd2) begin
       b1_phase <= b1_phase + 2'd1;

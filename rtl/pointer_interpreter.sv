@@ -23,7 +23,8 @@ module pointer_interpreter (
   output logic [7:0]  write_j1,
   output logic        write_resync,
 
-  output logic        writeback_valid,
+  output logic        writeback_early_valid,
+  output logic [4:0]  writeback_early_index,
   output logic [4:0]  writeback_index,
   output logic [15:0] writeback_state,
   output logic [79:0] writeback_pointer,
@@ -118,7 +119,6 @@ module pointer_interpreter (
   logic        s2_h3;
   logic        s2_first_three;
   logic        s2_payload;
-  logic [4:0]  s2_previous_index;
   logic [11:0] s2_base;
 
   always_ff @(posedge clk) begin
@@ -153,7 +153,6 @@ module pointer_interpreter (
     s2_h3 <= s1_h3;
     s2_first_three <= s1_first_three;
     s2_payload <= s1_payload;
-    s2_previous_index <= s1_word[4:0] - 5'd1;
     s2_base <= s1_base;
   end
 
@@ -199,28 +198,28 @@ module pointer_interpreter (
     write_frame_start <= s3_frame_start;
   end
 
-  // Write-back timing, common to all lanes
+  // Write-back timing, common to all lanes. The write-back valid and index also leave a cycle early,
+  // so that the store, the generator lanes and the event reporter each register their own copy.
+  logic       writeback_valid;
   logic       bank_wait;
   logic [4:0] bank_wait_index;
-  logic       bank_write;
-  logic [4:0] bank_write_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
       bank_wait <= 1'b0;
-      bank_write <= 1'b0;
     end else begin
       writeback_valid <= s2_h3_first;
       bank_wait <= writeback_valid;
-      bank_write <= bank_wait;
     end
   end
+
+  assign writeback_early_valid = s2_h3_first;
+  assign writeback_early_index = s2_word[4:0];
 
   always_ff @(posedge clk) begin
     writeback_index <= s2_word[4:0];
     bank_wait_index <= writeback_index;
-    bank_write_index <= bank_wait_index;
   end
 
   // Channel query
@@ -243,18 +242,17 @@ module pointer_interpreter (
       .scan_en              (scan_en),
       .align_index          (align_word[4:0]),
       .align_read           (align_h1),
-      .restart              (!s1_in_frame),
+      .in_frame             (in_frame),
       .hold_shift           (s2_hold_shift),
       .s2_h2                (s2_h2),
       .s2_h3_first          (s2_h3_first),
       .s2_h3                (s2_h3),
       .s2_first_three       (s2_first_three),
       .s2_payload           (s2_payload),
-      .s2_previous_index    (s2_previous_index),
       .s2_byte              (s2_data[63 - 8 * lane -: 8]),
       .s3_offset            (s3_offset),
-      .bank_write          (bank_write),
-      .bank_write_index    (bank_write_index),
+      .bank_wait            (bank_wait),
+      .bank_wait_index      (bank_wait_index),
       .writeback_spare_next (writeback_spare_next[4 * lane +: 4]),
       .writeback_state      (writeback_state[2 * lane +: 2]),
       .writeback_pointer    (writeback_pointer[10 * lane +: 10]),
