@@ -67,7 +67,8 @@
     "plusargs": [
       "+test=workload",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=jitter"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The word buffer's fill swings about 2 words at each fixed stuff block, plus OPU3 overhead, JC and one word for the output rotator, so at `BUFFER_DEPTH` 4 the first one-word deviation of `client_valid` overflows or underflows it.
      - high
      - The plan derives the fill budget and states the `client_valid` deviation each depth tolerates. The JC decision keeps the fill centred.
-     - Still open. Measured with a stepped client on port 0: depth 4 fails even with an even client, depth 8 tolerates 1 word and depth 16 at least 3 (plan, word buffer section). Depths below 8 are not supported. The bench has no depth-16 run yet, because it cannot change the depth.
+     - Still open for depths 4 and 6, which do not work with a word-granular buffer (a fill model, and an earlier RTL with an even client). Bench runs jitter at depth 8 with a 2-word band and, as a second bench build, at depth 16 with a 4-word band both pass, and the next wider band fails at each (plan, word buffer section). No fill assertion inside the RTL yet.
    * - R8
      - 30,000 SDFHx1 flops need 10,935 um2, while a 100 x 160 um outline at 52% leaves 5,622 um2 for all cells. One lane's in-flight register needs 2.6 times its channel, and 1,704 macro inputs with 50 ps of hold each would take about 8,500 hold buffers.
      - high

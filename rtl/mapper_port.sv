@@ -1,6 +1,11 @@
+// Word buffer depth, 8 unless a build defines another (16 is the other supported depth)
+`ifndef MAPPER_BUFFER_DEPTH
+`define MAPPER_BUFFER_DEPTH 8
+`endif
+
 // Mapper partition of one port: STM-256 client in, OPU3 line out, with its register ring segment
 module mapper_port #(
-  parameter int BUFFER_DEPTH = 8,
+  parameter int BUFFER_DEPTH = `MAPPER_BUFFER_DEPTH,
   parameter int SCAN_CHAINS_PORT = 56
 ) (
   input  logic                        core_clk,
