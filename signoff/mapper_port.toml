@@ -60,10 +60,3 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
-
-# The word buffer at its other supported depth, with the widest client that depth tolerates
-[[extra_bench]]
-top = "mapper_tb"
-files = ["rtl/sram_sp_256x64.sv", "rtl/odu_timing.sv", "rtl/bus_stage.sv", "rtl/pm_port_banks.sv", "rtl/pm_counters.sv", "rtl/ring_controller.sv", "rtl/mapper_top.sv", "tb/stm_source.sv", "tb/line_check.sv", "tb/mapper_tb.sv"]
-defines = ["MAPPER_BUFFER_DEPTH=16"]
-plusargs = ["+test=jitter +deviation=5"]

@@ -74,10 +74,3 @@ input_ns = [0.0, 0.5]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
-
-# The word buffer at its other supported depth, with the widest client that depth tolerates
-[[extra_bench]]
-top = "mapper_tb"
-files = ["tb/stm_source.sv", "tb/line_check.sv", "tb/mapper_tb.sv"]
-defines = ["MAPPER_BUFFER_DEPTH=16"]
-plusargs = ["+test=jitter +deviation=5"]

@@ -28,6 +28,9 @@ for level in mapper_port mapper_top; do
   step "function $level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff/$level.function"
 done
 
+# The word buffer at depth 16, which sign-off's bench does not build
+step "bench depth 16" bash tests/bench_depth16.sh
+
 # Partition through global placement, which stops on an unconstrained endpoint, an SDC line that matches
 # nothing, an illegal macro or an unconnected supply
 export TMPDIR=/tmp
