@@ -67,3 +67,7 @@ TOP_PLACE_STAMP := $(call top_stamp,place,flow/top_place.tcl flow/top_setup.tcl 
 place-top: $(TOP_OUT)/placed.odb
 $(TOP_OUT)/placed.odb: $(TOP_PLACE_STAMP) $(TOP_OUT)/pdn.odb
 	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/place.log flow/top_place.tcl
+
+# Static IR drop on the power grid, fed at the bump sites
+ir-top: $(TOP_OUT)/pdn.odb
+	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/ir_pdn.log flow/top_ir.tcl
