@@ -69,3 +69,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - \-
      - 4,217
+   * - `place-2 <place-2.rst>`_
+     - mapper_port
+     - 29c0dcf
+     - placement
+     - -0.018
+     - -0.018
+     - -0.009 (SS, ideal clocks)
+     - not run
+     - \-
+     - 27,852
