@@ -167,6 +167,9 @@ for script, arguments in layer_settings:
 # Scan: chains that the RTL declares against the flops of each clock domain
 scan_in = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")]
 chains = len(scan_in)
+# A partition's chains pass through the top to their own ports, so the top's own flops have the rest
+for inst in macros:
+    chains -= sum(1 for mterm in inst.getMaster().getMTerms() if mterm.getName().startswith("scan_in"))
 
 
 def flops_of_clock(port_name):
@@ -202,7 +205,7 @@ if core_flops is None or ring_flops is None:
 else:
     needed = math.ceil(len(core_flops) / target["chain_limit"]) + math.ceil(len(ring_flops) / target["chain_limit"])
     report("chains", chains >= needed and len(ring_flops) > 0,
-           f"{chains} chains declared, {len(core_flops)} core_clk and {len(ring_flops)} ring_clk flops need "
+           f"{chains} chains of its own, {len(core_flops)} core_clk and {len(ring_flops)} ring_clk flops need "
            f"{needed} at {target['chain_limit']} flops per chain and one clock per chain")
 
 # Top: channels between partitions and the keep-out
@@ -216,8 +219,8 @@ if level == "mapper_top":
                f"{left.getName()} to {right.getName()}: {gap:.2f} um (at most {CHANNEL_LIMIT_UM})")
 
     placement_blockages = [blockage.getBBox() for blockage in block.getBlockages()
-                           if um(blockage.getBBox().dx()) >= KEEPOUT_UM - 0.01
-                           and um(blockage.getBBox().dy()) >= KEEPOUT_UM - 0.01]
+                           if um(blockage.getBBox().xMax() - blockage.getBBox().xMin()) >= KEEPOUT_UM - 0.01
+                           and um(blockage.getBBox().yMax() - blockage.getBBox().yMin()) >= KEEPOUT_UM - 0.01]
     report("keepout_blockage", len(placement_blockages) >= 1,
            f"{len(placement_blockages)} placement blockages of at least 30 x 30 um")
     for keepout in placement_blockages:
