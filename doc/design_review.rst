@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Over a partition the SRAMs draw about 2 W/mm2 and logic brings it near 4 W/mm2. The kit's measured 1.3% at 1.6 W/mm2 with 50 um bumps scales past the top's 1.5% share.
      - medium
      - The M8 and M9 mesh and the bump pitch are sized for the measured density, with wider M9 and denser M8 over the macro columns.
-     - Not run yet.
+     - Run ir-top-1: 7.00% on VDD and 5.78% on VSS at a 50 um bump pitch against the 1.5% share, an estimate with assumed M8 and M9 resistance. Still open: the mesh and bump pitch are not sized yet.
    * - S1
      - The PSI multiframe was counted inside the mapper, so PSI[0] could land in a frame whose MFAS is not 0 and the far end would read the wrong payload type.
      - high

@@ -79,3 +79,23 @@ stage that gives the figure. Each run has a record beside this table.
      - not run
      - \-
      - 27,852
+   * - `place-top-2 <place-top-2.rst>`_
+     - mapper_top
+     - e73f699
+     - placement, global route
+     - -0.003
+     - -0.003
+     - +0.012 (SS, ideal clocks)
+     - 0
+     - \-
+     - 4,216
+   * - `ir-top-1 <ir-top-1.rst>`_
+     - mapper_top
+     - e73f699
+     - power grid, IR estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
