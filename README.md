@@ -34,6 +34,7 @@ Open points that are not sign-off checks:
 * The requirements accept a word buffer depth (`BUFFER_DEPTH`) of 4 to 16. Depths 4 and 6 do not work with this word-granular buffer (see the plan's word buffer section), so the supported depths are 8 (the default) and 16.
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * The top's static IR drop is more than four times its share, and the mesh and bump pitch are not sized yet.
+* A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL, and the model tests both directions, but no bench run provokes a slip at the base spacing of four frames.
 * Mutants: the bench catches 23 of 30 drawn mutants and 13 of 20 in control logic at the top, below the bars of 26 and 14. The survivors still need better tests.
 
 ## Tools
