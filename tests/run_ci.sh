@@ -23,9 +23,11 @@ step() {
 # Reference model
 step "model" python3 -m pytest model/tests -q
 
-# Function checks
+# Function checks with mutants, both levels in the background while the flow runs
 for level in mapper_port mapper_top; do
-  step "function $level" signoff run "signoff/$level.toml" --only lock,design,bench --out "build/signoff/$level.function"
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 4 --out "build/signoff/$level.function" \
+    > "build/function_$level.log" 2>&1 &
+  eval "function_$level=$!"
 done
 
 # The word buffer at depth 16, which sign-off's bench does not build
@@ -41,6 +43,12 @@ step "early mapper_port" signoff run signoff/mapper_port.toml --early build/mapp
 # The top is not placed in CI, so its early run judges the synthesized netlist
 step "synthesis mapper_top" make synth-top
 step "early mapper_top" signoff run signoff/mapper_top.toml --early build/mapper_top/synth.v
+
+for level in mapper_port mapper_top; do
+  eval "pid=\$function_$level"
+  step "function $level" wait "$pid"
+  cat "build/function_$level.log"
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
