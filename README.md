@@ -35,6 +35,7 @@ Open points that are not sign-off checks:
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * The top's static IR drop is more than four times its share, and the mesh and bump pitch are not sized yet.
 * A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL, and the model tests both directions, but no bench run provokes a slip at the base spacing of four frames.
+* A probe of the bench found a likely fault: in the jitter run, a port whose incoming frame starts at byte 0 of a word shows A1 errors in row 2 of its first locked frame, and its outgoing frame then moves by 8 bytes. The bench's default runs do not use that offset in the jitter run. The cause is not yet found.
 * Mutants: the bench catches 23 of 30 drawn mutants and 13 of 20 in control logic at the top, below the bars of 26 and 14. The survivors still need better tests.
 
 ## Tools
