@@ -8,7 +8,7 @@ The picture shows `mapper_port` after placement (run place-2): the eight channel
 
 ## Status
 
-Both levels are synthesized at full size and placed on their designed floorplans, within 50 ps of the period at SS. Clock trees, routing and a full sign-off run have not been done yet. Every run of the testbench passes on the RTL. Every miss that sign-off reports stands in `signoff/pending`. The figures below come from commit e73f699 and the runs named, whose records are in `runs/`.
+Both levels are synthesized at full size and placed on their designed floorplans, within 50 ps of the period at SS. Clock trees, routing and a full sign-off run have not been done yet. Every run of the testbench passes on the RTL. Every miss that sign-off reports stands in `signoff/pending`. The figures below come from the partition at commit 29c0dcf, the top at commit e73f699, and the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
