@@ -48,7 +48,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the bench at a word buffer depth of 16 (`tests/bench_depth16.sh`, a build of the project's own because sign-off's bench runs the default depth only), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It takes about an hour, most of it for the mutants and the partition's placement.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the bench at a word buffer depth of 16 (`tests/bench_depth16.sh`, a build of the project's own because sign-off's bench runs the default depth only), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It took 40 minutes in a clean clone with an empty HOME (commit bd09532), most of it for the mutants, which run beside the partition's placement.
 
 `make` builds both levels through placement, `make ir-port` and `make ir-top` give the IR estimates, and `make images` draws the placed levels.
 
