@@ -19,31 +19,33 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 
+# Tie cells
+# The spacing counts keep their hierarchy for the ECO, so each bit of their
+# constant load value reached all eight lanes from one tie cell, with a slew
+# of 8 ns at the far lane after the trees. Each load gets a tie cell of its
+# own.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Electrical and timing repair on placement estimates
+# Slew and capacitance are repaired with a 20% margin, after the hold
+# buffers of the tree stage. Repair on global-route parasitics is left to
+# the route ECO, which works on extracted parasitics: on this netlist each
+# repeater or hold buffer that such a round inserted sent its nets back
+# through the global router, and the round had not ended after 2 h 45 min
+# (run route-2).
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap"
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+report_corners $out/reports/route_placement_estimate.txt
+
 pin_access
 global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $out/reports/route_before_repair.txt
-
-# Electrical and timing repair on global route parasitics
-# On the trial netlist (run route-1) sign-off found 750 slew misses, most of
-# them on nets that hold repair had buffered after repair_design, so the
-# electrical repair runs again after the hold buffers. That second round
-# estimates wires from placement with a 20% margin: on global-route
-# parasitics each new repeater reroutes its nets, and one such round had not
-# ended after two hours. Setup repair may swap Vt, since SLVT stood at 23.8%
-# of cells against at most 35%.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap"
-repair_timing -hold -hold_margin 10
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair_timing.rpt
 
 # Antennas
 # The kit's LEFs give no antenna rules and no diode cell, so this finds
