@@ -142,13 +142,15 @@ module stm_source #(
     column = ROW_BYTES - lead;
     channel = 256 - lead;
 
-    // In the resets run frame 1 has one bit wrong in one of the last eight A1 bytes, in byte lane
-    // 5, 4, 6 or 7 of the word for ports 0 to 3, so it carries no framing pattern. The find in frame 0
-    // is not confirmed, frame 2 is the next find and frame 3 the confirming one. Frames 1 and 2 are
-    // sent at once as well. Where the eight A1 bytes span two client words (all ports but port 1),
-    // the wrong byte is in the earlier word, so a search that forgets that word is caught.
+    // In the resets run frame 1 has one bit wrong in one of the last eight A1 bytes, so it carries no
+    // framing pattern. For ports 0 to 3 the wrong byte is in byte lane 5, 4, 6 or 7 of the word, with
+    // bit 2, 1, 4 or 5 cleared, so a compare bit of the aligner stuck at 1 in any of these four places
+    // is caught. The find in frame 0 is not confirmed, frame 2 is the next find and frame 3 the
+    // confirming one. Frames 1 and 2 are sent at once as well. Where the eight A1 bytes span two
+    // client words (all ports but port 1), the wrong byte is in the earlier word, so a search that
+    // forgets that word is caught.
     if ($test$plusargs("test=resets")) begin
-      int bits [4] = '{1, 2, 4, 5};
+      int bits [4] = '{2, 1, 4, 5};
       int lanes [4] = '{5, 4, 6, 7};
       error_byte = 760 + (lanes[PORT] - lead % 8 + 8) % 8;
       error_a1 = 8'hF6 ^ (8'h01 << bits[PORT]);
