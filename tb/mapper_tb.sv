@@ -1355,13 +1355,17 @@ module mapper_tb;
   // fill at the first. All four ports restart from the same reset, and each outgoing frame follows
   // its incoming one by the same number of valid words, so a channel shows the same fill on every
   // port at the first write-back, and again at the second, after the restart has moved its read
-  // pointer. Reading all 256 channels of the four ports takes about 90,000 cycles, well inside the
-  // frame between two write-backs.
+  // pointer. The eight channels of one client word are written, read and written back in the same
+  // cycles, so they also share their fill at both write-backs. That catches a read pointer of one
+  // channel that the reset missed, which the comparison between ports cannot see, because all four
+  // ports would miss it alike. Reading all 256 channels of the four ports takes about 90,000 cycles,
+  // well inside the frame between two write-backs.
   task automatic check_restart_fill();
     logic [1:0] status;
     logic [31:0] value;
     logic [31:0] values [4];
     int first_fill [4];
+    int word_fill [4];
     int frame [4];
     for (int p = 0; p < 4; p++) begin
       do begin
@@ -1386,6 +1390,10 @@ module mapper_tb;
           if (c == 0) first_fill[p] = int'(values[p][31:28]);
           if (pass == 0 && c < 16 && int'(values[p][31:28]) != first_fill[p])
             fail($sformatf("port %0d channel %0d: store fill %0d after the core reset, channel 0 has %0d", p, c, values[p][31:28], first_fill[p]));
+          if (c % 8 == 0) word_fill[p] = int'(values[p][31:28]);
+          else if (int'(values[p][31:28]) != word_fill[p])
+            fail($sformatf("port %0d channel %0d: store fill %0d at write-back %0d after the core reset, channel %0d of the same client word has %0d",
+                           p, c, values[p][31:28], pass + 1, c - c % 8, word_fill[p]));
           if (p > 0 && values[p][31:28] != values[0][31:28])
             fail($sformatf("channel %0d: store fill %0d on port %0d at write-back %0d after the core reset, %0d on port 0",
                            c, values[p][31:28], p, pass + 1, values[0][31:28]));
