@@ -54,8 +54,11 @@ set site_pitch 7.56
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set report [open $out/reports/ir_$stage.txt w]
+set toml [open $out/reports/ir_sources.toml w]
+puts $toml "\[power.sources\]"
 foreach net {VDD VSS} start [list [expr {$site_pitch / 2.0}] $site_pitch] {
   set sites [open $out/ir_sources_$net.csv w]
+  set points {}
   set count 0
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -69,6 +72,7 @@ foreach net {VDD VSS} start [list [expr {$site_pitch / 2.0}] $site_pitch] {
       for {set y [expr {$core_bottom + $start}]} {$y < $high} {set y [expr {$y + $site_pitch}]} {
         if {$y > $low} {
           puts $sites [format "%.3f, %.3f, %.3f, %.2f" $x $y $width [expr {$net eq "VDD" ? $supply : 0.0}]]
+          lappend points [format {["M5", %.3f, %.3f]} $x $y]
           incr count
         }
       }
@@ -76,8 +80,14 @@ foreach net {VDD VSS} start [list [expr {$site_pitch / 2.0}] $site_pitch] {
   }
   close $sites
   puts $report "$net sources $count"
+  puts $toml "$net = \["
+  for {set first 0} {$first < [llength $points]} {incr first 4} {
+    puts $toml "  [join [lrange $points $first [expr {$first + 3}]] {, }],"
+  }
+  puts $toml "\]"
 
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   analyze_power_grid -net $net -vsrc $out/ir_sources_$net.csv -voltage_file $out/reports/ir_voltage_$net\_$stage.csv
 }
 close $report
+close $toml

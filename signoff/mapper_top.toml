@@ -39,6 +39,11 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The power check's workload runs five of the workload run's eleven frames, as at the partition, whose
+# whole run on the final netlist did not end within the check's time-out (run route-1).
+[power]
+workload = "test=workload +frames=5"
+
 # Bump pads as power sources for the ir check. Pads of 16 um stand on a 50 um
 # checkerboard of VDD and VSS, and each is fed at points 4 um apart along every
 # M9 strap of its net under it. make ir-top writes these points from the power
