@@ -28,7 +28,7 @@ check-netlists:
 # default, with placement parasitics, and its verdict says so. Their clocks
 # are ideal unless FLAT_CLOCKS=propagated names databases with clock trees.
 PORT_SPEF_PATTERN ?= $(PORT_OUT)/views/mapper_port_%.spef
-TOP_SPEF_PATTERN ?= $(TOP_OUT)/views/mapper_top_%.spef
+TOP_SPEF_PATTERN ?= $(TOP_OUT)/final_%.spef
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
 ifeq ($(FLAT_ESTIMATE),1)
 FLAT_PARASITICS := estimated
