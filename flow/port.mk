@@ -119,7 +119,10 @@ $(PORT_OUT)/routed.odb: $(DETAIL_ROUTE_STAMP) $(PORT_OUT)/global_route.odb
 	THREADS=$(ROUTE_THREADS) $(call PORT_TIMED,detail_route)
 
 # Timing ECO on the routed database: one repair round on extracted
-# parasitics, then the incremental route of what it touched
+# parasitics, then the incremental route of what it touched. Its detailed
+# route stopped with a crash after a connectivity error on an untouched
+# port net (run route-3), so the final stage reads the routed database
+# until the stage is mended.
 ROUTE_ECO_STAMP := $(call stamp,route_eco,flow/port_route_eco.tcl flow/port_setup.tcl flow/port_checks.tcl $(PORT_SDC))
 .PHONY: route-eco-port
 route-eco-port: $(PORT_OUT)/route_eco.odb
@@ -128,7 +131,7 @@ $(PORT_OUT)/route_eco.odb: $(ROUTE_ECO_STAMP) $(PORT_OUT)/routed.odb
 
 FINAL_STAMP := $(call stamp,final,flow/port_final.tcl flow/port_setup.tcl flow/port_checks.tcl $(PORT_SDC))
 final-port: $(PORT_OUT)/final.gds $(PORT_OUT)/final.png
-$(PORT_OUT)/final.odb: $(FINAL_STAMP) $(PORT_OUT)/route_eco.odb
+$(PORT_OUT)/final.odb: $(FINAL_STAMP) $(PORT_OUT)/routed.odb
 	THREADS=$(ROUTE_THREADS) $(call PORT_TIMED,final)
 
 # GDS

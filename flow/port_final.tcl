@@ -2,7 +2,7 @@
 source flow/port_setup.tcl
 source flow/port_checks.tcl
 read_corners
-read_db $out/route_eco.odb
+read_db $out/routed.odb
 set ::clock_tree_built 1
 read_constraints $::env(PORT_SDC)
 

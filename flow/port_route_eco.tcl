@@ -118,6 +118,34 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-detailed_route -output_drc $out/reports/route_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the round did not touch. That net then loses its wires too, and the
+# route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set route_command [list detailed_route -output_drc $out/reports/route_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  if {![catch {tee -variable route_output $route_command} message]} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+  set pin [lindex $pins end]
+  set net NULL
+  if {[regexp {^PIN/(.*)$} $pin -> port_name] && [set bterm [$block findBTerm $port_name]] ne "NULL"} {
+    set net [$bterm getNet]
+  } elseif {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
+    set net [[$inst findITerm $term_name] getNet]
+  } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
+    set net [$bterm getNet]
+  }
+  if {$net eq "NULL"} {
+    error "route ECO: DRT-1231 on pin '$pin', which names no net"
+  }
+  puts "route ECO: DRT-1231 on $pin, net [$net getName] loses its wires, route attempt [expr {$attempt + 1}]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_antennas -report_file $out/reports/route_eco_antennas.txt
 write_db $out/route_eco.odb

@@ -320,6 +320,15 @@ VSS = [
   ["M9", 774.900, 419.000], ["M9", 774.900, 423.000], ["M9", 774.900, 427.000], ["M9", 774.900, 431.000],
 ]
 
+# Scan chains are stitched by placement after synthesis. The RTL declares the scan ports and ties scan_out low,
+# so those outputs and the chains' rewired scan inputs are not compared, and the functional comparison holds
+# the scan controls at 0.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
