@@ -98,9 +98,9 @@ $(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route.odb
 
 # GDS
 # The DEF is streamed with the platform's layer map, and the cells' and the
-# partition's GDS are merged in. The counter banks have no layout in the
-# kit. Until the partition has its final GDS, its cell stays empty and the
-# log says so.
+# partition's GDS are merged in. The counter banks and the partition's
+# banks have no layout in the kit. Until the partition has its final GDS,
+# its cell stays empty and the log says so.
 TOP_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PORT_GDS := $(wildcard $(PORT_OUT)/final.gds)
 TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -112,7 +112,7 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_OUT)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_OUT)
 	$(if $(PORT_GDS),,@echo "gds-top: $(PORT_OUT)/final.gds is missing, so the partition cell stays empty")
-	GDS_ALLOW_EMPTY='fakeram.*$(if $(PORT_GDS),,|mapper_port)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	GDS_ALLOW_EMPTY='fake.*$(if $(PORT_GDS),,|mapper_port)' QT_QPA_PLATFORM=offscreen klayout -zz \
 	  -rd design_name=$(TOP) -rd in_def=$(TOP_OUT)/final.def -rd in_files="$(TOP_GDS_FILES) $(PORT_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/logs/gds.log 2>&1 || (tail -20 $(TOP_OUT)/logs/gds.log; exit 1)

@@ -189,3 +189,23 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `route-3 <route-3.rst>`_
+     - mapper_port
+     - 6a265a8, e8c5a2a
+     - detailed route and GDS (route ECO crashed)
+     - -0.677
+     - -230.375
+     - -0.022 (FF)
+     - 0
+     - 0
+     - \-
+   * - `route-top-1 <route-top-1.rst>`_
+     - mapper_top
+     - 6a265a8 (partition's clock-tree views)
+     - detailed route and final database
+     - -0.124
+     - -0.829
+     - -0.020 (SS)
+     - 0
+     - 4
+     - \-
