@@ -31,7 +31,7 @@ The RTL is frozen. Both levels are built by `make` from committed files to a rou
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | bench workload |
 | ECO size | at most 150 cells, no core-clock flop | 21 cells, 2 ring-clock flops | eco-count-1 |
 
-The IR figures are estimates at an assumed toggle rate and with the SRAM powers of the specification, not sign-off's ir check. The top's outline and channels in the table come from `make check-targets` on the placed top of place-top-4. The own checks (`make check-own`) have not yet run on the routed databases.
+The IR figures are estimates at an assumed toggle rate and with the SRAM powers of the specification, not sign-off's ir check. The top's outline and channels in the table come from `make check-targets` on the placed top of place-top-4. On the routed databases the scan shift and four-state checks pass, the target check misses the partition's utilization (56.1% against the freeze target of 52%), and flat timing fails at SS (run signoff-1).
 
 Open points that are not sign-off checks:
 
