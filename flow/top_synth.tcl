@@ -31,6 +31,10 @@ opt -purge
 setparam -unset BUFFER_DEPTH -unset SCAN_CHAINS_PORT t:mapper_port
 
 # Flops
+# Each flop takes the name of the register bit that it drives, so that
+# crossing entries, equivalence and path reports can name it.
+splitnets
+yosys rename -wire t:*DFF*
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set dont_use_args {}
 foreach pattern $dont_use {
