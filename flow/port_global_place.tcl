@@ -21,6 +21,8 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # Global placement is not timing-driven. At each of its timing steps the
 # placer rebuffers every driver (Rebuffer::fullyRebuffer), kept or virtual,
 # and on this netlist that covered 10% of the pins in 23 minutes. Timing is
-# repaired after placement instead.
-global_placement -density 0.60
+# repaired after placement instead. It is routability-driven, because the
+# event reporter's select nets detoured through the crowded west third on
+# placement that looked only at density (run route-3).
+global_placement -density 0.60 -routability_driven
 write_db $out/global_place.odb

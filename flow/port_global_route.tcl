@@ -29,15 +29,15 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 # Electrical and timing repair on placement estimates
 # Slew and capacitance are repaired with a 20% margin, after the hold
-# buffers of the tree stage. Repair on global-route parasitics is left to
-# the route ECO, which works on extracted parasitics: on this netlist each
-# repeater or hold buffer that such a round inserted sent its nets back
-# through the global router, and the round had not ended after 2 h 45 min
-# (run route-2).
+# buffers of the tree stage. Hold is repaired here only: on this netlist
+# each hold buffer of a round on global-route parasitics sent its nets back
+# through the global router, and that round had not ended after 2 h 45 min
+# (run route-2). The margin covers the hold lost after routing (-21.8 ps at
+# FF in run route-3).
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap"
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 30
 detailed_placement
 check_placement -verbose
 report_corners $out/reports/route_placement_estimate.txt
@@ -46,6 +46,22 @@ pin_access
 global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $out/reports/route_before_repair.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $out/reports/route_before_repair_paths.txt
+
+# Setup and slew repair on global-route parasitics
+# The event reporter's select nets detour around the interpreter and carried
+# about 67 fF where placement estimated about 25 fF (run route-3), so setup
+# at SS fell from -46 ps to -581 ps between the two estimates. The resizer
+# reroutes each net that it changes, and the legalizer's moves are rerouted
+# incrementally after it.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners $out/reports/route_after_repair.txt
 
 # Antennas
 # The kit's LEFs give no antenna rules and no diode cell, so this finds

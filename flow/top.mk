@@ -100,7 +100,9 @@ $(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route.odb
 # The DEF is streamed with the platform's layer map, and the cells' and the
 # partition's GDS are merged in. The counter banks and the partition's
 # banks have no layout in the kit. Until the partition has its final GDS,
-# its cell stays empty and the log says so.
+# its cell stays empty and the log says so. The partition's via and fill cells are
+# renamed first (flow/gds_prefix.py), since the top's vias and fill share
+# their names.
 TOP_GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PORT_GDS := $(wildcard $(PORT_OUT)/final.gds)
 TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -112,8 +114,11 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_OUT)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_OUT)
 	$(if $(PORT_GDS),,@echo "gds-top: $(PORT_OUT)/final.gds is missing, so the partition cell stays empty")
+	$(if $(PORT_GDS),QT_QPA_PLATFORM=offscreen klayout -zz -rd in_file=$(PORT_GDS) \
+	  -rd out_file=$(TOP_OUT)/mapper_port_cells.gds -r flow/gds_prefix.py > $(TOP_OUT)/logs/gds_prefix.log 2>&1)
 	GDS_ALLOW_EMPTY='fake.*$(if $(PORT_GDS),,|mapper_port)' QT_QPA_PLATFORM=offscreen klayout -zz \
-	  -rd design_name=$(TOP) -rd in_def=$(TOP_OUT)/final.def -rd in_files="$(TOP_GDS_FILES) $(PORT_GDS)" \
+	  -rd design_name=$(TOP) -rd in_def=$(TOP_OUT)/final.def \
+	  -rd in_files="$(TOP_GDS_FILES) $(if $(PORT_GDS),$(TOP_OUT)/mapper_port_cells.gds)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/logs/gds.log 2>&1 || (tail -20 $(TOP_OUT)/logs/gds.log; exit 1)
 

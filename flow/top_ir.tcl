@@ -90,7 +90,8 @@ foreach net {VDD VSS} parity {0 1} {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-          [expr {([$box xMax] - [$box xMin]) / double($dbu)}]]
+          [expr {([$box xMax] - [$box xMin]) / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
@@ -109,12 +110,17 @@ foreach net {VDD VSS} parity {0 1} {
       set y [expr {($row + 0.5) * $bump_pitch}]
       set covered 0
       foreach strap $straps {
-        lassign $strap center width
-        if {abs($center - $x) > ($pad + $width) / 2.0} {
+        lassign $strap center width bottom top
+        if {abs($center - $x) > ($pad + $width) / 2.0 || $y - $pad / 2.0 > $top || $y + $pad / 2.0 < $bottom} {
           continue
         }
         incr covered
+        # The straps end at the core edge, which can cut through a pad at
+        # the die's edge, so points off the strap are left out.
         foreach offset {-6 -2 2 6} {
+          if {$y + $offset < $bottom || $y + $offset > $top} {
+            continue
+          }
           puts $sites [format "%.3f, %.3f, %.3f, %.2f" $center [expr {$y + $offset}] $width \
             [expr {$net eq "VDD" ? $supply : 0.0}]]
           lappend points [format {["M9", %.3f, %.3f]} $center [expr {$y + $offset}]]
