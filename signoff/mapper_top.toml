@@ -329,11 +329,56 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
+# Each partition synchronizes both reset pins in each of its domains (its own crossing entries), so the
+# top's reset pins reach the partitions' reset pins unsynchronized.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "the partitions' reset pins feed their own reset synchronizers, which their sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in each domain by reset_sync"
+
+# In shift, test_mode routes each reset pin around its synchronizer to the flops' synchronous resets, and
+# the tester holds both pins steady while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the reset pins are static during a shift"
+
+# Ring controller: the configuration, status and counter-read crossings move one level per direction
+# through a sync_2ff, and the data of each stands in a register that its source holds steady while the
+# level is up and that the destination captures only on the synchronized level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_loaded", "u_ring_controller.config_ack", "u_ring_controller.config_request", "u_ring_controller.query_ack", "u_ring_controller.query_request", "u_ring_controller.status_ack", "u_ring_controller.status_request"]
+reason = "handshake levels of the configuration, status and counter-read crossings, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_controller.shadow_tick_period"]
+reason = "tick period shadow, held while config_request is up and loaded into the core register on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_controller.query_select"]
+reason = "counter select of a ring read, held while query_request is up and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_controller.status_shadow"]
+reason = "second count, held while status_request is up and copied on the ring side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_controller.reply_hold"]
+reason = "counter reply, held while query_ack is up and copied on the ring side on the synchronized acknowledge"
 
 # Budgets of the ports and modes that the specification's limits leave open: half the shift period in
 # shift, and scan ports in func at half a period of their chain's clock (core chains the tighter).
