@@ -32,12 +32,14 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # buffers of the tree stage. Hold is repaired here only: on this netlist
 # each hold buffer of a round on global-route parasitics sent its nets back
 # through the global router, and that round had not ended after 2 h 45 min
-# (run route-2). The margin covers the hold lost after routing (-21.8 ps at
-# FF in run route-3).
+# (run route-2). The margin is 15 ps, since routing lost up to 32 ps of hold
+# against a margin of 10 (-21.8 ps at FF in run route-3). A margin of 30 ps
+# put 48,879 endpoints in need, most of them scan hops, and the repair hit
+# its buffer limit at 38,893.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap"
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 report_corners $out/reports/route_placement_estimate.txt

@@ -133,9 +133,9 @@ set pin_band [expr {5 * $y_grid}]
 set column_top [expr {$strip - $pin_band}]
 # The upper bank's lowest pin needs room to leave it on M4 clear of the
 # lower bank's obstruction: with the banks abutted the router left a spacing
-# marker there in every column (run route-top-1). The gap keeps the two
-# banks' power grid halos apart and holds no cells.
-set bank_gap 4.32
+# marker there in every column (run route-top-1). The gap lies within the
+# rows' 2 um halo around both banks, so it gets no row, no tap and no cell.
+set bank_gap 1.08
 set bank_zones {}
 for {set port 0} {$port < 4} {incr port} {
   set partition [lindex $partitions $port]
@@ -150,9 +150,6 @@ for {set port 0} {$port < 4} {incr port} {
   set upper [lindex $banks [expr {2 * $port + 1}]]
   place_fixed $upper $bank_x [snap [expr {$column_top - $bank_height}] 0.048] R0
   place_fixed $lower $bank_x [snap [expr {$column_top - 2 * $bank_height - $bank_gap}] 0.048] R0
-  set upper_box [$upper getBBox]
-  set lower_box [$lower getBBox]
-  odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]
   lappend bank_zones [list [expr {$bank_x - $logic_width}] [expr {$bank_x + $bank_width}]]
   dict set bank_report $port [format "x %.3f logic %.0f um2 width %.1f" $bank_x $logic_area $logic_width]
 }

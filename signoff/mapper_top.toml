@@ -64,108 +64,105 @@ VDD = [
   ["M9", 67.500, 269.000], ["M9", 67.500, 273.000], ["M9", 67.500, 277.000], ["M9", 67.500, 281.000],
   ["M9", 78.300, 369.000], ["M9", 78.300, 373.000], ["M9", 78.300, 377.000], ["M9", 78.300, 381.000],
   ["M9", 67.500, 369.000], ["M9", 67.500, 373.000], ["M9", 67.500, 377.000], ["M9", 67.500, 381.000],
-  ["M9", 78.300, 469.000], ["M9", 78.300, 473.000], ["M9", 78.300, 477.000], ["M9", 78.300, 481.000],
-  ["M9", 67.500, 469.000], ["M9", 67.500, 473.000], ["M9", 67.500, 477.000], ["M9", 67.500, 481.000],
-  ["M9", 132.300, 19.000], ["M9", 132.300, 23.000], ["M9", 132.300, 27.000], ["M9", 132.300, 31.000],
-  ["M9", 121.500, 19.000], ["M9", 121.500, 23.000], ["M9", 121.500, 27.000], ["M9", 121.500, 31.000],
-  ["M9", 132.300, 119.000], ["M9", 132.300, 123.000], ["M9", 132.300, 127.000], ["M9", 132.300, 131.000],
-  ["M9", 121.500, 119.000], ["M9", 121.500, 123.000], ["M9", 121.500, 127.000], ["M9", 121.500, 131.000],
-  ["M9", 132.300, 219.000], ["M9", 132.300, 223.000], ["M9", 132.300, 227.000], ["M9", 132.300, 231.000],
-  ["M9", 121.500, 219.000], ["M9", 121.500, 223.000], ["M9", 121.500, 227.000], ["M9", 121.500, 231.000],
-  ["M9", 132.300, 319.000], ["M9", 132.300, 323.000], ["M9", 132.300, 327.000], ["M9", 132.300, 331.000],
-  ["M9", 121.500, 319.000], ["M9", 121.500, 323.000], ["M9", 121.500, 327.000], ["M9", 121.500, 331.000],
-  ["M9", 132.300, 419.000], ["M9", 132.300, 423.000], ["M9", 132.300, 427.000], ["M9", 132.300, 431.000],
-  ["M9", 121.500, 419.000], ["M9", 121.500, 423.000], ["M9", 121.500, 427.000], ["M9", 121.500, 431.000],
-  ["M9", 175.500, 69.000], ["M9", 175.500, 73.000], ["M9", 175.500, 77.000], ["M9", 175.500, 81.000],
-  ["M9", 175.500, 169.000], ["M9", 175.500, 173.000], ["M9", 175.500, 177.000], ["M9", 175.500, 181.000],
-  ["M9", 175.500, 269.000], ["M9", 175.500, 273.000], ["M9", 175.500, 277.000], ["M9", 175.500, 281.000],
-  ["M9", 175.500, 369.000], ["M9", 175.500, 373.000], ["M9", 175.500, 377.000], ["M9", 175.500, 381.000],
-  ["M9", 175.500, 469.000], ["M9", 175.500, 473.000], ["M9", 175.500, 477.000], ["M9", 175.500, 481.000],
-  ["M9", 229.500, 19.000], ["M9", 229.500, 23.000], ["M9", 229.500, 27.000], ["M9", 229.500, 31.000],
-  ["M9", 218.700, 19.000], ["M9", 218.700, 23.000], ["M9", 218.700, 27.000], ["M9", 218.700, 31.000],
-  ["M9", 229.500, 119.000], ["M9", 229.500, 123.000], ["M9", 229.500, 127.000], ["M9", 229.500, 131.000],
-  ["M9", 218.700, 119.000], ["M9", 218.700, 123.000], ["M9", 218.700, 127.000], ["M9", 218.700, 131.000],
-  ["M9", 229.500, 219.000], ["M9", 229.500, 223.000], ["M9", 229.500, 227.000], ["M9", 229.500, 231.000],
-  ["M9", 218.700, 219.000], ["M9", 218.700, 223.000], ["M9", 218.700, 227.000], ["M9", 218.700, 231.000],
-  ["M9", 229.500, 319.000], ["M9", 229.500, 323.000], ["M9", 229.500, 327.000], ["M9", 229.500, 331.000],
-  ["M9", 218.700, 319.000], ["M9", 218.700, 323.000], ["M9", 218.700, 327.000], ["M9", 218.700, 331.000],
-  ["M9", 229.500, 419.000], ["M9", 229.500, 423.000], ["M9", 229.500, 427.000], ["M9", 229.500, 431.000],
-  ["M9", 218.700, 419.000], ["M9", 218.700, 423.000], ["M9", 218.700, 427.000], ["M9", 218.700, 431.000],
-  ["M9", 283.500, 69.000], ["M9", 283.500, 73.000], ["M9", 283.500, 77.000], ["M9", 283.500, 81.000],
-  ["M9", 272.700, 69.000], ["M9", 272.700, 73.000], ["M9", 272.700, 77.000], ["M9", 272.700, 81.000],
-  ["M9", 283.500, 169.000], ["M9", 283.500, 173.000], ["M9", 283.500, 177.000], ["M9", 283.500, 181.000],
-  ["M9", 272.700, 169.000], ["M9", 272.700, 173.000], ["M9", 272.700, 177.000], ["M9", 272.700, 181.000],
-  ["M9", 283.500, 269.000], ["M9", 283.500, 273.000], ["M9", 283.500, 277.000], ["M9", 283.500, 281.000],
-  ["M9", 272.700, 269.000], ["M9", 272.700, 273.000], ["M9", 272.700, 277.000], ["M9", 272.700, 281.000],
-  ["M9", 283.500, 369.000], ["M9", 283.500, 373.000], ["M9", 283.500, 377.000], ["M9", 283.500, 381.000],
-  ["M9", 272.700, 369.000], ["M9", 272.700, 373.000], ["M9", 272.700, 377.000], ["M9", 272.700, 381.000],
-  ["M9", 283.500, 469.000], ["M9", 283.500, 473.000], ["M9", 283.500, 477.000], ["M9", 283.500, 481.000],
-  ["M9", 272.700, 469.000], ["M9", 272.700, 473.000], ["M9", 272.700, 477.000], ["M9", 272.700, 481.000],
-  ["M9", 326.700, 19.000], ["M9", 326.700, 23.000], ["M9", 326.700, 27.000], ["M9", 326.700, 31.000],
-  ["M9", 326.700, 119.000], ["M9", 326.700, 123.000], ["M9", 326.700, 127.000], ["M9", 326.700, 131.000],
-  ["M9", 326.700, 219.000], ["M9", 326.700, 223.000], ["M9", 326.700, 227.000], ["M9", 326.700, 231.000],
-  ["M9", 326.700, 319.000], ["M9", 326.700, 323.000], ["M9", 326.700, 327.000], ["M9", 326.700, 331.000],
-  ["M9", 326.700, 419.000], ["M9", 326.700, 423.000], ["M9", 326.700, 427.000], ["M9", 326.700, 431.000],
-  ["M9", 380.700, 69.000], ["M9", 380.700, 73.000], ["M9", 380.700, 77.000], ["M9", 380.700, 81.000],
-  ["M9", 369.900, 69.000], ["M9", 369.900, 73.000], ["M9", 369.900, 77.000], ["M9", 369.900, 81.000],
-  ["M9", 380.700, 169.000], ["M9", 380.700, 173.000], ["M9", 380.700, 177.000], ["M9", 380.700, 181.000],
-  ["M9", 369.900, 169.000], ["M9", 369.900, 173.000], ["M9", 369.900, 177.000], ["M9", 369.900, 181.000],
-  ["M9", 380.700, 269.000], ["M9", 380.700, 273.000], ["M9", 380.700, 277.000], ["M9", 380.700, 281.000],
-  ["M9", 369.900, 269.000], ["M9", 369.900, 273.000], ["M9", 369.900, 277.000], ["M9", 369.900, 281.000],
-  ["M9", 380.700, 369.000], ["M9", 380.700, 373.000], ["M9", 380.700, 377.000], ["M9", 380.700, 381.000],
-  ["M9", 369.900, 369.000], ["M9", 369.900, 373.000], ["M9", 369.900, 377.000], ["M9", 369.900, 381.000],
-  ["M9", 380.700, 469.000], ["M9", 380.700, 473.000], ["M9", 380.700, 477.000], ["M9", 380.700, 481.000],
-  ["M9", 369.900, 469.000], ["M9", 369.900, 473.000], ["M9", 369.900, 477.000], ["M9", 369.900, 481.000],
-  ["M9", 423.900, 19.000], ["M9", 423.900, 23.000], ["M9", 423.900, 27.000], ["M9", 423.900, 31.000],
-  ["M9", 423.900, 119.000], ["M9", 423.900, 123.000], ["M9", 423.900, 127.000], ["M9", 423.900, 131.000],
-  ["M9", 423.900, 219.000], ["M9", 423.900, 223.000], ["M9", 423.900, 227.000], ["M9", 423.900, 231.000],
-  ["M9", 423.900, 319.000], ["M9", 423.900, 323.000], ["M9", 423.900, 327.000], ["M9", 423.900, 331.000],
-  ["M9", 423.900, 419.000], ["M9", 423.900, 423.000], ["M9", 423.900, 427.000], ["M9", 423.900, 431.000],
-  ["M9", 477.900, 69.000], ["M9", 477.900, 73.000], ["M9", 477.900, 77.000], ["M9", 477.900, 81.000],
-  ["M9", 467.100, 69.000], ["M9", 467.100, 73.000], ["M9", 467.100, 77.000], ["M9", 467.100, 81.000],
-  ["M9", 477.900, 169.000], ["M9", 477.900, 173.000], ["M9", 477.900, 177.000], ["M9", 477.900, 181.000],
-  ["M9", 467.100, 169.000], ["M9", 467.100, 173.000], ["M9", 467.100, 177.000], ["M9", 467.100, 181.000],
-  ["M9", 477.900, 269.000], ["M9", 477.900, 273.000], ["M9", 477.900, 277.000], ["M9", 477.900, 281.000],
-  ["M9", 467.100, 269.000], ["M9", 467.100, 273.000], ["M9", 467.100, 277.000], ["M9", 467.100, 281.000],
-  ["M9", 477.900, 369.000], ["M9", 477.900, 373.000], ["M9", 477.900, 377.000], ["M9", 477.900, 381.000],
-  ["M9", 467.100, 369.000], ["M9", 467.100, 373.000], ["M9", 467.100, 377.000], ["M9", 467.100, 381.000],
-  ["M9", 477.900, 469.000], ["M9", 477.900, 473.000], ["M9", 477.900, 477.000], ["M9", 477.900, 481.000],
-  ["M9", 467.100, 469.000], ["M9", 467.100, 473.000], ["M9", 467.100, 477.000], ["M9", 467.100, 481.000],
-  ["M9", 531.900, 19.000], ["M9", 531.900, 23.000], ["M9", 531.900, 27.000], ["M9", 531.900, 31.000],
-  ["M9", 521.100, 19.000], ["M9", 521.100, 23.000], ["M9", 521.100, 27.000], ["M9", 521.100, 31.000],
-  ["M9", 531.900, 119.000], ["M9", 531.900, 123.000], ["M9", 531.900, 127.000], ["M9", 531.900, 131.000],
-  ["M9", 521.100, 119.000], ["M9", 521.100, 123.000], ["M9", 521.100, 127.000], ["M9", 521.100, 131.000],
-  ["M9", 531.900, 219.000], ["M9", 531.900, 223.000], ["M9", 531.900, 227.000], ["M9", 531.900, 231.000],
-  ["M9", 521.100, 219.000], ["M9", 521.100, 223.000], ["M9", 521.100, 227.000], ["M9", 521.100, 231.000],
-  ["M9", 531.900, 319.000], ["M9", 531.900, 323.000], ["M9", 531.900, 327.000], ["M9", 531.900, 331.000],
-  ["M9", 521.100, 319.000], ["M9", 521.100, 323.000], ["M9", 521.100, 327.000], ["M9", 521.100, 331.000],
-  ["M9", 531.900, 419.000], ["M9", 531.900, 423.000], ["M9", 531.900, 427.000], ["M9", 531.900, 431.000],
-  ["M9", 521.100, 419.000], ["M9", 521.100, 423.000], ["M9", 521.100, 427.000], ["M9", 521.100, 431.000],
-  ["M9", 575.100, 69.000], ["M9", 575.100, 73.000], ["M9", 575.100, 77.000], ["M9", 575.100, 81.000],
-  ["M9", 575.100, 169.000], ["M9", 575.100, 173.000], ["M9", 575.100, 177.000], ["M9", 575.100, 181.000],
-  ["M9", 575.100, 269.000], ["M9", 575.100, 273.000], ["M9", 575.100, 277.000], ["M9", 575.100, 281.000],
-  ["M9", 575.100, 369.000], ["M9", 575.100, 373.000], ["M9", 575.100, 377.000], ["M9", 575.100, 381.000],
-  ["M9", 575.100, 469.000], ["M9", 575.100, 473.000], ["M9", 575.100, 477.000], ["M9", 575.100, 481.000],
-  ["M9", 629.100, 19.000], ["M9", 629.100, 23.000], ["M9", 629.100, 27.000], ["M9", 629.100, 31.000],
-  ["M9", 618.300, 19.000], ["M9", 618.300, 23.000], ["M9", 618.300, 27.000], ["M9", 618.300, 31.000],
-  ["M9", 629.100, 119.000], ["M9", 629.100, 123.000], ["M9", 629.100, 127.000], ["M9", 629.100, 131.000],
-  ["M9", 618.300, 119.000], ["M9", 618.300, 123.000], ["M9", 618.300, 127.000], ["M9", 618.300, 131.000],
-  ["M9", 629.100, 219.000], ["M9", 629.100, 223.000], ["M9", 629.100, 227.000], ["M9", 629.100, 231.000],
-  ["M9", 618.300, 219.000], ["M9", 618.300, 223.000], ["M9", 618.300, 227.000], ["M9", 618.300, 231.000],
-  ["M9", 629.100, 319.000], ["M9", 629.100, 323.000], ["M9", 629.100, 327.000], ["M9", 629.100, 331.000],
-  ["M9", 618.300, 319.000], ["M9", 618.300, 323.000], ["M9", 618.300, 327.000], ["M9", 618.300, 331.000],
-  ["M9", 629.100, 419.000], ["M9", 629.100, 423.000], ["M9", 629.100, 427.000], ["M9", 629.100, 431.000],
-  ["M9", 618.300, 419.000], ["M9", 618.300, 423.000], ["M9", 618.300, 427.000], ["M9", 618.300, 431.000],
-  ["M9", 683.100, 69.000], ["M9", 683.100, 73.000], ["M9", 683.100, 77.000], ["M9", 683.100, 81.000],
-  ["M9", 672.300, 69.000], ["M9", 672.300, 73.000], ["M9", 672.300, 77.000], ["M9", 672.300, 81.000],
-  ["M9", 683.100, 169.000], ["M9", 683.100, 173.000], ["M9", 683.100, 177.000], ["M9", 683.100, 181.000],
-  ["M9", 672.300, 169.000], ["M9", 672.300, 173.000], ["M9", 672.300, 177.000], ["M9", 672.300, 181.000],
-  ["M9", 683.100, 269.000], ["M9", 683.100, 273.000], ["M9", 683.100, 277.000], ["M9", 683.100, 281.000],
-  ["M9", 672.300, 269.000], ["M9", 672.300, 273.000], ["M9", 672.300, 277.000], ["M9", 672.300, 281.000],
-  ["M9", 683.100, 369.000], ["M9", 683.100, 373.000], ["M9", 683.100, 377.000], ["M9", 683.100, 381.000],
-  ["M9", 672.300, 369.000], ["M9", 672.300, 373.000], ["M9", 672.300, 377.000], ["M9", 672.300, 381.000],
-  ["M9", 683.100, 469.000], ["M9", 683.100, 473.000], ["M9", 683.100, 477.000], ["M9", 683.100, 481.000],
-  ["M9", 672.300, 469.000], ["M9", 672.300, 473.000], ["M9", 672.300, 477.000], ["M9", 672.300, 481.000],
+  ["M9", 78.300, 469.000], ["M9", 78.300, 473.000], ["M9", 78.300, 477.000], ["M9", 67.500, 469.000],
+  ["M9", 67.500, 473.000], ["M9", 67.500, 477.000], ["M9", 132.300, 19.000], ["M9", 132.300, 23.000],
+  ["M9", 132.300, 27.000], ["M9", 132.300, 31.000], ["M9", 121.500, 19.000], ["M9", 121.500, 23.000],
+  ["M9", 121.500, 27.000], ["M9", 121.500, 31.000], ["M9", 132.300, 119.000], ["M9", 132.300, 123.000],
+  ["M9", 132.300, 127.000], ["M9", 132.300, 131.000], ["M9", 121.500, 119.000], ["M9", 121.500, 123.000],
+  ["M9", 121.500, 127.000], ["M9", 121.500, 131.000], ["M9", 132.300, 219.000], ["M9", 132.300, 223.000],
+  ["M9", 132.300, 227.000], ["M9", 132.300, 231.000], ["M9", 121.500, 219.000], ["M9", 121.500, 223.000],
+  ["M9", 121.500, 227.000], ["M9", 121.500, 231.000], ["M9", 132.300, 319.000], ["M9", 132.300, 323.000],
+  ["M9", 132.300, 327.000], ["M9", 132.300, 331.000], ["M9", 121.500, 319.000], ["M9", 121.500, 323.000],
+  ["M9", 121.500, 327.000], ["M9", 121.500, 331.000], ["M9", 132.300, 419.000], ["M9", 132.300, 423.000],
+  ["M9", 132.300, 427.000], ["M9", 132.300, 431.000], ["M9", 121.500, 419.000], ["M9", 121.500, 423.000],
+  ["M9", 121.500, 427.000], ["M9", 121.500, 431.000], ["M9", 175.500, 69.000], ["M9", 175.500, 73.000],
+  ["M9", 175.500, 77.000], ["M9", 175.500, 81.000], ["M9", 175.500, 169.000], ["M9", 175.500, 173.000],
+  ["M9", 175.500, 177.000], ["M9", 175.500, 181.000], ["M9", 175.500, 269.000], ["M9", 175.500, 273.000],
+  ["M9", 175.500, 277.000], ["M9", 175.500, 281.000], ["M9", 175.500, 369.000], ["M9", 175.500, 373.000],
+  ["M9", 175.500, 377.000], ["M9", 175.500, 381.000], ["M9", 175.500, 469.000], ["M9", 175.500, 473.000],
+  ["M9", 175.500, 477.000], ["M9", 229.500, 19.000], ["M9", 229.500, 23.000], ["M9", 229.500, 27.000],
+  ["M9", 229.500, 31.000], ["M9", 218.700, 19.000], ["M9", 218.700, 23.000], ["M9", 218.700, 27.000],
+  ["M9", 218.700, 31.000], ["M9", 229.500, 119.000], ["M9", 229.500, 123.000], ["M9", 229.500, 127.000],
+  ["M9", 229.500, 131.000], ["M9", 218.700, 119.000], ["M9", 218.700, 123.000], ["M9", 218.700, 127.000],
+  ["M9", 218.700, 131.000], ["M9", 229.500, 219.000], ["M9", 229.500, 223.000], ["M9", 229.500, 227.000],
+  ["M9", 229.500, 231.000], ["M9", 218.700, 219.000], ["M9", 218.700, 223.000], ["M9", 218.700, 227.000],
+  ["M9", 218.700, 231.000], ["M9", 229.500, 319.000], ["M9", 229.500, 323.000], ["M9", 229.500, 327.000],
+  ["M9", 229.500, 331.000], ["M9", 218.700, 319.000], ["M9", 218.700, 323.000], ["M9", 218.700, 327.000],
+  ["M9", 218.700, 331.000], ["M9", 229.500, 419.000], ["M9", 229.500, 423.000], ["M9", 229.500, 427.000],
+  ["M9", 229.500, 431.000], ["M9", 218.700, 419.000], ["M9", 218.700, 423.000], ["M9", 218.700, 427.000],
+  ["M9", 218.700, 431.000], ["M9", 283.500, 69.000], ["M9", 283.500, 73.000], ["M9", 283.500, 77.000],
+  ["M9", 283.500, 81.000], ["M9", 272.700, 69.000], ["M9", 272.700, 73.000], ["M9", 272.700, 77.000],
+  ["M9", 272.700, 81.000], ["M9", 283.500, 169.000], ["M9", 283.500, 173.000], ["M9", 283.500, 177.000],
+  ["M9", 283.500, 181.000], ["M9", 272.700, 169.000], ["M9", 272.700, 173.000], ["M9", 272.700, 177.000],
+  ["M9", 272.700, 181.000], ["M9", 283.500, 269.000], ["M9", 283.500, 273.000], ["M9", 283.500, 277.000],
+  ["M9", 283.500, 281.000], ["M9", 272.700, 269.000], ["M9", 272.700, 273.000], ["M9", 272.700, 277.000],
+  ["M9", 272.700, 281.000], ["M9", 283.500, 369.000], ["M9", 283.500, 373.000], ["M9", 283.500, 377.000],
+  ["M9", 283.500, 381.000], ["M9", 272.700, 369.000], ["M9", 272.700, 373.000], ["M9", 272.700, 377.000],
+  ["M9", 272.700, 381.000], ["M9", 283.500, 469.000], ["M9", 283.500, 473.000], ["M9", 283.500, 477.000],
+  ["M9", 272.700, 469.000], ["M9", 272.700, 473.000], ["M9", 272.700, 477.000], ["M9", 326.700, 19.000],
+  ["M9", 326.700, 23.000], ["M9", 326.700, 27.000], ["M9", 326.700, 31.000], ["M9", 326.700, 119.000],
+  ["M9", 326.700, 123.000], ["M9", 326.700, 127.000], ["M9", 326.700, 131.000], ["M9", 326.700, 219.000],
+  ["M9", 326.700, 223.000], ["M9", 326.700, 227.000], ["M9", 326.700, 231.000], ["M9", 326.700, 319.000],
+  ["M9", 326.700, 323.000], ["M9", 326.700, 327.000], ["M9", 326.700, 331.000], ["M9", 326.700, 419.000],
+  ["M9", 326.700, 423.000], ["M9", 326.700, 427.000], ["M9", 326.700, 431.000], ["M9", 380.700, 69.000],
+  ["M9", 380.700, 73.000], ["M9", 380.700, 77.000], ["M9", 380.700, 81.000], ["M9", 369.900, 69.000],
+  ["M9", 369.900, 73.000], ["M9", 369.900, 77.000], ["M9", 369.900, 81.000], ["M9", 380.700, 169.000],
+  ["M9", 380.700, 173.000], ["M9", 380.700, 177.000], ["M9", 380.700, 181.000], ["M9", 369.900, 169.000],
+  ["M9", 369.900, 173.000], ["M9", 369.900, 177.000], ["M9", 369.900, 181.000], ["M9", 380.700, 269.000],
+  ["M9", 380.700, 273.000], ["M9", 380.700, 277.000], ["M9", 380.700, 281.000], ["M9", 369.900, 269.000],
+  ["M9", 369.900, 273.000], ["M9", 369.900, 277.000], ["M9", 369.900, 281.000], ["M9", 380.700, 369.000],
+  ["M9", 380.700, 373.000], ["M9", 380.700, 377.000], ["M9", 380.700, 381.000], ["M9", 369.900, 369.000],
+  ["M9", 369.900, 373.000], ["M9", 369.900, 377.000], ["M9", 369.900, 381.000], ["M9", 380.700, 469.000],
+  ["M9", 380.700, 473.000], ["M9", 380.700, 477.000], ["M9", 369.900, 469.000], ["M9", 369.900, 473.000],
+  ["M9", 369.900, 477.000], ["M9", 423.900, 19.000], ["M9", 423.900, 23.000], ["M9", 423.900, 27.000],
+  ["M9", 423.900, 31.000], ["M9", 423.900, 119.000], ["M9", 423.900, 123.000], ["M9", 423.900, 127.000],
+  ["M9", 423.900, 131.000], ["M9", 423.900, 219.000], ["M9", 423.900, 223.000], ["M9", 423.900, 227.000],
+  ["M9", 423.900, 231.000], ["M9", 423.900, 319.000], ["M9", 423.900, 323.000], ["M9", 423.900, 327.000],
+  ["M9", 423.900, 331.000], ["M9", 423.900, 419.000], ["M9", 423.900, 423.000], ["M9", 423.900, 427.000],
+  ["M9", 423.900, 431.000], ["M9", 477.900, 69.000], ["M9", 477.900, 73.000], ["M9", 477.900, 77.000],
+  ["M9", 477.900, 81.000], ["M9", 467.100, 69.000], ["M9", 467.100, 73.000], ["M9", 467.100, 77.000],
+  ["M9", 467.100, 81.000], ["M9", 477.900, 169.000], ["M9", 477.900, 173.000], ["M9", 477.900, 177.000],
+  ["M9", 477.900, 181.000], ["M9", 467.100, 169.000], ["M9", 467.100, 173.000], ["M9", 467.100, 177.000],
+  ["M9", 467.100, 181.000], ["M9", 477.900, 269.000], ["M9", 477.900, 273.000], ["M9", 477.900, 277.000],
+  ["M9", 477.900, 281.000], ["M9", 467.100, 269.000], ["M9", 467.100, 273.000], ["M9", 467.100, 277.000],
+  ["M9", 467.100, 281.000], ["M9", 477.900, 369.000], ["M9", 477.900, 373.000], ["M9", 477.900, 377.000],
+  ["M9", 477.900, 381.000], ["M9", 467.100, 369.000], ["M9", 467.100, 373.000], ["M9", 467.100, 377.000],
+  ["M9", 467.100, 381.000], ["M9", 477.900, 469.000], ["M9", 477.900, 473.000], ["M9", 477.900, 477.000],
+  ["M9", 467.100, 469.000], ["M9", 467.100, 473.000], ["M9", 467.100, 477.000], ["M9", 531.900, 19.000],
+  ["M9", 531.900, 23.000], ["M9", 531.900, 27.000], ["M9", 531.900, 31.000], ["M9", 521.100, 19.000],
+  ["M9", 521.100, 23.000], ["M9", 521.100, 27.000], ["M9", 521.100, 31.000], ["M9", 531.900, 119.000],
+  ["M9", 531.900, 123.000], ["M9", 531.900, 127.000], ["M9", 531.900, 131.000], ["M9", 521.100, 119.000],
+  ["M9", 521.100, 123.000], ["M9", 521.100, 127.000], ["M9", 521.100, 131.000], ["M9", 531.900, 219.000],
+  ["M9", 531.900, 223.000], ["M9", 531.900, 227.000], ["M9", 531.900, 231.000], ["M9", 521.100, 219.000],
+  ["M9", 521.100, 223.000], ["M9", 521.100, 227.000], ["M9", 521.100, 231.000], ["M9", 531.900, 319.000],
+  ["M9", 531.900, 323.000], ["M9", 531.900, 327.000], ["M9", 531.900, 331.000], ["M9", 521.100, 319.000],
+  ["M9", 521.100, 323.000], ["M9", 521.100, 327.000], ["M9", 521.100, 331.000], ["M9", 531.900, 419.000],
+  ["M9", 531.900, 423.000], ["M9", 531.900, 427.000], ["M9", 531.900, 431.000], ["M9", 521.100, 419.000],
+  ["M9", 521.100, 423.000], ["M9", 521.100, 427.000], ["M9", 521.100, 431.000], ["M9", 575.100, 69.000],
+  ["M9", 575.100, 73.000], ["M9", 575.100, 77.000], ["M9", 575.100, 81.000], ["M9", 575.100, 169.000],
+  ["M9", 575.100, 173.000], ["M9", 575.100, 177.000], ["M9", 575.100, 181.000], ["M9", 575.100, 269.000],
+  ["M9", 575.100, 273.000], ["M9", 575.100, 277.000], ["M9", 575.100, 281.000], ["M9", 575.100, 369.000],
+  ["M9", 575.100, 373.000], ["M9", 575.100, 377.000], ["M9", 575.100, 381.000], ["M9", 575.100, 469.000],
+  ["M9", 575.100, 473.000], ["M9", 575.100, 477.000], ["M9", 629.100, 19.000], ["M9", 629.100, 23.000],
+  ["M9", 629.100, 27.000], ["M9", 629.100, 31.000], ["M9", 618.300, 19.000], ["M9", 618.300, 23.000],
+  ["M9", 618.300, 27.000], ["M9", 618.300, 31.000], ["M9", 629.100, 119.000], ["M9", 629.100, 123.000],
+  ["M9", 629.100, 127.000], ["M9", 629.100, 131.000], ["M9", 618.300, 119.000], ["M9", 618.300, 123.000],
+  ["M9", 618.300, 127.000], ["M9", 618.300, 131.000], ["M9", 629.100, 219.000], ["M9", 629.100, 223.000],
+  ["M9", 629.100, 227.000], ["M9", 629.100, 231.000], ["M9", 618.300, 219.000], ["M9", 618.300, 223.000],
+  ["M9", 618.300, 227.000], ["M9", 618.300, 231.000], ["M9", 629.100, 319.000], ["M9", 629.100, 323.000],
+  ["M9", 629.100, 327.000], ["M9", 629.100, 331.000], ["M9", 618.300, 319.000], ["M9", 618.300, 323.000],
+  ["M9", 618.300, 327.000], ["M9", 618.300, 331.000], ["M9", 629.100, 419.000], ["M9", 629.100, 423.000],
+  ["M9", 629.100, 427.000], ["M9", 629.100, 431.000], ["M9", 618.300, 419.000], ["M9", 618.300, 423.000],
+  ["M9", 618.300, 427.000], ["M9", 618.300, 431.000], ["M9", 683.100, 69.000], ["M9", 683.100, 73.000],
+  ["M9", 683.100, 77.000], ["M9", 683.100, 81.000], ["M9", 672.300, 69.000], ["M9", 672.300, 73.000],
+  ["M9", 672.300, 77.000], ["M9", 672.300, 81.000], ["M9", 683.100, 169.000], ["M9", 683.100, 173.000],
+  ["M9", 683.100, 177.000], ["M9", 683.100, 181.000], ["M9", 672.300, 169.000], ["M9", 672.300, 173.000],
+  ["M9", 672.300, 177.000], ["M9", 672.300, 181.000], ["M9", 683.100, 269.000], ["M9", 683.100, 273.000],
+  ["M9", 683.100, 277.000], ["M9", 683.100, 281.000], ["M9", 672.300, 269.000], ["M9", 672.300, 273.000],
+  ["M9", 672.300, 277.000], ["M9", 672.300, 281.000], ["M9", 683.100, 369.000], ["M9", 683.100, 373.000],
+  ["M9", 683.100, 377.000], ["M9", 683.100, 381.000], ["M9", 672.300, 369.000], ["M9", 672.300, 373.000],
+  ["M9", 672.300, 377.000], ["M9", 672.300, 381.000], ["M9", 683.100, 469.000], ["M9", 683.100, 473.000],
+  ["M9", 683.100, 477.000], ["M9", 672.300, 469.000], ["M9", 672.300, 473.000], ["M9", 672.300, 477.000],
   ["M9", 726.300, 19.000], ["M9", 726.300, 23.000], ["M9", 726.300, 27.000], ["M9", 726.300, 31.000],
   ["M9", 726.300, 119.000], ["M9", 726.300, 123.000], ["M9", 726.300, 127.000], ["M9", 726.300, 131.000],
   ["M9", 726.300, 219.000], ["M9", 726.300, 223.000], ["M9", 726.300, 227.000], ["M9", 726.300, 231.000],
@@ -179,8 +176,8 @@ VDD = [
   ["M9", 769.500, 269.000], ["M9", 769.500, 273.000], ["M9", 769.500, 277.000], ["M9", 769.500, 281.000],
   ["M9", 780.300, 369.000], ["M9", 780.300, 373.000], ["M9", 780.300, 377.000], ["M9", 780.300, 381.000],
   ["M9", 769.500, 369.000], ["M9", 769.500, 373.000], ["M9", 769.500, 377.000], ["M9", 769.500, 381.000],
-  ["M9", 780.300, 469.000], ["M9", 780.300, 473.000], ["M9", 780.300, 477.000], ["M9", 780.300, 481.000],
-  ["M9", 769.500, 469.000], ["M9", 769.500, 473.000], ["M9", 769.500, 477.000], ["M9", 769.500, 481.000],
+  ["M9", 780.300, 469.000], ["M9", 780.300, 473.000], ["M9", 780.300, 477.000], ["M9", 769.500, 469.000],
+  ["M9", 769.500, 473.000], ["M9", 769.500, 477.000],
 ]
 VSS = [
   ["M9", 29.700, 69.000], ["M9", 29.700, 73.000], ["M9", 29.700, 77.000], ["M9", 29.700, 81.000],
