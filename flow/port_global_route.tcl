@@ -59,6 +59,13 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 # incrementally after it.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+
+# Hold on global-route parasitics
+# The routed clock estimate delays the B2 hold register's leaves by about
+# 70 ps against the flops that feed its scan hops, which left 20 endpoints
+# at -16.8 ps at FF after the repair on placement estimates. So few buffers
+# are quick to reroute.
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt

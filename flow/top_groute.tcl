@@ -19,12 +19,19 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
 
-# Repair on global-route parasitics, with scan enable and test mode left
-# free as in the earlier stages
+# Repair on global-route parasitics
+# Slew and capacitance are repaired with scan enable and test mode left free
+# as in the earlier stages, so that their nets are buffered. Timing is
+# repaired in the functional mode: without its case analysis the scan paths
+# were timed at the core period, and the hold repair gave up after one
+# buffer with 858 endpoints failing, among them every line bus bit from a
+# partition into its first top stage (-38.9 ps at FF).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -global_routing
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10 -skip_pin_swap
 # Repair can place a buffer over a partition, up to half its width away
@@ -32,11 +39,15 @@ repair_timing -hold -hold_margin 10 -skip_pin_swap
 global_route -start_incremental
 detailed_placement -max_displacement {160 160}
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_incremental.rpt
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # Antennas
 repair_antennas -iterations 3
 check_antennas -report_file $out/reports/route_antennas.rpt
 global_connect
 write_db $out/groute.odb
+
+# Timing on global-route parasitics, worst over both corners
+estimate_parasitics -global_routing
+tee -file $out/reports/groute_timing.txt [list report_worst_slack -max -digits 1]
+tee -append -file $out/reports/groute_timing.txt [list report_tns -digits 1]
+tee -append -file $out/reports/groute_timing.txt [list report_worst_slack -min -digits 1]
