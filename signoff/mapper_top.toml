@@ -341,14 +341,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in each domain by reset_sync"
 
-# In shift, test_mode routes each reset pin around its synchronizer to the flops' synchronous resets, and
-# the tester holds both pins steady while it shifts.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the reset pins are static during a shift"
-
 # Ring controller: the configuration, status and counter-read crossings move one level per direction
 # through a sync_2ff, and the data of each stands in a register that its source holds steady while the
 # level is up and that the destination captures only on the synchronized level.
