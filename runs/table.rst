@@ -209,3 +209,23 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 4
      - \-
+   * - `route-4 <route-4.rst>`_
+     - mapper_port
+     - 3afe522 to a3167f8
+     - detailed route, GDS and views
+     - -0.100
+     - -8.347
+     - -0.004 (FF)
+     - 0
+     - 0
+     - 29,633 (routed)
+   * - `route-top-2 <route-top-2.rst>`_
+     - mapper_top
+     - 3afe522 to a3167f8 (partition's clock-tree views)
+     - detailed route, GDS
+     - -0.132
+     - -0.344
+     - -0.025 (FF)
+     - 0
+     - 0
+     - \-
