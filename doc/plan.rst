@@ -428,3 +428,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 40f067e. Later changes to rtl/ need a reason from a report, a review finding or a failing test, and are listed here. At freeze the partition synthesizes to 170,976 cells with 33,144 flops and 21,688 um2 of cell area (run place-3 in runs/). Its core is 179.496 x 287.280 um and its die 183.816 x 291.600 um, at 52.0% utilization of cells and macros over the core, and the placed design meets setup at SS with ideal clocks (+17.7 ps).
+
+Synthesis later names every flop after the register bit that it drives, so that sign-off's crossing entries can name registers. The RTL did not change, but the netlist moved slightly: 171,724 cells with 33,144 flops and 21,744 um2 of cell area, a core of 179.712 x 287.550 um and a die of 184.032 x 291.870 um at 52.0% utilization (run route-4 in runs/).

@@ -77,7 +77,7 @@ proc report_clock_arrival {file} {
     set times [dict create]
     set port_times [dict create]
     dict for {pin corners} $pins {
-      set port [dict exists $port_registers [get_full_name [$pin instance]]]
+      set port [dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]
       dict for {corner time} $corners {
         dict lappend times $corner [sta::time_sta_ui $time]
         if {$port} {

@@ -22,10 +22,10 @@ global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
 # Repair on global-route parasitics
 # Slew and capacitance are repaired with scan enable and test mode left free
 # as in the earlier stages, so that their nets are buffered. Timing is
-# repaired in the functional mode: without its case analysis the scan paths
-# were timed at the core period, and the hold repair gave up after one
-# buffer with 858 endpoints failing, among them every line bus bit from a
-# partition into its first top stage (-38.9 ps at FF).
+# repaired in the functional mode, which sign-off times. The hold repair
+# stops after one buffer with 858 endpoints failing, among them the line bus
+# bits from the partitions into their first top stage, in this mode and
+# without its case analysis alike (run route-top-2).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -global_routing

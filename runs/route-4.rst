@@ -86,9 +86,11 @@ ten loads each, and the worst is u_events/writeback_index[4] to u_events/flags[6
 FF by up to 4.0 ps. Clock arrival at the registers is 377.2 ps at SS (340.0 to 441.9) and 239.6 ps at FF. The
 routed design has 29,633 um2 of cells, 57% of the core with the macros.
 
-The port-register columns of reports/final_clock_arrival.txt count only 6 core registers: the report matches
-registers by name, and the sta names of bus bits carry escapes that the database names lack. Sign-off's clocks
-check measures the skew at port registers on its own and passes (runs/signoff-2.rst).
+The port-register columns of reports/final_clock_arrival.txt count only 6 core registers: the report matched
+registers by name, and the sta names of bus bits carry escapes that the database names lack. The report now
+matches database instances, and on this run's clock-tree database it finds 263 core and 99 ring port registers,
+the farthest 47.6 ps from the mean at SS (placement parasitics). Sign-off's clocks check measures the skew at
+port registers on its own and passes on the routed partition (runs/signoff-2.rst).
 
 What is left is a repair on extracted parasitics after detailed routing, which the flow still lacks (the route
 ECO of run route-3 crashed), or a shorter path in the event reporter.

@@ -229,3 +229,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0
      - \-
+   * - `signoff-2 <signoff-2.rst>`_
+     - mapper_port
+     - 2b47170
+     - sign-off, whole run (SIGNOFF FAIL, 19 checks pass)
+     - -0.100
+     - -8.347
+     - -0.004 (FF)
+     - \-
+     - 0
+     - 26,703

@@ -2,36 +2,37 @@
 
 sentosa-map is the client-side mapper of a 160G OTN transport framer, in ASAP7 at 1.0 GHz. It takes four STM-256 streams, interprets and regenerates the pointer of each of their 256 AU-4s, regenerates the section overhead, and maps each STM-256 into an OPU3 with AMP for the line-side OTU3 framer. One port's mapper, `mapper_port`, is hardened once and placed four times in `mapper_top`, which adds the shared ODU3 frame timing, bus staging, the performance counters and the register-ring controller.
 
-![mapper_port routed](runs/route-3-mapper_port.png)
+![mapper_port routed](runs/route-4-mapper_port.png)
 
-The picture shows `mapper_port` routed at RTL freeze (run route-3), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
+The picture shows `mapper_port` routed (run route-4), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
 
 ## Status
 
-The RTL is frozen. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). The partition routed with no violation (run route-3), and the top routed on the partition's clock-tree views with four spacing markers left at its counter banks (run route-top-1). Timing is far from closed at either level: the partition's event reporter loses about 680 ps on routed wires that detour through the crowded west third of its floorplan, and the scripted timing ECO on the routed partition crashed in its detailed route, so the final database is the routed one without repair. The first sign-off runs on these databases are recorded in `runs/signoff-1.rst`, and every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros), and both route with no violation (runs route-4 and route-top-2). The top is still built on the partition's clock-tree views, not on the routed partition's. Timing is not closed: the routed partition misses setup at SS by 99.6 ps in its event reporter and hold at FF by 4.0 ps, and the top misses setup by 132.4 ps on a line bus stage that spans the strip and hold at FF by 24.5 ps into its first line stage. Neither level has a timing repair after detailed routing yet. Both levels went through whole sign-off runs with `--record` (run signoff-2, runs/signoff.csv), and every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | routed and extracted -676.5 ps (`mapper_port`), -123.5 ps (`mapper_top`); after the trees +8.9 ps and -20.0 ps | route-3, route-top-1, route-2, place-top-4 |
-| hold | uncertainty 8 ps | routed and extracted -21.8 ps at FF (`mapper_port`), -20.1 ps at SS and -5.7 ps at FF (`mapper_top`) | route-3, route-top-1 |
-| skew at partition port registers | within 50 ps of the mean arrival | 34.3 ps at SS after the trees; trial partition 55.9 ps after routing | route-2, route-1 |
-| slew at SS | 320 ps (Liberty) | routed: 2,508 pins over in `mapper_port` (worst 1,087 ps), 117 in `mapper_top` (worst 820 ps) | route-3, route-top-1 |
-| partition cells | planned 52,000, at most 78,000 | 170,976 at placement (about 156,800 without buffers and ties), listed in `signoff/pending` | place-3 |
-| partition utilization at RTL freeze | 52% | 52.0% at floorplan | place-3 |
-| partition outline | about 1:1.6 | 183.8 x 291.6 um | place-3 |
-| top outline | about 1.6:1 | 781.7 x 488.2 um (1.601:1) | place-top-4 |
-| channels between partitions | at most 12 um | 9.7 to 10.2 um | place-top-4 |
-| keep-out | 30 x 30 um, east half, no cells, no routing below M6 | blockages in place, no instance or wire inside at placement | place-top-4 |
-| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 600; top: a ring chain of 301 and 9 core chains of at most 607; all 234 chains shift (`make check-scan` on the placed levels) | place-3, place-top-4 |
-| SLVT share of cells | at most 35% | 23.9% in `mapper_port` at synthesis | place-3 |
-| global-route overflow | none | 0 in both levels | route-3, place-top-4 |
-| detailed-route violations | none | 0 in `mapper_port`, 4 in `mapper_top` | route-3, route-top-1 |
-| static IR drop | 0.5% partition, 1.5% top | 0.38% in `mapper_port` fed at the top's via-stack sites, 1.24% in `mapper_top` (estimates) | route-3, ir-top-2 |
-| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | bench workload |
-| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | bench workload |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | routed and extracted -99.6 ps (`mapper_port`, by sign-off), -132.4 ps (`mapper_top`, by the flow's extraction) | signoff-2, route-top-2 |
+| hold | uncertainty 8 ps | -4.0 ps at FF (`mapper_port`, by sign-off), -24.5 ps at FF and -4.4 ps at SS (`mapper_top`, by the flow) | signoff-2, route-top-2 |
+| skew at partition port registers | within 50 ps of the mean arrival | passes sign-off's clocks check on the routed partition | signoff-2 |
+| slew | 320 ps (Liberty) | 154 pins over at SS in `mapper_port` (worst 387 ps), 124 in `mapper_top` (worst 464 ps) | signoff-2, route-top-2 |
+| partition cells | planned 52,000, at most 78,000 | 171,724 at synthesis, 157,250 without buffers and ties, listed in `signoff/pending` | signoff-2 |
+| partition utilization at RTL freeze | 52% | 52.0% at floorplan, 56.9% routed | route-4 |
+| partition outline | about 1:1.6 | 184.0 x 291.9 um | route-4 |
+| top outline | about 1.6:1 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
+| channels between partitions | at most 12 um | 9.94 um | route-top-2 |
+| keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top | route-top-2 |
+| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 600; top: a ring chain of 301 and 9 core chains of at most 607; all 234 chains shift on the routed levels | route-4, route-top-2 |
+| SLVT share of cells | at most 35% | 23.2% in `mapper_port`, 16.3% in `mapper_top`, routed | route-4, route-top-2 |
+| global-route overflow | none | 0 in both levels | route-4, route-top-2 |
+| detailed-route violations | none | 0 in both levels | route-4, route-top-2 |
+| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both | signoff-2 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.597% on VSS by sign-off, fed at the top's via-stack sites; `mapper_top` 0.64% estimated on its placed grid | signoff-2, route-top-2 |
+| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-2 |
+| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-2 |
 | ECO size | at most 150 cells, no core-clock flop | 21 cells, 2 ring-clock flops | eco-count-1 |
 
-The IR figures are estimates at an assumed toggle rate and with the SRAM powers of the specification, not sign-off's ir check. The top's outline and channels in the table come from `make check-targets` on the placed top of place-top-4. On the routed databases the scan shift and four-state checks pass, the target check misses the partition's utilization (56.1% against the freeze target of 52%), and flat timing fails at SS (run signoff-1).
+The top's IR figure is the flow's estimate at an assumed toggle rate with the SRAM powers of the specification, not sign-off's ir check. The outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on the routed levels. On the routed databases the scan shift and four-state checks pass, the target check misses the partition's utilization (56.9% against the freeze target of 52%), and flat timing fails at SS and FF (run signoff-2).
 
 Open points that are not sign-off checks:
 
@@ -39,12 +40,13 @@ Open points that are not sign-off checks:
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL, and the model tests both directions, but no bench run provokes a slip at the base spacing of four frames.
 * The top is placed, balanced and routed on the partition's clock-tree views, not yet on the routed partition's.
-* The route ECO (`make route-eco-port`) repaired the routed partition on extracted parasitics, but its detailed route found 30,698 nets whose guides missed their pins and then crashed (run route-3). It is left out of the chain to the final database until it is mended.
-* The event reporter's cells stand among the interpreter's in the west third of the partition, where its select nets detour (run route-3). The next placement gives it room of its own.
-* A port's two counter banks at the top abut, which leaves an M4 spacing marker at the upper bank's lowest pin in each column (run route-top-1). The floorplan needs a gap between them.
-* The top's ring-to-core crossings have no `[[crossing]]` entries yet (146 found by sign-off).
+* The route ECO (`make route-eco-port`) repaired the routed partition on extracted parasitics, but its detailed route found 30,698 nets whose guides missed their pins and then crashed (run route-3). It is left out of the chain to the final database until it is mended, so neither level has a timing repair after detailed routing.
+* The global-route stage now repairs on global-route parasitics and placement is routability-driven, which took the partition's extracted setup from -676.5 ps to -99.6 ps (run route-4). The rest sits in the event reporter's 14-cell flag-update paths.
+* At the top, a line bus stage of port 0 spans most of the strip (-132.4 ps), and the first line stage after each partition misses hold at FF, where the hold repair on global-route parasitics stops after one buffer with RSZ-0064 (run route-top-2). The cause of the stop is not found.
+* Sign-off's rtl check finds 266 registers of the routed partition whose next states differ from the RTL in random runs (the B2 hold register's row 1 among them), while equivalence with the synthesized netlist and every gate-level bench run pass (run signoff-2). It is not traced yet.
+* The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-4's clock-tree database it finds 263 core and 99 ring port registers, the farthest 47.6 ps from the mean at SS. The stages of route-4 ran before this change.
 * The bench's runs take longer than the 40 seconds that design.json states (about 90 s). The workload run passes at its default of 11 frames and at 5, which the power check uses, but fails at 7 frames on port 1 ("no NDF-enabled pointer after the return to frame" on 32 channels), which points at the bench's end-of-run check and has not been traced yet.
-* Mutants (sign-off's `--only mutants` at commit 3e35f49, two jobs): partition 27 of 30 and 18 of 20 in control logic, top 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition: the clock gates' scan enable, an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run.
+* Mutants: in the partition's whole run (run signoff-2) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a core-reset restart are checked only on port 1 in the workload run.
 * The ECO's layout script on the routed database, its sign-off configuration with a `[frozen]` table and its equivalence proof against the patched RTL are not written yet.
 
