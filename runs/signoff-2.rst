@@ -61,6 +61,9 @@ The run ended SIGNOFF FAIL with 19 checks passed.
      - not applicable
      - 16 figures written to runs/signoff.csv
 
+A run of `--only crossings,clocks` with the configuration of commit 45e6a90 and the pending list of commit c6c1662
+then passed both checks (crossings 8 of 8, clocks 16 of 16).
+
 Power from the gate-level workload of five frames is 163.0 mW a port. The rtl miss is not understood yet. The
 B2 hold register's row 0 is also the wire `b2_head` in the RTL, and synthesis names its flops after that wire, so
 the RTL's `hold[0][*]` have no partner and what they feed rests on the random runs. Gate-level simulation of the
