@@ -73,6 +73,14 @@ the naming is the first suspect, but no proof or trace has been run.
 mapper_top
 ----------
 
-The top's whole run had not ended when this section was written. Its checks that had ended passed: lock, size,
-design, structure, equiv (6 of 6, scan held at 0), bench (8 of 8), rtl, coverage, gatesim and crossings (8 of 8,
-with the entries of commit 5a566ab; signoff-1 found 146 unlisted).
+The top's whole run did not finish. After gatesim, at about 08:07, the kernel killed its Python process for want
+of memory (15.1 GB resident), while the partition's whole run (peak 19.6 GB) and the own flat timing checks ran
+beside it. Its checks that had ended passed: lock, size, design, structure, equiv (6 of 6, scan held at 0), bench
+(8 of 8), rtl, coverage, gatesim and crossings (8 of 8, with the entries of commit 5a566ab; signoff-1 found 146
+unlisted). The top therefore has no row in runs/signoff.csv yet.
+
+The rest was started again as three group runs, `--only timing`, `--only decks` and `--only layout`, each with an
+`--out` of its own. Of these, grid (7 of 7) and placement (4 of 4) had passed when this record was written; timing,
+drc, lvs, routing, power and ir had not ended. The flow's own extraction of the routed top gives setup -132.4 ps
+at SS and hold -24.5 ps at FF (run route-top-2), so its slack check will miss. The top's levels check cannot pass
+while the partition's whole run ends in FAIL.
