@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-4), with the filler and decap 
 
 ## Status
 
-The RTL is frozen. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros), and both route with no violation (runs route-4 and route-top-2). The top is still built on the partition's clock-tree views, not on the routed partition's. Timing is not closed: the routed partition misses setup at SS by 99.6 ps in its event reporter and hold at FF by 4.0 ps, and the top misses setup by 132.4 ps on a line bus stage that spans the strip and hold at FF by 24.5 ps into its first line stage. Neither level has a timing repair after detailed routing yet. Both levels went through whole sign-off runs with `--record` (run signoff-2, runs/signoff.csv), and every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros), and both route with no violation (runs route-4 and route-top-2). The top is still built on the partition's clock-tree views, not on the routed partition's. Timing is not closed: the routed partition misses setup at SS by 99.6 ps in its event reporter and hold at FF by 4.0 ps, and the top misses setup by 132.4 ps on a line bus stage that spans the strip and hold at FF by 24.5 ps into its first line stage. Neither level has a timing repair after detailed routing yet. The partition went through a whole sign-off run with `--record` (run signoff-2, runs/signoff.csv). The top's whole run was killed for memory after ten passing checks, and its timing, layout and deck groups were still running at the end of the session. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
