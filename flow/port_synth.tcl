@@ -14,6 +14,14 @@ foreach lib [concat $libs $macro_libs] {
 # Elaboration
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$::env(PORT_RTL)
 hierarchy -check -top $top
+
+# Register arrays
+# Arrays become flops one word at a time, ahead of the coarse passes. Their
+# port sharing merged the 96 reads of the B2 hold register into words of 32
+# entries, and its flops then took the merged word's index, so that the flop
+# named hold[1][0] held entry 32.
+yosys proc
+memory -nowiden
 synth -top $top -run :fine
 
 # Each byte lane keeps its own module, so that equal registers of different
