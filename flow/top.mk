@@ -44,7 +44,7 @@ $(TOP_OUT)/synth.v: $(TOP_SYNTH_STAMP) $(TOP_SS_LIBS)
 # trees while it routes.
 PORT_STAGE := $(if $(TOP_PORT_STAGE),$(PORT_OUT)/$(TOP_PORT_STAGE).odb,\
   $(firstword $(foreach stage,final placed pdn floorplan,$(wildcard $(PORT_OUT)/$(stage).odb))))
-PORT_VIEW_SOURCE := $(if $(PORT_STAGE),$(PORT_STAGE),$(PORT_OUT)/synth.v)
+PORT_VIEW_SOURCE := $(strip $(if $(PORT_STAGE),$(PORT_STAGE),$(PORT_OUT)/synth.v))
 TOP_VIEWS := $(TOP_OUT)/views
 TOP_VIEW_STAMP := $(call top_stamp,views,$(PORT_VIEW_SOURCE) constraints/mapper_port.sdc flow/top_views.tcl flow/top_setup.tcl)
 views-top: $(TOP_VIEWS)/mapper_port.lef

@@ -127,6 +127,91 @@ global_placement -timing_driven -skip_io -density 0.60
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# Middle bus stages
+# The placer pulls the stage between a partition and its edge register to
+# the partition, so that port 0's line bus crossed the whole strip in one
+# cycle (route-top-2, -132 ps). Each middle stage goes to the midpoint of
+# the bus's path instead: along the strip at the edge pin's height, then
+# through the channel beside the partition to its pin. Gates that serve the
+# stage alone (a control bit's reset, a QN inverter) go with it, and
+# detailed placement legalizes them all.
+proc single_load_cells {flop} {
+  set cells {}
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "D"} {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        continue
+      }
+      foreach term [$net getITerms] {
+        set driver [$term getInst]
+        if {[$term isOutputSignal] && ![is_scan_flop $driver] && [[$driver getMaster] getType] eq "CORE"} {
+          lappend cells $driver
+        }
+      }
+    } elseif {$name eq "QN" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      foreach term [$net getITerms] {
+        set load [$term getInst]
+        if {$load ne $flop && ![is_scan_flop $load] && [[$load getMaster] getType] eq "CORE"} {
+          lappend cells $load
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set channel_offset [expr {5 * $dbu}]
+set middle 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "mapper_port"} {
+    continue
+  }
+  regexp {u_port(\d+)} [$partition getName] -> port
+  foreach iterm [$partition getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^client_(data|valid|sof)(.*)$} $pin -> field bit]} {
+      set stage [output_register [$iterm getNet] 2]
+      set side -1
+    } elseif {[regexp {^line_(data|valid|sof)(.*)$} $pin -> field bit]} {
+      set stage [input_register [$iterm getNet] 1]
+      set side 1
+    } else {
+      continue
+    }
+    set top_pin [$block findBTerm "[expr {$side < 0 ? "client" : "line"}]${port}_$field$bit"]
+    if {![llength $stage] || $top_pin eq "NULL"} {
+      error "no middle stage or top pin for [$partition getName]/$pin"
+    }
+    set flop [lindex $stage end]
+    lassign [box_center [[lindex [$top_pin getBPins] 0] getBBox]] edge_x edge_y
+    lassign [box_center [$iterm getBBox]] pin_x pin_y
+    set corner_x [expr {$pin_x + $side * $channel_offset}]
+    set along [expr {abs($corner_x - $edge_x)}]
+    set half [expr {($along + abs($pin_y - $edge_y)) / 2}]
+    if {$half <= $along} {
+      set x [expr {$edge_x + ($corner_x > $edge_x ? $half : -$half)}]
+      set y $edge_y
+    } else {
+      set x $corner_x
+      set y [expr {$edge_y + ($pin_y > $edge_y ? 1 : -1) * ($half - $along)}]
+    }
+    foreach inst [concat [list $flop] [single_load_cells $flop] [lrange $stage 0 end-1]] {
+      $inst setLocation $x $y
+    }
+    incr middle
+  }
+}
+puts "middle bus stages placed at their path's midpoint: $middle"
 write_db $out/global_place.odb
 
 # Scan chains of the top's own flops, by placement, on the scan ports after

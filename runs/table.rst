@@ -239,3 +239,23 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0
      - 26,703
+   * - `signoff-3 <signoff-3.rst>`_
+     - mapper_top
+     - 7499567 (database of route-top-2)
+     - sign-off, whole run (SIGNOFF FAIL, 22 checks pass; lvs, ir and record fail only on stale pending rows)
+     - -0.132
+     - -0.349
+     - -0.024 (FF)
+     - \-
+     - 5,274 (M6.W.2, M7.W.3)
+     - 5,770
+   * - `route-top-3 <route-top-3.rst>`_
+     - mapper_top
+     - this commit (partition's routed views)
+     - detailed route, GDS
+     - -0.186
+     - -3.197
+     - -0.012 (FF)
+     - 0
+     - 0 (router)
+     - \-
