@@ -131,11 +131,14 @@ foreach inst $held {
 # Middle bus stages
 # The placer pulls the stage between a partition and its edge register to
 # the partition, so that port 0's line bus crossed the whole strip in one
-# cycle (route-top-2, -132 ps). Each middle stage goes to the midpoint of
-# the bus's path instead: along the strip at the edge pin's height, then
-# through the channel beside the partition to its pin. Gates that serve the
-# stage alone (a control bit's reset, a QN inverter) go with it, and
-# detailed placement legalizes them all.
+# cycle (route-top-2, -132 ps). The bus's path runs along the strip at the
+# edge pin's height, then through the channel beside the partition to its
+# pin. The hop at the partition has only the half period that the
+# partition's port budget leaves to the top, and the hop at the edge a whole
+# one, so the middle stage goes one third of the path from the partition
+# (at the midpoint, port 3's client bus missed by 186 ps, route-top-3). Gates
+# that serve the stage alone (a control bit's reset, a QN inverter) go with
+# it, and detailed placement legalizes them all.
 proc single_load_cells {flop} {
   set cells {}
   foreach iterm [$flop getITerms] {
@@ -197,13 +200,13 @@ foreach partition [$block getInsts] {
     lassign [box_center [$iterm getBBox]] pin_x pin_y
     set corner_x [expr {$pin_x + $side * $channel_offset}]
     set along [expr {abs($corner_x - $edge_x)}]
-    set half [expr {($along + abs($pin_y - $edge_y)) / 2}]
-    if {$half <= $along} {
-      set x [expr {$edge_x + ($corner_x > $edge_x ? $half : -$half)}]
+    set from_edge [expr {2 * ($along + abs($pin_y - $edge_y)) / 3}]
+    if {$from_edge <= $along} {
+      set x [expr {$edge_x + ($corner_x > $edge_x ? $from_edge : -$from_edge)}]
       set y $edge_y
     } else {
       set x $corner_x
-      set y [expr {$edge_y + ($pin_y > $edge_y ? 1 : -1) * ($half - $along)}]
+      set y [expr {$edge_y + ($pin_y > $edge_y ? 1 : -1) * ($from_edge - $along)}]
     }
     foreach inst [concat [list $flop] [single_load_cells $flop] [lrange $stage 0 end-1]] {
       $inst setLocation $x $y
@@ -211,7 +214,7 @@ foreach partition [$block getInsts] {
     incr middle
   }
 }
-puts "middle bus stages placed at their path's midpoint: $middle"
+puts "middle bus stages placed a third of their path from the partition: $middle"
 write_db $out/global_place.odb
 
 # Scan chains of the top's own flops, by placement, on the scan ports after
