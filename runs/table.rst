@@ -251,7 +251,7 @@ stage that gives the figure. Each run has a record beside this table.
      - 5,770
    * - `route-top-3 <route-top-3.rst>`_
      - mapper_top
-     - this commit (partition's routed views)
+     - 6c0f434 (partition's routed views)
      - detailed route, GDS
      - -0.186
      - -3.197

@@ -42,7 +42,7 @@ Open points that are not sign-off checks:
 * The top's whole sign-off run (run signoff-3, on route-top-2) passes 22 checks, lvs and ir among them (IR 1.450% against 1.5%). Open: slack, clocks (port skew 95.0 ps against 50 ps, between the edge registers on the west and east edges), electrical, and drc with 5,172 M6.W.2 markers on the power grid's M5 to M8 via stacks, whose M6 pads are as tall as the 2 um M8 straps. It has not run on route-top-3.
 * The route ECO (`make route-eco-port`) repaired the routed partition on extracted parasitics, but its detailed route found 30,698 nets whose guides missed their pins and then crashed (run route-3). It is left out of the chain to the final database until it is mended, so neither level has a timing repair after detailed routing.
 * The global-route stage now repairs on global-route parasitics and placement is routability-driven, which took the partition's extracted setup from -676.5 ps to -99.6 ps (run route-4). The rest sits in the event reporter's 14-cell flag-update paths.
-* At the top, the middle stage of each bus now stands at its path's midpoint. That fixed the line buses (port 0 was -132.4 ps in route-top-2), but port 3's client bus now misses by 186.4 ps into the partition, whose input leaves the top only half a period (run route-top-3). The middle stage has to move toward the partition. On the routed partition's views the hold repair no longer stops with RSZ-0064.
+* At the top, the middle stage of each bus now stands at its path's midpoint. That fixed the line buses (port 0 was -132.4 ps in route-top-2), but port 3's client bus now misses by 186.4 ps into the partition, whose input leaves the top only half a period (run route-top-3). The placement script now puts the middle stage a third of the path from the partition, which has not been measured yet. On the routed partition's views the hold repair no longer stops with RSZ-0064.
 * Sign-off's rtl check finds 266 registers of the routed partition whose next states differ from the RTL in random runs (the B2 hold register's row 1 among them), while equivalence with the synthesized netlist and every gate-level bench run pass (run signoff-2). Traced: Yosys merged the B2 hold register's 96 reads into words of 32 entries, and the flops took the merged words' names, so that the flop named hold[1][0] held entry 32. flow/port_synth.tcl now maps arrays word by word; a trial synthesis names the flops by entry (171,955 cells, 33,266 flops, with u_amp.s3_window kept), but the partition has not been rebuilt with it.
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-4's clock-tree database it finds 263 core and 99 ring port registers, the farthest 47.6 ps from the mean at SS. The stages of route-4 ran before this change.
 * The bench's runs take longer than the 40 seconds that design.json states (about 90 s). The workload run passes at its default of 11 frames and at 5, which the power check uses, but fails at 7 frames on port 1 ("no NDF-enabled pointer after the return to frame" on 32 channels), which points at the bench's end-of-run check and has not been traced yet.
