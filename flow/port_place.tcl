@@ -13,6 +13,26 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # Scan chains
 source flow/scan_stitch.tcl
 global_connect
+
+# Scan outputs
+# A chain ends on its last flop's QN, which would drive the port and the
+# top's wire alone, so each scan output gets a buffer at its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 1.0}]
+  regexp {\[(\d+)\]} [$bterm getName] -> chain
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_chain_$chain
+  incr scan_buffers
+}
+puts "scan output buffers: $scan_buffers"
 check_constrained $out/reports/place_constrained.txt
 
 # Electrical repair and legal placement
