@@ -70,8 +70,10 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp -sequence 
 # The routed clock estimate delays the B2 hold register's leaves by about
 # 70 ps against the flops that feed its scan hops, which left 20 endpoints
 # at -16.8 ps at FF after the repair on placement estimates. So few buffers
-# are quick to reroute.
-repair_timing -hold -hold_margin 12
+# are quick to reroute. Extraction took 7.7 ps of a 12 ps margin (run
+# route-5), and flat timing reads hold inside a block a few ps worse than
+# the block alone, so the margin is 18 ps.
+repair_timing -hold -hold_margin 18
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt

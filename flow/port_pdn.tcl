@@ -68,14 +68,34 @@ proc straps {left right width pitch spacing} {
     -offset $offset -number_of_straps $count
 }
 
+# Logic straps span the rows, which stop 2 um short of every macro. Straps
+# in that gap meet no rail, so the row ends beside a bank were fed from the
+# next strap west alone, 4 um along the M1 and M2 rails (run signoff-4).
+proc row_span {low high} {
+  set left $high
+  set right $low
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_left [expr {[$box xMin] / double($::dbu)}]
+    set row_right [expr {[$box xMax] / double($::dbu)}]
+    if {$row_left >= $low - 0.001 && $row_left < $high} {
+      set left [expr {min($left, $row_left)}]
+    }
+    if {$row_right <= $high + 0.001 && $row_right > $low} {
+      set right [expr {max($right, $row_right)}]
+    }
+  }
+  return [list $left $right]
+}
+
 set edge $core_left
 foreach column $columns {
   lassign $column low high
-  straps $edge $low $logic_width $logic_pitch $bank_spacing
+  straps {*}[row_span $edge $low] $logic_width $logic_pitch $bank_spacing
   straps $low $high $bank_width $bank_pitch $bank_spacing
   set edge $high
 }
-straps $edge $core_right $logic_width $logic_pitch $bank_spacing
+straps {*}[row_span $edge $core_right] $logic_width $logic_pitch $bank_spacing
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -33,6 +33,43 @@ foreach bterm [$block getBTerms] {
   incr scan_buffers
 }
 puts "scan output buffers: $scan_buffers"
+
+# Input buffers
+# An input that reaches gates other than flops (the reset bypass muxes, the
+# ring's hop count) gets a buffer next to its pin, so that the top's wire
+# drives one known pin.
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic_loads 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
+      incr logic_loads
+    }
+  }
+  if {$logic_loads == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name input_buffer_$name -net_name input_$name
+  incr input_buffers
+}
+puts "input buffers: $input_buffers"
 check_constrained $out/reports/place_constrained.txt
 
 # Electrical repair and legal placement

@@ -19,9 +19,11 @@ hierarchy -check -top $top
 # Arrays become flops one word at a time, ahead of the coarse passes. Their
 # port sharing merged the 96 reads of the B2 hold register into words of 32
 # entries, and its flops then took the merged word's index, so that the flop
-# named hold[1][0] held entry 32.
+# named hold[1][0] held entry 32. No register is merged into a read port:
+# the generator's row table became a ROM that took its address register in,
+# and the data register that came out of it had no RTL name (run signoff-4).
 yosys proc
-memory -nowiden
+memory -nowiden -nordff
 synth -top $top -run :fine
 
 # Each byte lane keeps its own module, so that equal registers of different
