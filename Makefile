@@ -14,6 +14,7 @@ include flow/port.mk
 include flow/eco.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Pictures of the placed levels
 IMAGE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

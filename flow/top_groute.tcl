@@ -31,22 +31,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
 
 # Repair on global-route parasitics
 # Slew and capacitance are repaired with scan enable and test mode left free
-# as in the earlier stages, so that their nets are buffered, and with a 10%
-# margin for the extracted wires. Timing is repaired in the functional mode,
+# as in the earlier stages, so that their nets are buffered. Wires longer
+# than 100 um get repeaters, as at placement. Margins follow what extraction
+# found after this stage in route-top-5: 141 pins over the slew limit that a
+# 10% margin had met, setup from -36.3 ps after repair to -5.2 ps, and hold
+# at FF from -1.1 to -8.5 ps. Timing is repaired in the functional mode,
 # which sign-off times.
+set max_wire_length 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10 -skip_pin_swap
+repair_timing -setup -setup_margin 15 -skip_pin_swap
+repair_timing -hold -hold_margin 18 -skip_pin_swap
 # The setup repair's buffer chains on long wires left 43 pins over the slew
 # limit (route-top-4), so slew and capacitance are repaired again.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # Repair can place a buffer over a partition, up to half its width away

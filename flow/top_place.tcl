@@ -262,8 +262,12 @@ foreach name {scan_en test_mode} {
 }
 
 # Electrical and timing repair, then legal placement
+# Wires longer than 100 um get repeaters. The client buses run 220 to 300 um
+# up the channels in parallel, and their extracted slew came out 1.5 times
+# the global-route estimate, up to 488 ps from one inverter (route-top-5).
+set max_wire_length 100
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring

@@ -156,6 +156,12 @@ read_sdc constraints/mapper_port.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# The SDC's output loads are timed wrongly until the parasitics are read
+# again, which made the model's output arcs 25 to 57 ps late at SS.
+if {$stage eq "final"} {
+  read_spef $views/mapper_port_$corner.spef
+}
+
 set model $views/mapper_port_$corner.lib
 write_timing_model -library_name mapper_port_$corner -cell_name mapper_port $model
 
