@@ -35,11 +35,12 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # (run route-2). The margin is 15 ps, since routing lost up to 32 ps of hold
 # against a margin of 10 (-21.8 ps at FF in run route-3). A margin of 30 ps
 # put 48,879 endpoints in need, most of them scan hops, and the repair hit
-# its buffer limit at 38,893.
+# its buffer limit at 38,893. Flat timing reads hold inside a block a few
+# ps worse than the block alone, so the margin is 20 ps.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence "unbuffer,vt_swap,sizeup,swap"
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 report_corners $out/reports/route_placement_estimate.txt
@@ -70,10 +71,11 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp -sequence 
 # The routed clock estimate delays the B2 hold register's leaves by about
 # 70 ps against the flops that feed its scan hops, which left 20 endpoints
 # at -16.8 ps at FF after the repair on placement estimates. So few buffers
-# are quick to reroute. Extraction took 7.7 ps of a 12 ps margin (run
-# route-5), and flat timing reads hold inside a block a few ps worse than
-# the block alone, so the margin is 18 ps.
-repair_timing -hold -hold_margin 18
+# are quick to reroute. A margin of 18 ps here, for the 7.7 ps that
+# extraction took of 12 in run route-5, had not printed its count of
+# endpoints after 30 min (run route-6), so the extra margin goes into the
+# repair on placement estimates above.
+repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
