@@ -10,8 +10,6 @@ global_connect
 check_placement -verbose
 check_supplies
 check_antennas -report_file $out/reports/final_antennas.txt
-write_db $out/final.odb
-write_def $out/final.def
 
 # Timing on extracted parasitics
 # The kit has one set of extraction rules. Each corner reads the SPEF on
@@ -21,6 +19,48 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef -corner ss $out/final.spef
 read_spef -corner ff $out/final.spef
+
+# Hold repair by threshold swap
+# Extraction left a few scan hops from the B2 hold register 1 or 2 ps short
+# of hold at FF (run route-6), and a new cell or wire would cost a whole
+# detailed route here. An LVT flop that launches such a path becomes its
+# RVT twin, which has the same layout and pins, so no wire moves, when every
+# path from it keeps 20 ps of setup. The swap gains about 1.6 ps at FF,
+# so paths within 1 ps of a miss get it too.
+set hold_swaps {}
+for {set round 0} {$round < 3} {incr round} {
+  set launches {}
+  foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 200 -endpoint_path_count 1 -slack_max 1.0] {
+    lappend launches [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+  }
+  set swapped 0
+  foreach name [lsort -unique $launches] {
+    set flop [get_cells $name]
+    set master [get_property $flop ref_name]
+    if {![regsub {_75t_L$} $master {_75t_R} twin] || $name in $hold_swaps} {
+      continue
+    }
+    set setup [get_property [get_pins -of_objects $flop -filter "direction == output"] slack_max]
+    if {$setup < 20.0} {
+      continue
+    }
+    replace_cell $flop $twin
+    lappend hold_swaps $name
+    incr swapped
+  }
+  if {$swapped == 0} {
+    break
+  }
+}
+set report [open $out/reports/final_hold_swaps.txt w]
+puts $report "flops swapped to RVT for hold: [llength $hold_swaps]"
+foreach name $hold_swaps {
+  puts $report $name
+}
+close $report
+
+write_db $out/final.odb
+write_def $out/final.def
 report_corners $out/reports/final_timing.txt
 report_clock_arrival $out/reports/final_clock_arrival.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
