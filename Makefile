@@ -29,15 +29,21 @@ build/mapper_port/layout.png: build/mapper_port/placed.odb flow/layout_image.py
 build/mapper_top/layout.png: build/mapper_top/placed.odb flow/layout_image.py
 	$(call image,$<,$@,$(PLATFORM)/lef/fakeram_256x64.lef build/mapper_top/views/mapper_port.lef,900)
 
-# Sign-off of both levels from a clean checkout: each level to GDS, sign-off's every check, then the
-# project's own checks. Every step runs, and the target fails if any of them failed.
+# Sign-off of both levels and of the ECO revision from a clean checkout: each level to GDS, sign-off's
+# every check, then the project's own checks and the hand-off views. The partition's sign-off runs beside
+# the top's build. The ECO's detailed route and the sign-off runs each need most of the machine's memory,
+# so they follow one another. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@mkdir -p build/logs; status=0; \
 	$(MAKE) final-port views-port || status=1; \
-	signoff run signoff/mapper_port.toml || status=1; \
+	signoff run signoff/mapper_port.toml > build/logs/signoff_mapper_port.log 2>&1 & port=$$!; \
 	$(MAKE) views-top final-top gds-top || status=1; \
+	wait $$port || status=1; \
+	cat build/logs/signoff_mapper_port.log; \
+	$(MAKE) eco-count eco-bench eco-final eco-figures || status=1; \
 	signoff run signoff/mapper_top.toml || status=1; \
-	$(MAKE) -k check-own || status=1; \
-	$(MAKE) eco-count eco-bench || status=1; \
+	signoff run signoff/mapper_port_eco.toml || status=1; \
+	signoff run signoff/mapper_top_eco.toml || status=1; \
+	$(MAKE) -k check-own handoff || status=1; \
 	exit $$status

@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Under the ECO's longer spacings the generator follows fewer upstream adjustments, and a channel's store can overflow or underflow with no defined outcome.
      - high
      - Overflow and underflow are detected per channel. The read pointer is recentred at the nominal fill, the next frame carries the new offset with NDF enabled, and an NDF event is reported.
-     - Model unit tests of recentring in both directions. The bench cannot provoke a slip at the base spacing (329 legal upstream sequences in the model stay within the store), so the bench case waits for the ECO's spacing of 16.
+     - Bench run slip of the ECO revision (`make eco-bench`, `+test=slip +spacing=3`). On 32 channels of each port the second of three upstream increments four frames apart underflows the store, and decrements overflow it on 32 others. The next frame carries the NDF at the offset of the nominal fill, the fill then reads the steady channels' 6 bytes, the third adjustment follows exactly 16 frames after that NDF, and the top counts one NDF per channel. The frozen base at four frames follows every adjustment and fails the run. Model unit tests of recentring in both directions.
    * - S4
      - A check computed once at the controller is wrong after each segment decrements the hop count, and a check rewritten by each segment hides an error made on an earlier hop.
      - medium

@@ -1,35 +1,127 @@
-Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, and the directed +test=spacing run (+spacing=0 to 3, +second_event).
+Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event), and the directed +test=slip run (store slips at +spacing=3).
 Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 --- a/tb/line_check.sv
 +++ b/tb/line_check.sv
-@@ -98,6 +98,15 @@
+@@ -26,6 +26,8 @@
+   localparam int ROW_BYTES = 69120;
+   localparam int FRAME_BYTES = 9 * ROW_BYTES;
+   localparam int RESET_SETTLE = 20;
++  localparam int INCREMENTS = 1;
++  localparam int DECREMENTS = 2;
+   localparam int PATH_AIS = 4;
+   localparam int POINTER_JUMP = 7;
+   localparam int STEADY = 0;
+@@ -98,6 +100,25 @@
    logic [7:0] h1_byte [256];
    logic [15:0] y_bytes [256];
  
 +  // least spacing of generated adjustments, as GEN_CTRL selects it (+spacing=0 to 3)
 +  int spacing_frames = 4;
++  bit slip_run = 0;
 +
 +  initial begin
 +    int spacing_select;
 +    int spacing_table [4] = '{4, 6, 8, 16};
 +    if ($value$plusargs("spacing=%d", spacing_select)) spacing_frames = spacing_table[spacing_select % 4];
++    slip_run = $test$plusargs("test=slip");
 +  end
++
++  // store slips, seen as VC-4 bytes out of place, and the NDF-enabled pointers after the restart
++  longint last_ndf [256];
++  bit ndf_due [256];
++  longint out_of_place_frame [256];
++  int restart_offset [256];
++  int recentred_offset [256];
++  longint recentred_frame [256];
 +
    function automatic int scenario_of(int c);
      return (c + c / 8 + PORT) % 8;
    endfunction
-@@ -187,7 +196,7 @@
+@@ -141,9 +162,30 @@
+       need_ndf[c] = 1;
+       after_ndf[c] = 0;
+       ndf_count[c] = 0;
++      last_ndf[c] = -100;
++      ndf_due[c] = 0;
++      out_of_place_frame[c] = -1;
++      restart_offset[c] = -1;
++      recentred_offset[c] = -1;
++      recentred_frame[c] = -1;
+     end
+   endfunction
+ 
++  // the slip run's record of one channel
++  function automatic void slip_record(int c, output int recentrings, output int restart, output int recentred, output longint slip_frame,
++                                      output longint ndf_frame, output longint adjust_after, output int pointer, output int increments,
++                                      output int decrements);
++    recentrings = ndf_count[c] - 1;
++    restart = restart_offset[c];
++    recentred = recentred_offset[c];
++    slip_frame = out_of_place_frame[c];
++    ndf_frame = recentred_frame[c];
++    adjust_after = (last_adjust[c] >= 0 && recentred_frame[c] >= 0) ? last_adjust[c] - recentred_frame[c] : -1;
++    pointer = out_pointer[c];
++    increments = increment_count[c];
++    decrements = decrement_count[c];
++  endfunction
++
+   initial begin
+     restart_channels();
+     for (int c = 0; c < 256; c++) begin
+@@ -163,6 +205,14 @@
+     out_adjust[c] = 0;
+     after_ndf[c] = 0;
+ 
++    // a store slip puts VC-4 bytes out of place, and the next frame carries the NDF
++    if (ndf_due[c] && flag == 4'b1001) begin
++      ndf_due[c] = 0;
++    end else if (ndf_due[c] && stm_frames > out_of_place_frame[c]) begin
++      frame_fail($sformatf("channel %0d: VC-4 bytes out of place in the previous frame, and pointer %h has no NDF", c, word));
++      ndf_due[c] = 0;
++    end
++
+     // J1 moved: the NDF is due in the frame after the one in which the moved J1 leaves
+     if (mismatch_age[c] > 0 && !(flag == 4'b1001 || word == 16'hFFFF)) begin
+       mismatch_age[c]++;
+@@ -187,7 +237,8 @@
  
      // increment and decrement, with the I or D bits inverted
      if (flag == 4'b0110 && out_pointer[c] >= 0 && !need_ndf[c] && (offset == (current ^ 10'h2AA) || offset == (current ^ 10'h155))) begin
 -      if (stm_frames - last_adjust[c] < 4) frame_fail($sformatf("channel %0d: adjustments %0d frames apart", c, stm_frames - last_adjust[c]));
 +      if (stm_frames - last_adjust[c] < spacing_frames) frame_fail($sformatf("channel %0d: adjustments %0d frames apart", c, stm_frames - last_adjust[c]));
++      if (stm_frames - last_ndf[c] < spacing_frames) frame_fail($sformatf("channel %0d: adjustment %0d frames after an NDF", c, stm_frames - last_ndf[c]));
        last_adjust[c] = stm_frames;
        if (offset == (current ^ 10'h2AA)) begin
          out_adjust[c] = 1;
+@@ -207,7 +258,14 @@
+       return;
+     end
+     if (flag == 4'b1001) begin
++      if (ndf_count[c] == 0) begin
++        restart_offset[c] = offset;
++      end else begin
++        recentred_offset[c] = offset;
++        recentred_frame[c] = stm_frames;
++      end
+       out_pointer[c] = offset;
++      last_ndf[c] = stm_frames;
+       ndf_count[c]++;
+       need_ndf[c] = 0;
+       after_ndf[c] = 1;
+@@ -254,6 +312,10 @@
+       after_ndf[c] = 0;
+     end
+     if (value != expected) begin
++      if (mismatch_age[c] == 0 && slip_run && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS)) begin
++        ndf_due[c] = 1;
++        out_of_place_frame[c] = stm_frames;
++      end
+       if (mismatch_age[c] == 0) mismatch_age[c] = 1;
+     end
+   endfunction
 --- a/tb/mapper_tb.sv
 +++ b/tb/mapper_tb.sv
-@@ -958,7 +958,7 @@
+@@ -986,7 +986,7 @@
      expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
      for (int hop = 1; hop <= 4; hop++) begin
        expect_write(hop, GEN_CTRL, 32'hFFFF_FFFF, STATUS_OK);
@@ -38,7 +130,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1248,6 +1248,47 @@
+@@ -1284,6 +1284,285 @@
      end
    endtask
  
@@ -83,20 +175,259 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    end
 +  endtask
 +
++  // Store slips at a spacing of 16 frames (+test=slip +spacing=3). The increment and decrement
++  // channels of every port get three upstream adjustments of their sign, four frames apart. The
++  // store holds one adjustment that is not followed (plan, elastic store budget), and the spacing
++  // started by the restart NDF holds back the generator, so the second one underflows or overflows
++  // the store in its own frame. The third must wait for the spacing counted from the recentring NDF,
++  // and is then followed. The checker sees a slip as the first VC-4 byte out of place.
++  int slip_failures = 0;
++
++  function automatic void slip_fail(string text);
++    errors++;
++    slip_failures++;
++    if (slip_failures <= 40) $display("BENCH FAIL cycle %0d: %s", cycle, text);
++  endfunction
++
++  // frames counted by the checker from the first written frame
++  function automatic void channel_slips(int p, int c, output int recentrings, output int restart, output int recentred, output longint slip_frame,
++                                        output longint ndf_frame, output longint adjust_after, output int pointer, output int increments,
++                                        output int decrements);
++    case (p)
++      0: g_port[0].u_check.slip_record(c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++      1: g_port[1].u_check.slip_record(c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++      2: g_port[2].u_check.slip_record(c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++      default: g_port[3].u_check.slip_record(c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++    endcase
++  endfunction
++
++  function automatic int source_pointer(int p, int c);
++    case (p)
++      0: return g_port[0].u_source.pointer[c];
++      1: return g_port[1].u_source.pointer[c];
++      2: return g_port[2].u_source.pointer[c];
++      default: return g_port[3].u_source.pointer[c];
++    endcase
++  endfunction
++
++  function automatic int upstream_count(int p, int frame);
++    case (p)
++      0: return g_port[0].u_source.upstream_count(frame);
++      1: return g_port[1].u_source.upstream_count(frame);
++      2: return g_port[2].u_source.upstream_count(frame);
++      default: return g_port[3].u_source.upstream_count(frame);
++    endcase
++  endfunction
++
++  // The slip and its NDF as the line shows them. The VC-4 bytes go out of place first in the frame
++  // of the second upstream adjustment, and the next frame carries one recentring NDF at the offset
++  // of the nominal fill, which is the restart offset moved by every upstream adjustment so far.
++  task automatic slip_records();
++    int second;
++    second = g_port[0].u_source.slip_event_frame(1);
++    for (int p = 0; p < 4; p++) begin
++      while (h3_cycle(p, base_frame[p] + second + 2) == 0) core_cycles(500);
++    end
++    for (int p = 0; p < 4; p++) begin
++      int good;
++      int slip_first [2];
++      int slip_last [2];
++      string slip_frames [2];
++      good = 0;
++      slip_first = '{1000, 1000};
++      slip_last = '{-1, -1};
++      for (int c = 0; c < 256; c++) begin
++        int sign;
++        int recentrings;
++        int restart;
++        int recentred;
++        longint slip_frame;
++        longint ndf_frame;
++        longint adjust_after;
++        int pointer;
++        int increments;
++        int decrements;
++        int want_recentred;
++        int errors_before;
++        if (scenario_of(p, c) == 1) sign = 1;
++        else if (scenario_of(p, c) == 2) sign = -1;
++        else continue;
++        errors_before = errors;
++        channel_slips(p, c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++        if (recentrings != 1) begin
++          slip_fail($sformatf("port %0d channel %0d: %0d store recentrings after the restart by frame %0d, 1 expected",
++                              p, c, recentrings, base_frame[p] + second + 2));
++          continue;
++        end
++        if (slip_frame < slip_first[sign < 0]) slip_first[sign < 0] = int'(slip_frame);
++        if (slip_frame > slip_last[sign < 0]) slip_last[sign < 0] = int'(slip_frame);
++        want_recentred = (restart + 783 + sign * upstream_count(p, base_frame[p] + int'(ndf_frame))) % 783;
++        if (slip_frame != second)
++          slip_fail($sformatf("port %0d channel %0d: VC-4 bytes first out of place in frame %0d, in frame %0d of the second upstream adjustment expected",
++                              p, c, base_frame[p] + slip_frame, base_frame[p] + second));
++        if (ndf_frame != slip_frame + 1)
++          slip_fail($sformatf("port %0d channel %0d: recentring NDF in frame %0d, the frame after the slip in frame %0d expected",
++                              p, c, base_frame[p] + ndf_frame, base_frame[p] + slip_frame));
++        if (recentred != want_recentred)
++          slip_fail($sformatf("port %0d channel %0d: recentred at offset %0d, %0d expected from restart offset %0d", p, c, recentred, want_recentred, restart));
++        if (errors == errors_before) good++;
++      end
++      for (int kind = 0; kind < 2; kind++) begin
++        slip_frames[kind] = (slip_last[kind] < 0) ? "no frame" : $sformatf("frames %0d to %0d", base_frame[p] + slip_first[kind], base_frame[p] + slip_last[kind]);
++      end
++      $display("slip: port %0d: %0d of 64 channels recentred as expected, VC-4 bytes first out of place in %s for underflows and %s for overflows",
++               p, good, slip_frames[0], slip_frames[1]);
++    end
++  endtask
++
++  // CHANNEL_STATUS of every channel after the write-back of a frame, relative to the first written
++  // one. The steady channels give the nominal fill. A slip channel with `waiting` upstream
++  // adjustments not yet followed is 3 bytes per adjustment off it, and its generated pointer is as
++  // many steps behind the restart offset moved by every upstream adjustment so far. No adjustment is
++  // generated before the last pass, and by then exactly one, a whole spacing after the recentring NDF.
++  task automatic slip_status(int relative, int waiting, bit last);
++    logic [31:0] values [4];
++    logic [31:0] status [4][256];
++    int spacing;
++    spacing = g_port[0].u_source.spacing_frames;
++    for (int p = 0; p < 4; p++) begin
++      while (h3_cycle(p, base_frame[p] + relative) == 0) core_cycles(500);
++    end
++    core_cycles(2000);
++    for (int c = 0; c < 256; c++) begin
++      channel_status_all(c, values);
++      for (int p = 0; p < 4; p++) status[p][c] = values[p];
++    end
++    for (int p = 0; p < 4; p++) begin
++      if (h3_cycle(p, base_frame[p] + relative + 1) != 0) slip_fail($sformatf("port %0d: channel reads ran past the write-back of frame %0d", p, base_frame[p] + relative + 1));
++    end
++
++    for (int p = 0; p < 4; p++) begin
++      int good;
++      int nominal;
++      int fill_low;
++      int fill_high;
++      nominal = -1;
++      for (int c = 0; c < 256; c++) begin
++        if (scenario_of(p, c) != 0) continue;
++        if (nominal < 0) nominal = int'(status[p][c][31:28]);
++        else if (int'(status[p][c][31:28]) != nominal) slip_fail($sformatf("port %0d channel %0d: steady fill %0d, %0d on the first steady channel", p, c, status[p][c][31:28], nominal));
++      end
++
++      good = 0;
++      fill_low = 16;
++      fill_high = -1;
++      for (int c = 0; c < 256; c++) begin
++        int sign;
++        int recentrings;
++        int restart;
++        int recentred;
++        longint slip_frame;
++        longint ndf_frame;
++        longint adjust_after;
++        int pointer;
++        int increments;
++        int decrements;
++        int want_fill;
++        int want_pointer;
++        int errors_before;
++        if (scenario_of(p, c) == 1) sign = 1;
++        else if (scenario_of(p, c) == 2) sign = -1;
++        else continue;
++        errors_before = errors;
++        channel_slips(p, c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++        want_pointer = (restart + 2 * 783 + sign * (upstream_count(p, base_frame[p] + relative) - waiting)) % 783;
++        want_fill = nominal - 3 * sign * waiting;
++        if (int'(status[p][c][31:28]) < fill_low) fill_low = int'(status[p][c][31:28]);
++        if (int'(status[p][c][31:28]) > fill_high) fill_high = int'(status[p][c][31:28]);
++        if (status[p][c][11:10] != 2'd0 || int'(status[p][c][9:0]) != source_pointer(p, c))
++          slip_fail($sformatf("port %0d channel %0d: state %0d received pointer %0d, NORM and %0d expected", p, c, status[p][c][11:10], status[p][c][9:0], source_pointer(p, c)));
++        if (int'(status[p][c][31:28]) != want_fill)
++          slip_fail($sformatf("port %0d channel %0d: store fill %0d after the write-back of frame %0d, %0d expected (steady fill %0d)",
++                              p, c, status[p][c][31:28], base_frame[p] + relative, want_fill, nominal));
++        if (int'(status[p][c][25:16]) != pointer || pointer != want_pointer)
++          slip_fail($sformatf("port %0d channel %0d: generated pointer %0d, %0d on the line, %0d expected", p, c, status[p][c][25:16], pointer, want_pointer));
++        if (recentrings > 1)
++          slip_fail($sformatf("port %0d channel %0d: %0d store recentrings after the restart by frame %0d, 1 expected", p, c, recentrings, base_frame[p] + relative));
++        if (!last && increments + decrements != 0)
++          slip_fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated by frame %0d, none expected", p, c, increments, decrements, base_frame[p] + relative));
++        if (last && (increments != int'(sign > 0) || decrements != int'(sign < 0) || adjust_after != spacing))
++          slip_fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated, the last %0d frames after the recentring NDF, one %s %0d frames after it expected",
++                              p, c, increments, decrements, adjust_after, sign > 0 ? "increment" : "decrement", spacing));
++        if (errors == errors_before) good++;
++      end
++      $display("slip: port %0d after the write-back of frame %0d: %0d of 64 channels as expected, fills %0d to %0d, steady fill %0d",
++               p, base_frame[p] + relative, good, fill_low, fill_high, nominal);
++    end
++  endtask
++
++  task automatic slip_test();
++    int spacing_select;
++    int spacing;
++    int second;
++    int third;
++    int last_frame;
++    spacing_select = 3;
++    void'($value$plusargs("spacing=%d", spacing_select));
++    for (int p = 0; p < 4; p++) expect_write(p + 1, GEN_CTRL, 32'(spacing_select), STATUS_OK);
++    for (int p = 0; p < 4; p++) expect_read(p + 1, GEN_CTRL, STATUS_OK, 32'(spacing_select));
++    wait_locked();
++    relock_allowed = '{0, 0, 0, 0};
++    spacing = g_port[0].u_source.spacing_frames;
++    second = g_port[0].u_source.slip_event_frame(1);
++    third = g_port[0].u_source.slip_event_frame(2);
++    last_frame = second + 2 + spacing;
++    if (last_frame <= third + 2) last_frame = third + 3;
++
++    // recentred, then the third adjustment waiting, then followed
++    slip_records();
++    slip_status(second + 2, 0, 0);
++    slip_status(third + 2, 1, 0);
++    slip_status(last_frame, 0, 1);
++
++    // an NDF event for each recentring, counted in the running second with the received adjustments
++    for (int p = 0; p < 4; p++) begin
++      int good;
++      good = 0;
++      for (int c = 0; c < 256; c++) begin
++        logic [63:0] word;
++        int recentrings;
++        int restart;
++        int recentred;
++        longint slip_frame;
++        longint ndf_frame;
++        longint adjust_after;
++        int pointer;
++        int increments;
++        int decrements;
++        if (scenario_of(p, c) != 1 && scenario_of(p, c) != 2) continue;
++        channel_slips(p, c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++        counter_word(p, c, 1, word);
++        if (int'(word[15:0]) != events_sent(p, c, 0) || int'(word[31:16]) != events_sent(p, c, 1) || int'(word[47:32]) != recentrings)
++          slip_fail($sformatf("port %0d channel %0d: counted %0d increments, %0d decrements and %0d NDF, %0d, %0d and %0d expected",
++                              p, c, word[15:0], word[31:16], word[47:32], events_sent(p, c, 0), events_sent(p, c, 1), recentrings));
++        else if (recentrings > 0) good++;
++      end
++      $display("slip: port %0d: %0d of 64 channels count their recentring NDF and upstream adjustments", p, good);
++    end
++    if (slip_failures > 40) $display("BENCH FAIL %0d slip checks failed, the first 40 are shown", slip_failures);
++  endtask
++
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1337,6 +1378,7 @@
+@@ -1442,6 +1721,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
 +    else if (test == "spacing") spacing_test();
++    else if (test == "slip") slip_test();
      else fail($sformatf("unknown test %s", test));
  
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -112,6 +112,27 @@
+@@ -112,6 +112,51 @@
      return 0;
    endfunction
  
@@ -105,13 +436,37 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +  // from each generated adjustment, and an adjustment that falls due inside it waits.
 +  int spacing_frames = 4;
 +  int second_event = SECOND_EVENT;
++  bit slip_run = 0;
 +
 +  initial begin
 +    int spacing_select;
 +    int spacing_table [4] = '{4, 6, 8, 16};
 +    if ($value$plusargs("spacing=%d", spacing_select)) spacing_frames = spacing_table[spacing_select % 4];
 +    void'($value$plusargs("second_event=%d", second_event));
++    slip_run = $test$plusargs("test=slip");
 +  end
++
++  // In the slip run (+test=slip) the increment and decrement channels get SLIP_EVENTS upstream
++  // adjustments of their sign, four frames apart from FIRST_EVENT, the fastest that G.707 allows.
++  localparam int SLIP_EVENTS = 3;
++
++  function automatic int slip_event_frame(int number);
++    return FIRST_EVENT + 4 * number;
++  endfunction
++
++  // whether the increment and decrement channels adjust in a frame, relative to the first written one
++  function automatic bit upstream_adjusts(int relative);
++    if (slip_run) return relative >= FIRST_EVENT && relative < slip_event_frame(SLIP_EVENTS) && (relative - FIRST_EVENT) % 4 == 0;
++    return relative == FIRST_EVENT || relative == second_event;
++  endfunction
++
++  // upstream adjustments of the increment and decrement channels up to frame f
++  function automatic int upstream_count(int f);
++    int count;
++    count = 0;
++    for (int relative = 0; relative <= f - base_frame; relative++) count += int'(upstream_adjusts(relative));
++    return count;
++  endfunction
 +
 +  // frame of the first or second generated adjustment, relative to the first written frame
 +  function automatic int adjust_frame(int number);
@@ -124,7 +479,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // outgoing adjustments expected up to frame f: the generator follows one frame late
    function automatic int expected_out_adjust(int c, int f, bit increment);
      int relative;
-@@ -119,9 +140,9 @@
+@@ -119,9 +164,9 @@
      relative = f - base_frame;
      count = 0;
      case (scenario_of(c))
@@ -137,18 +492,18 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        default: ;
      endcase
      return count;
-@@ -188,8 +209,8 @@
+@@ -194,8 +239,8 @@
      action[c] = SEND_NORMAL;
      if (base_frame >= 0 && relative >= 0) begin
        case (scenario_of(c))
 -        INCREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
 -        DECREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
-+        INCREMENTS: if (relative == FIRST_EVENT || relative == second_event) action[c] = SEND_INCREMENT;
-+        DECREMENTS: if (relative == FIRST_EVENT || relative == second_event) action[c] = SEND_DECREMENT;
++        INCREMENTS: if (upstream_adjusts(relative)) action[c] = SEND_INCREMENT;
++        DECREMENTS: if (upstream_adjusts(relative)) action[c] = SEND_DECREMENT;
          NEW_DATA_FLAG: begin
            if (relative == FIRST_EVENT) action[c] = SEND_NDF;
            else if (relative == EARLY_EVENT) action[c] = SEND_EARLY;
-@@ -201,7 +222,7 @@
+@@ -207,7 +252,7 @@
          LOSS_OF_POINTER: if (relative >= INVALID_FIRST) action[c] = SEND_INVALID;
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;

@@ -68,11 +68,20 @@ ECO_SECOND_EVENT_1 := 9
 ECO_SECOND_EVENT_2 := 11
 ECO_SECOND_EVENT_3 := 20
 ECO_SPACING_ARGS = +test=spacing +spacing=$(1) +second_event=$(ECO_SECOND_EVENT_$(1)) +max_cycles=6000000
-ECO_RUNS := spacing_0 spacing_1 spacing_2 spacing_3 workload ring resets jitter
+# The slip run at 16 frames: the second of three upstream adjustments four frames apart slips the
+# store. The frozen RTL stays at 4 frames and follows every adjustment, so it must fail the run.
+ECO_SLIP_ARGS := +test=slip +spacing=3 +max_cycles=5000000
+ECO_RUNS := spacing_0 spacing_1 spacing_2 spacing_3 slip workload ring resets jitter
 eco_run = $(1) +verilator+seed+1 +period_ns=1 $(2) > $(3) 2>&1; echo "exit $$?" >> $(3)
 
 $(ECO_OUT)/logs/eco_spacing_%.log: $(ECO_OUT)/bench_eco/bench
 	$(call eco_run,$<,$(call ECO_SPACING_ARGS,$*),$@)
+
+$(ECO_OUT)/logs/eco_slip.log: $(ECO_OUT)/bench_eco/bench
+	$(call eco_run,$<,$(ECO_SLIP_ARGS),$@)
+
+$(ECO_OUT)/logs/base_slip.log: $(ECO_OUT)/bench_base/bench
+	$(call eco_run,$<,$(ECO_SLIP_ARGS),$@)
 
 $(ECO_OUT)/logs/eco_%.log: $(ECO_OUT)/bench_eco/bench
 	$(call eco_run,$<,+test=$*,$@)
@@ -81,17 +90,78 @@ $(ECO_OUT)/logs/base_spacing_3.log: $(ECO_OUT)/bench_base/bench
 	$(call eco_run,$<,$(call ECO_SPACING_ARGS,3),$@)
 
 # Every run on the patched RTL must pass. The frozen RTL at 16 frames must fail on adjustments
-# generated before the spacing ends.
+# generated before the spacing ends, and the slip run on stores that never slip.
 eco_passed = [ "$$(grep -v '^-' $(1) | grep -v '^$$' | tail -2 | tr '\n' ' ')" = "BENCH PASS exit 0 " ]
-eco-bench: $(foreach run,$(ECO_RUNS),$(ECO_OUT)/logs/eco_$(run).log) $(ECO_OUT)/logs/base_spacing_3.log
+eco-bench: $(foreach run,$(ECO_RUNS),$(ECO_OUT)/logs/eco_$(run).log) $(ECO_OUT)/logs/base_spacing_3.log $(ECO_OUT)/logs/base_slip.log
 	@failed=0; \
 	for run in $(ECO_RUNS); do \
 	  log=$(ECO_OUT)/logs/eco_$$run.log; \
-	  grep -h "adjustments generated" $$log; \
+	  grep -h -e "adjustments generated" -e "recentred as expected" $$log; \
 	  if $(call eco_passed,$$log); then echo "eco $$run: PASS"; else echo "eco $$run: FAIL, see $$log"; failed=1; fi; \
 	done; \
 	log=$(ECO_OUT)/logs/base_spacing_3.log; \
 	grep -m 3 "decrements generated up to frame" $$log; \
 	if grep -q "BENCH FAIL.*decrements generated up to frame" $$log && ! $(call eco_passed,$$log); then \
 	  echo "base spacing_3: fails as it must"; else echo "base spacing_3: FAIL, no early adjustment on the frozen RTL at 16 frames"; failed=1; fi; \
+	log=$(ECO_OUT)/logs/base_slip.log; \
+	grep -m 1 "store recentrings" $$log; \
+	if grep -q "BENCH FAIL.*: 0 store recentrings" $$log && ! $(call eco_passed,$$log); then \
+	  echo "base slip: fails as it must"; else echo "base slip: FAIL, a store slipped on the frozen RTL at 4 frames"; failed=1; fi; \
 	exit $$failed
+
+# Layout of the revision on the base's final database: the netlist edits, placement of the new
+# cells, the new flops on ring clock leaves and in the ring chain, and the incremental global
+# route (eco-groute), then fill and detailed route (eco-route), final database, GDS and views
+# (eco-final). The detailed route needed 39 GB in pin access on an earlier timing ECO of this
+# block (run route-eco-2), so it is a target of its own.
+ECO_THREADS := 4
+ECO_TIMED = /usr/bin/time -v -o $(ECO_OUT)/logs/$(1).time $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
+  -log $(ECO_OUT)/logs/$(1).log flow/$(2).tcl
+eco_env = PORT_OUT=$(ECO_OUT) ECO_BASE=$(ECO_BASE) THREADS=$(ECO_THREADS) PYTHON=$(PYTHON)
+.PHONY: eco-groute eco-route eco-final eco-figures
+
+eco-groute: $(ECO_OUT)/global_route.odb
+$(ECO_OUT)/global_route.odb: $(ECO_OUT)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE)/synth.v flow/port_eco.tcl \
+  eco/eco_netlist.py flow/port_setup.tcl $(SS_LIBS) $(FF_LIBS) $(PORT_MACRO_FF_LIBS)
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	$(eco_env) $(call ECO_TIMED,eco_global_route,port_eco)
+
+eco-route: $(ECO_OUT)/routed.odb
+$(ECO_OUT)/routed.odb: $(ECO_OUT)/global_route.odb flow/eco_detail_route.tcl
+	$(eco_env) $(call ECO_TIMED,eco_detail_route,eco_detail_route)
+
+# The base's final stage, views and GDS, on the revision's folder
+eco-final: $(ECO_OUT)/final.gds $(foreach corner,SS TT FF,$(ECO_OUT)/views/$(PORT)_$(corner).lib) $(ECO_OUT)/views/$(PORT).sdc
+$(ECO_OUT)/final.odb: $(ECO_OUT)/routed.odb flow/port_final.tcl $(FF_LIBS) $(PORT_MACRO_FF_LIBS)
+	$(eco_env) $(call ECO_TIMED,final,port_final)
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_OUT)/klayout.lyt --lef-files $(PORT_LEFS) --reference-dir $(ECO_OUT)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=$(PORT) -rd in_def=$(ECO_OUT)/final.def -rd in_files="$(PORT_GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_OUT)/logs/gds.log 2>&1 || (tail -20 $(ECO_OUT)/logs/gds.log; exit 1)
+
+$(ECO_OUT)/views/$(PORT).sdc: $(PORT_VIEWS)/$(PORT).sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_OUT)/views/$(PORT)_%.lib: $(ECO_OUT)/final.odb $(ECO_OUT)/views/$(PORT).sdc flow/port_views.tcl $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+	PORT_VIEW_CORNER=$* $(eco_env) THREADS=$(VIEW_THREADS) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
+	  -log $(ECO_OUT)/logs/views_$*.log flow/port_views.tcl
+
+# The revision's figures against the base database. ECO_DB names the stage to judge, the final
+# database by default.
+ECO_DB ?= $(ECO_OUT)/final.odb
+eco-figures: $(ECO_DB) flow/eco_figures.tcl
+	ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_DB=$(ECO_DB) ECO_FIGURES=$(ECO_OUT)/reports/eco_figures.txt \
+	  $(OPENROAD) -exit -no_init flow/eco_figures.tcl
+
+# Design descriptions of the revision for its sign-off: the patched RTL and bench, with the bench
+# patch's spacing runs beside the base's runs
+ECO_DESIGN_RUNS := $(foreach code,0 1 2 3,--run "$(call ECO_SPACING_ARGS,$(code))")
+$(ECO_OUT)/$(PORT).json: designs/$(PORT).json eco/eco_design.py $(ECO_OUT)/patched $(ECO_OUT)/bench_patched
+	$(PYTHON) eco/eco_design.py $< $(ECO_OUT) $@ $(ECO_DESIGN_RUNS)
+$(ECO_OUT)/mapper_top.json: design.json eco/eco_design.py $(ECO_OUT)/patched $(ECO_OUT)/bench_patched
+	$(PYTHON) eco/eco_design.py $< $(ECO_OUT) $@ $(ECO_DESIGN_RUNS)
+eco-final: $(ECO_OUT)/$(PORT).json $(ECO_OUT)/mapper_top.json

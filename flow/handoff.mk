@@ -8,7 +8,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # The ECO revision goes to folders of its own, once its final databases exist
-HANDOFF_PORT_ECO_OUT ?= build/mapper_port_eco
+HANDOFF_PORT_ECO_OUT ?= $(ECO_OUT)
 HANDOFF_TOP_ECO_OUT ?= build/mapper_top_eco
 HANDOFF_REVISION ?=
 

@@ -96,6 +96,7 @@ ir-port: $(PORT_OUT)/pdn.odb
 	THREADS=$(THREADS) PORT_IR_STAGE=pdn $(PORT_OPENROAD) -threads $(THREADS) -log $(PORT_OUT)/logs/ir_pdn.log flow/port_ir.tcl
 sources-port: ir-port
 	$(PYTHON) flow/splice_sources.py signoff/$(PORT).toml $(PORT_OUT)/reports/ir_sources.toml
+	$(PYTHON) flow/splice_sources.py signoff/$(PORT)_eco.toml $(PORT_OUT)/reports/ir_sources.toml
 
 # Fast copies of the macro views under their own library names, so that a
 # session can hold both corners

@@ -77,6 +77,7 @@ ir-top: $(TOP_OUT)/placed.odb
 .PHONY: sources-top
 sources-top: ir-top
 	$(PYTHON) flow/splice_sources.py signoff/$(TOP).toml $(TOP_OUT)/reports/ir_sources.toml
+	$(PYTHON) flow/splice_sources.py signoff/$(TOP)_eco.toml $(TOP_OUT)/reports/ir_sources.toml
 
 # Clock trees, routing and the final database, repaired and timed at SS and FF
 TOP_CTS_STAMP := $(call top_stamp,cts,flow/top_cts.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
