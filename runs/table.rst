@@ -299,3 +299,53 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - \-
+   * - `route-6 <route-6.rst>`_
+     - mapper_port
+     - 76371f8
+     - detailed route, GDS and views
+     - +0.039
+     - 0
+     - -0.001 (FF)
+     - 0
+     - 0 (router)
+     - 27,728 (routed)
+   * - `drc-top-5 <drc-top-5.rst>`_
+     - mapper_top
+     - 6813974 (route-top-5)
+     - sign-off's drc alone, stopped after 387 of 775 windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 M6.W.2 and M7.W.3 in the windows run
+     - \-
+   * - `eco-layout-1 <eco-layout-1.rst>`_
+     - mapper_port (ECO)
+     - 15b75ca (route-5's final database)
+     - ECO netlist edits, placement and incremental global route
+     - +0.021 (estimate)
+     - 0
+     - +0.012 (FF, estimate)
+     - 0
+     - \-
+     - \-
+   * - `route-top-6 <route-top-6.rst>`_
+     - mapper_top
+     - 15b75ca (route-6's routed views)
+     - global route and repair
+     - -0.065
+     - -0.274
+     - +0.013 (FF)
+     - 0
+     - \-
+     - \-
+   * - `signoff-5 <signoff-5.rst>`_
+     - mapper_port
+     - a18b716 (route-6)
+     - sign-off, whole run (SIGNOFF OPEN on slack, 27 checks pass)
+     - +0.039
+     - 0
+     - -0.001 (FF)
+     - \-
+     - 0
+     - 27,496
