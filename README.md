@@ -2,52 +2,52 @@
 
 sentosa-map is the client-side mapper of a 160G OTN transport framer, in ASAP7 at 1.0 GHz. It takes four STM-256 streams, interprets and regenerates the pointer of each of their 256 AU-4s, regenerates the section overhead, and maps each STM-256 into an OPU3 with AMP for the line-side OTU3 framer. One port's mapper, `mapper_port`, is hardened once and placed four times in `mapper_top`, which adds the shared ODU3 frame timing, bus staging, the performance counters and the register-ring controller.
 
-![mapper_port routed](runs/route-5-mapper_port.png)
+![mapper_port routed](runs/route-6-mapper_port.png)
 
-The picture shows `mapper_port` routed (run route-5), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
+The picture shows `mapper_port` routed (run route-6), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
 
 ## Status
 
-The RTL is frozen; two changes since freeze are listed with their reasons in the plan's RTL freeze section. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). The partition, rebuilt with set-only event flags, buffered scan outputs, edge straps and repair margins sized from the measured gap to extraction, meets setup (+41.6 ps at SS) and hold (+4.3 ps at FF) with no slew violator (run route-5). Its whole sign-off run (signoff-4) passes 24 checks and ends in SIGNOFF FAIL on three open items: 10 registers that synthesis recoded without names (rtl), IR drop at the elastic-store column's west edge (0.86% against 0.5%), and 5 unbuffered input ports. The top's last whole sign-off run (signoff-3) was on route-top-2, before the partition's rebuild and the grid's split via stacks; the top rebuilt on the new partition routes with no violation and misses setup by 5.2 ps and hold by 8.5 ps on the flow's extraction (run route-top-5), not yet judged by sign-off. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; two changes since freeze are listed with their reasons in the plan's RTL freeze section. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). The partition's last whole sign-off run (signoff-5, on route-6) ends in SIGNOFF OPEN: 27 checks pass, among them rtl, IR drop (VSS 0.48% against its 0.5% share) and electrical, which signoff-4 had left open, and one item stays open, hold at FF, missed by 1.4 ps on 9 scan hops. The final stage now repairs that miss by threshold swaps of the launching flops, which move no wire (+1.1 ps in a scratch run on route-6's routed database), and the partition's final database is to be made again with it. The top's last whole sign-off run (signoff-3) was on route-top-2. The top rebuilt on route-6 has reached global route (run route-top-6) and misses setup there by 64.6 ps on the ODU3 frame timing's copies for port 0; its DRC on route-top-5 shows no marker of the grid's via stacks in the half of the windows that ran (run drc-top-5). Neither level is signed off. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +41.6 ps routed and extracted, by sign-off; `mapper_top` -132.4 ps by sign-off on route-top-2, and -5.2 ps by the flow's extraction of the top rebuilt on route-5 (TNS -0.02 ns) | signoff-4, signoff-3, route-top-5 |
-| hold | uncertainty 8 ps | `mapper_port` +4.3 ps at FF, by sign-off; `mapper_top` -24.5 ps at FF on route-top-2 by sign-off, -8.5 ps by the flow on route-top-5 | signoff-4, signoff-3, route-top-5 |
-| skew at port registers | within 50 ps of the mean arrival | passes sign-off's clocks check on the partition; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over), 49.5 ps at global route after the per-group leaf buffers on route-4's views | signoff-4, signoff-3, a03b9df |
-| slew | 320 ps (Liberty) | no pin over in `mapper_port`; 116 pins over at SS in `mapper_top` of route-top-2 | signoff-4, signoff-3 |
-| partition cells | planned 344,000 (the specification's corrected figure) | 165,303 at synthesis, 150,454 without buffers and ties | signoff-4 |
-| partition utilization at RTL freeze | 52% | 50.7% at the floorplan of the frozen outline, 55.5% routed | route-5 |
-| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-4 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +39.1 ps routed and extracted, by sign-off; `mapper_top` -132.4 ps by sign-off on route-top-2, -5.2 ps by the flow's extraction of route-top-5, and -64.6 ps at global route on route-6's views | signoff-5, signoff-3, route-top-5, route-top-6 |
+| hold | uncertainty 8 ps | `mapper_port` -1.4 ps at FF on 9 scan hops by sign-off, +1.1 ps with the final stage's threshold swaps (scratch run, not signed off); `mapper_top` -24.5 ps at FF on route-top-2 by sign-off, -8.5 ps by the flow on route-top-5, +12.5 ps at global route on route-top-6 | signoff-5, route-6, signoff-3, route-top-5, route-top-6 |
+| skew at port registers | within 50 ps of the mean arrival | passes sign-off's clocks check on the partition; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, not yet judged by sign-off | signoff-5, signoff-3 |
+| slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, 141 by the flow on route-top-5 (long client wires), repeaters on wires over 100 um since | signoff-5, signoff-3, route-top-5 |
+| partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-5 |
+| partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-6 |
+| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-5 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-2 |
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top | route-top-2 |
-| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: a ring chain of 301 and 9 core chains of at most 607 | route-5, route-top-2 |
-| SLVT share of cells | at most 35% | 24.3% in `mapper_port`, 16.3% in `mapper_top`, routed | route-5, route-top-2 |
-| global-route overflow | none | 0 in both levels | route-5, route-top-2 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 7 min, 28.3 GB) and in `mapper_top` of route-top-3 | route-5, route-top-3 |
-| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both; `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks, which now have one cut per pad (not yet judged) | signoff-4, signoff-3 |
-| static IR drop | 0.5% partition, 1.5% top | `mapper_port` VDD 0.819%, VSS 0.860% by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2 | signoff-4, signoff-3 |
-| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-4 |
-| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-4 |
-| ECO size | at most 150 cells, no core-clock flop | 21 cells, 2 ring-clock flops | eco-count-1 |
+| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: a ring chain of 301 and 9 core chains of at most 610 | route-6, route-top-5 |
+| SLVT share of cells | at most 35% | 21.1% in `mapper_port`, 14.4% in `mapper_top`, routed | route-6, route-top-5 |
+| global-route overflow | none | 0 in both levels | route-6, route-top-6 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 6 min, 29.1 GB) and in `mapper_top` of route-top-5 | route-6, route-top-5 |
+| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both; `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict) | signoff-5, signoff-3, drc-top-5 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` VDD 0.35%, VSS 0.48% by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2 | signoff-5, signoff-3 |
+| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-5 |
+| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-5 |
+| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 21 cells by synthesis; 70 instances added, 0 placed cells moved and 2 ring-clock flops on ring chain 0 in the layout up to global route | eco-count-1, eco-layout-1 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures are those of route-top-2, on which `make check-targets` ran; the partition's come from the same script on route-5's final database, which now judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On the routed databases of signoff-2 the scan shift and four-state checks passed and flat timing failed at SS and FF; they have not run on route-5.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-5, and the partition's from the same script on route-6's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On the routed databases of signoff-2 the scan shift and four-state checks passed and flat timing failed at SS and FF; they have not run on route-6.
 
 Open points that are not sign-off checks:
 
 * The requirements accept a word buffer depth (`BUFFER_DEPTH`) of 4 to 16. Depths 4 and 6 do not work with this word-granular buffer (see the plan's word buffer section), so the supported depths are 8 (the default) and 16.
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
-* A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL, and the model tests both directions, but no bench run provokes a slip at the base spacing of four frames.
+* A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench case is the ECO revision's slip run at 16 frames (`make eco-bench`), which passes on the patched RTL and fails on the base, as it must. On an underflow the RTL finds the slip at the channel's next write-back, so the NDF comes in the frame after the one whose pointer window the slip precedes, as the specification states; the reference model recentres at the slip itself and would send the NDF one frame earlier. The model and the specification are not yet reconciled on this point.
 * The top's whole sign-off run (run signoff-3, on route-top-2) passes 22 checks, lvs and ir among them (IR 1.450% against 1.5%). Open there: slack, clocks (port skew 95.0 ps), electrical and drc (5,172 M6.W.2 markers on the grid's via stacks). Since then the stacks have one cut per M6 and M7 pad (468,728 cuts a layer against 405,990, the flow's IR estimate 4.015 mV against 4.049 mV), each port register group has its own leaf buffer balanced to the mean arrival, the partition clock pins are balanced to their internal arrival, and the ODU3 request copies are kept apart (global route on route-4's views: -84.5 ps, port skew 49.5 ps). None of this has been judged by sign-off yet.
-* Neither level has a timing repair after detailed routing. The route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain. The flow's extraction equals sign-off's parasitics value for value, and the repair before detailed routing now uses margins sized from the measured gap, which left route-5 clean at extraction.
+* Neither level adds cells after detailed routing. The route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain. The partition's final stage instead repairs hold misses by swapping launching flops from LVT to RVT, which moves no wire (run route-6). The flow's extraction equals sign-off's parasitics value for value (slack to 0.1 ps in signoff-5).
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
-* Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words); with arrays mapped word by word it finds 10, all u_generator.s3_unit, which synthesis recoded into 7 unnamed flops (signoff-4).
+* Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-5's final database it finds 263 core and 99 ring port registers, the farthest 32.0 ps from the mean at SS.
-* The bench's eight runs take 59 s together in sign-off against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). The NDF-enabled pointer after the first return to frame, after the client stops, is accepted but not demanded by the bench.
-* Mutants: in the partition's whole runs (signoff-2 and signoff-4) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run.
+* The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). The NDF-enabled pointer after the first return to frame, after the client stops, is accepted but not demanded by the bench.
+* Mutants: in the partition's whole runs (signoff-2 and signoff-4; signoff-5 passes its bars too) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a core-reset restart are checked only on port 1 in the workload run.
-* The ECO's layout script on the routed database, its sign-off configuration with a `[frozen]` table and its equivalence proof against the patched RTL are not written yet.
+* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) has run on route-5's final database up to the incremental global route (run eco-layout-1): 70 instances added, 0 placed cells moved, the two ring-clock flops on ring chain 0. Its detailed route, final database, views and GDS, the sign-off runs of `signoff/mapper_port_eco.toml` and `signoff/mapper_top_eco.toml` (equivalence against the patched RTL, the `[frozen]` table) and the top revision's merged GDS have not run. The `[frozen]` table of the partition's revision cannot name the power grid alone, and its `except` list names gates of route-5, so it must be renewed on the current base. `duplicates` finds the ECO's detailed-route settings repeated from flow/port_route_eco.tcl; they are not folded yet.
 
 ## Tools
 
@@ -65,7 +65,9 @@ It runs the reference model's unit tests, `signoff run --only lock,design,bench,
 
 `make` builds both levels through placement. The later stages of the partition are `make cts-port`, `route-port` (global and detailed route), `route-eco-port` (one timing repair round on extracted parasitics, with the incremental route of what it touched; its detailed route costs a full route, see run route-eco-2, and it is not a prerequisite of the next stage), `final-port` (final database from the routed one, GDS and picture) and `views-port` (LEF, Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC). The top follows with `views-top`, `cts-top`, `groute-top`, `route-top`, `final-top`, `gds-top` and `image-top`; `make TOP_PORT_STAGE=cts ...` builds it on the partition's clock-tree database while the partition routes. The views' stamp follows the partition stage that the command line names, so every `make` call during such a build needs the same `TOP_PORT_STAGE`, or the next one rebuilds the top from its views. `make ir-port` and `make ir-top` give the IR estimates, and `make sources-port` and `make sources-top` also write their feed points into the sign-off configurations.
 
-`make signoff` takes both levels to GDS and runs sign-off on each, then the project's own checks (`make check-own`: flat timing across both levels in `sta`, a scan shift through every chain, a four-state Icarus run of the RTL top, and the layout targets that sign-off does not judge) and the ECO's count and bench runs (`make eco-count eco-bench`). It takes many hours and runs outside CI. Only a sign-off run that ends in SIGNOFF PASS at every level, with those checks passing, signs the design off.
+`make handoff` collects the hand-off views into `build/handoff/mapper_port/` and `build/handoff/mapper_top/` (and `mapper_port-eco/` once the ECO's final database exists): `NAME.gds` (SRAM cells empty), `NAME.lef`, `NAME.v`, `NAME_{SS,TT,FF}.lib` (func mode), `NAME_{SS,TT,FF}.spef` and `NAME_{func,shift}_{SS,TT,FF}.sdc` (ps and fF), with each session's log. It ran in 19 minutes on route-5 and route-top-5. The integration notes are in `doc/integration.rst`.
+
+`make signoff` takes both levels to GDS and runs sign-off on each (the partition's beside the top's build), then the ECO revision (`eco-count eco-bench eco-final eco-figures` and sign-off on both revision configurations), the project's own checks (`make check-own`: flat timing across both levels in `sta`, a scan shift through every chain, a four-state Icarus run of the RTL top, and the layout targets that sign-off does not judge) and the hand-off views. It takes many hours and runs outside CI; it has not yet been run whole from a clean checkout. Only a sign-off run that ends in SIGNOFF PASS at every level, with those checks passing, signs the design off.
 
 ## Layout of the repository
 
