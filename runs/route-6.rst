@@ -88,4 +88,6 @@ final stage now repairs such misses by threshold swap: an LVT flop that launches
 at FF becomes its RVT twin, which has the same layout and pins, if every path from it keeps 20 ps of setup
 (flow/port_final.tcl). Run by hand on route-6's routed database in a scratch folder, it swapped 12 flops and took
 hold at FF from -1.4 ps to +1.1 ps, with setup at SS unchanged at +39.1 ps. The swap gains only about 1.6 ps a
-flop. The build's own final database was not rebuilt with it yet, because sign-off was reading it (run signoff-5).
+flop. Sign-off (run signoff-5) judged route-6's final database without the swaps. After it, the build's final stage
+ran again with them (`make final-port views-port`, commit a18b716): 12 flops swapped, hold at FF +1.1 ps and setup at
+SS +39.1 ps on the flow's extraction, with no slew or capacitance violator. That database has not been signed off.
