@@ -8,12 +8,12 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; two changes since freeze are listed with their reasons in the plan's RTL freeze section. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). The partition's last whole sign-off run (signoff-5, on route-6) ends in SIGNOFF OPEN: 27 checks pass, among them rtl, IR drop (VSS 0.48% against its 0.5% share) and electrical, which signoff-4 had left open, and one item stays open, hold at FF, missed by 1.4 ps on 9 scan hops. The final stage now repairs that miss by threshold swaps of the launching flops, which move no wire (+1.1 ps in a scratch run on route-6's routed database), and the partition's final database is to be made again with it. The top's last whole sign-off run (signoff-3) was on route-top-2. The top rebuilt on route-6 has reached global route (run route-top-6) and misses setup there by 64.6 ps on the ODU3 frame timing's copies for port 0; its DRC on route-top-5 shows no marker of the grid's via stacks in the half of the windows that ran (run drc-top-5). Neither level is signed off. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; two changes since freeze are listed with their reasons in the plan's RTL freeze section. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). The partition's last whole sign-off run (signoff-5, on route-6) ends in SIGNOFF OPEN: 27 checks pass, among them rtl, IR drop (VSS 0.48% against its 0.5% share) and electrical, which signoff-4 had left open, and one item stays open, hold at FF, missed by 1.4 ps on 9 scan hops. The final stage now repairs that miss by threshold swaps of the launching flops, which move no wire; made again so, route-6's final database holds +1.1 ps by the flow's extraction, not yet judged by sign-off. The top's last whole sign-off run (signoff-3) was on route-top-2. The top rebuilt on route-6 has reached global route (run route-top-6) and misses setup there by 64.6 ps on the ODU3 frame timing's copies for port 0; its DRC on route-top-5 shows no marker of the grid's via stacks in the half of the windows that ran (run drc-top-5). Neither level is signed off. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +39.1 ps routed and extracted, by sign-off; `mapper_top` -132.4 ps by sign-off on route-top-2, -5.2 ps by the flow's extraction of route-top-5, and -64.6 ps at global route on route-6's views | signoff-5, signoff-3, route-top-5, route-top-6 |
-| hold | uncertainty 8 ps | `mapper_port` -1.4 ps at FF on 9 scan hops by sign-off, +1.1 ps with the final stage's threshold swaps (scratch run, not signed off); `mapper_top` -24.5 ps at FF on route-top-2 by sign-off, -8.5 ps by the flow on route-top-5, +12.5 ps at global route on route-top-6 | signoff-5, route-6, signoff-3, route-top-5, route-top-6 |
+| hold | uncertainty 8 ps | `mapper_port` -1.4 ps at FF on 9 scan hops by sign-off, +1.1 ps by the flow's extraction after the final stage's threshold swaps (not yet signed off); `mapper_top` -24.5 ps at FF on route-top-2 by sign-off, -8.5 ps by the flow on route-top-5, +12.5 ps at global route on route-top-6 | signoff-5, route-6, signoff-3, route-top-5, route-top-6 |
 | skew at port registers | within 50 ps of the mean arrival | passes sign-off's clocks check on the partition; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, not yet judged by sign-off | signoff-5, signoff-3 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, 141 by the flow on route-top-5 (long client wires), repeaters on wires over 100 um since | signoff-5, signoff-3, route-top-5 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-5 |
