@@ -59,7 +59,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 78 minutes at commit 1deac62 (10 steps passed), at low priority beside a sign-off run and the top's build.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 30 minutes at commit c966f2e (10 steps passed), beside the partition's final stage; later commits change only records, README and pending rows.
 
 ## Building
 
