@@ -10,6 +10,8 @@ DELAY_SLOTS = 12
 WRITEBACK_SLOT = 6
 INCREMENT_AT_OR_BELOW = 3
 DECREMENT_AT_OR_ABOVE = 9
+RECENTRE_BELOW = 3
+RECENTRE_ABOVE = 9
 SLOTS_PER_ROW = 270
 POINTER_ROW = 3
 FRAME_SLOTS = 9 * SLOTS_PER_ROW
@@ -102,12 +104,7 @@ def nominal_fills():
 
 
 NOMINAL_FILL = nominal_fills()
-
-
-def window_frame(time):
-    """Outgoing frame whose pointer window comes next after a slot of the write side."""
-    number, position = divmod(time, FRAME_SLOTS)
-    return number + (position >= POINTER_ROW * SLOTS_PER_ROW + DELAY_SLOTS)
+WRITEBACK_FILL = int(NOMINAL_FILL[POINTER_ROW * SLOTS_PER_ROW + WRITEBACK_SLOT])
 
 
 def period_position(row, slot):
@@ -140,14 +137,15 @@ class PortGenerator:
         self.ais_sent = np.ones(count, dtype=bool)
         self.decision = np.zeros(count, dtype=np.int64)
         self.last_adjust = np.full(count, -1000, dtype=np.int64)
-        self.recentred = np.zeros(count, dtype=bool)
         self.incoming_adjust = np.zeros(count, dtype=np.int64)
         self.j1_time = np.full(count, -1, dtype=np.int64)
         self.outgoing = {}
         self.fills = []
         self.records = []
         self.states = []
+        self.slipped = np.zeros(count, dtype=bool)
         self.slips = []
+        self.recentrings = []
         self.time = 0
 
     # Write-back of incoming frame k: interpreter, then the generator decision
@@ -173,16 +171,19 @@ class PortGenerator:
                 self.j1_time[channel] = -1
             received = state.pointer if state.state == NORM else -1
 
-            if self.recentred[channel]:
+            out_of_range = fill[channel] < RECENTRE_BELOW or fill[channel] > RECENTRE_ABOVE
+            if out_of_range:
+                self.recentre(channel, int(fill[channel]), frame_number)
                 codes[channel] |= EVENT_NDF
-                self.recentred[channel] = False
             if state.state != NORM:
                 self.ais_out[channel] = True
                 self.pointer[channel] = -1
                 self.ndf[channel] = False
                 continue
             self.ais_out[channel] = False
-            if self.pointer[channel] < 0:
+
+            # At the nominal fill the J1 leaves at the received offset, so a recentring restarts there
+            if self.pointer[channel] < 0 or out_of_range:
                 self.pointer[channel] = received
                 self.ndf[channel] = True
                 self.last_adjust[channel] = frame_number
@@ -199,22 +200,21 @@ class PortGenerator:
         for channel in np.flatnonzero(done & (codes != 0)):
             self.records.append((frame_number, int(channel), int(codes[channel])))
 
-    def recentre(self, channels, fill, target, time, kind):
-        if kind == "overflow":
-            steps = np.maximum(1, np.rint((fill - target) / 3).astype(np.int64))
-            self.read[channels] += 3 * steps
-            moved = -steps
-        else:
-            steps = np.full(len(channels), max(1, round(target / 3)), dtype=np.int64)
-            self.read[channels] -= 3 * steps
-            moved = steps
-        for channel, offset in zip(channels, moved):
-            self.slips.append((time, int(channel), kind))
-            self.recentred[channel] = True
-            if self.pointer[channel] >= 0:
-                self.pointer[channel] = (self.pointer[channel] + offset) % POINTERS
-                self.ndf[channel] = True
-                self.last_adjust[channel] = window_frame(time)
+    def recentre(self, channel, fill, frame_number):
+        """Move the read pointer by whole 3-byte steps to the fill nearest the nominal one."""
+        steps = round((fill - WRITEBACK_FILL) / 3)
+        self.read[channel] += 3 * steps
+        kind = "underflow" if fill < RECENTRE_BELOW else "overflow"
+        self.recentrings.append((frame_number, int(channel), kind))
+        self.slipped[channel] = False
+
+    def slip(self, channels, kind):
+        """Note the first slip of each channel since its last recentring."""
+        if not channels.size:
+            return
+        for channel in channels[~self.slipped[channels]]:
+            self.slips.append((self.time, int(channel), kind))
+        self.slipped[channels] = True
 
     def write(self, frame_number, frame, row, slot, write_end):
         mask = None
@@ -236,10 +236,7 @@ class PortGenerator:
         self.tag[channels, position] = self.j1_time[channels] == self.time
         self.written[channels] += 1
         fill = self.written - self.read
-        over = np.flatnonzero(fill > STORE_BYTES)
-        if over.size:
-            target = NOMINAL_FILL[self.time % FRAME_SLOTS]
-            self.recentre(over, fill[over], target, self.time, "overflow")
+        self.slip(np.flatnonzero(fill > STORE_BYTES), "overflow")
 
     def window(self, row, slot, out):
         columns = slice(256 * slot, 256 * slot + 256)
@@ -275,14 +272,16 @@ class PortGenerator:
         reading = np.ones(CHANNELS, dtype=bool) if mask is None else mask
         if inside is not None:
             reading = reading & inside
+
+        # The store is not recentred before the channel's next write-back, so a slip is only noted here
         fill = self.written - self.read
-        under = np.flatnonzero(reading & (fill <= 0))
-        if under.size:
-            target = NOMINAL_FILL[self.time % FRAME_SLOTS]
-            self.recentre(under, fill[under], target, self.time, "underflow")
+        self.slip(np.flatnonzero(reading & (fill <= 0)), "underflow")
+
+        # A read clears the J1 tag, so a byte read again after a slip never counts as a new J1
         position = self.read % STORE_BYTES
         values = self.store[self.index, position]
         tags = self.tag[self.index, position] & reading
+        self.tag[self.index[tags], position[tags]] = False
         self.read += reading
         data = np.where(reading, values, 0)
         out[row, columns] = np.where(self.ais_sent, 0xFF, data)

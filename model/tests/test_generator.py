@@ -102,18 +102,30 @@ def test_recentring_on_overflow_and_underflow(kind, slip):
     # At a 16-frame spacing the generator cannot follow upstream adjustments every four frames
     actions = {number: {1: (kind,)} for number in (5, 9, 13)}
     generator, outgoing, incoming = run(actions, 16, spacing=16)
-    slips = [(time // 2430, channel, found) for time, channel, found in generator.slips]
-    assert slips and all(channel == 1 and found == slip for _, channel, found in slips)
-    first = slips[0][0]
+    assert [(channel, found) for _, channel, found in generator.slips] == [(1, slip)]
+    first, place = divmod(generator.slips[0][0], 2430)
 
-    # the next pointer window carries the moved offset with NDF, and an NDF event is reported
-    place = generator.slips[0][0] % 2430
-    window = first + (place >= 3 * 270 + 12)
-    report = first + (place > 3 * 270 + 6)
+    # the next write-back recentres, its frame carries the NDF, and an NDF event is reported
+    window = first + (place > 3 * 270 + 6)
+    assert generator.recentrings == [(window, 1, slip)]
     assert pointer_word(outgoing[window], 1) >> 12 == 0b1001
-    assert any(number == report and channel == 1 and code & EVENT_NDF for number, channel, code in generator.records)
-    # only the pointer period in which a slip falls carries bytes out of place
+    assert any(number == window and channel == 1 and code & EVENT_NDF for number, channel, code in generator.records)
+
+    # bytes are out of place from the slip's pointer period up to the NDF
     wrong = check_payload(outgoing, [1], range(2, 15))
-    periods = {time // 2430 - (time % 2430 < 3 * 270 + 12) for time, _, _ in generator.slips}
-    assert set(wrong) == periods
+    assert set(wrong) == set(range(first - (place < 3 * 270 + 12), window))
     assert all(3 <= fill[1] <= 9 for fill in generator.fills[window + 1:])
+
+
+@pytest.mark.parametrize("kind, sign", [("increment", 1), ("decrement", -1)])
+def test_slip_is_recentred_at_the_next_write_back(kind, sign):
+    # The second upstream adjustment slips the store in frame 9, after that frame's write-back.
+    # The write-back of frame 10 finds the fill out of range, so frame 10 carries the NDF.
+    actions = {number: {1: (kind,)} for number in (5, 9)}
+    generator, outgoing, incoming = run(actions, 13, spacing=16)
+    received = 37 + 2 * sign
+    assert [pointer_word(outgoing[number], 1) for number in (8, 9, 10, 11)] == \
+        [0x6800 | 37, 0x6800 | 37, 0x9800 | received, 0x6800 | received]
+    assert [fill[1] for fill in generator.fills[9:12]] == [6 - 3 * sign, 6 - 6 * sign, 6]
+    assert [number for number, channel, code in generator.records if channel == 1 and code & EVENT_NDF] == [10]
+    assert check_payload(outgoing, [1], range(10, 12)) == {}
