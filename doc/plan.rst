@@ -444,3 +444,5 @@ Changes to rtl/ after freeze:
      - Sign-off's slack check on the routed partition (run signoff-2): setup missed by 99.6 ps at SS on 232 endpoints, all in the flag update, which read a 32-bit row through a 32-to-1 select before setting its bits, and whose one index decode drove all 1,024 flags across every lane's band (14 cells from u_events/writeback_index[4] to u_events/flags[62]).
    * - The ODU3 timing unit's request registers, one copy per partition, are kept apart in synthesis.
      - At the top's global route (on route-4's partition views) the worst setup paths ran from the request registers into `u_port0` over 708 um: Yosys had merged the four copies into one register that drove all four partitions from the east edge (10 flops in the netlist for 40 in the RTL).
+   * - The ODU3 timing unit's pin registers (`request`, `request_sof`, `request_mfas`) are one set per partition, so that each set can stand on its own partition's path from the request pins (the top's placement puts it a quarter of the way from the pins). The request still takes two top cycles to the partition and the line answer latency stays at 8 cycles.
+     - At the top's global route on route-6's partition views (run route-top-6), port 0's request copies missed setup by 64.6 ps: one pin register at the east edge drove all four copies, and port 0's path took 976 ps over about 600 um in one cycle, with a hold buffer at its start for port 3's short branch.

@@ -55,7 +55,13 @@ foreach bterm [$block getBTerms] {
       set inst [$iterm getInst]
       if {[dict exists $registers $inst]} {
         if {[$inst findITerm CLK] ne "NULL"} {
-          dict set port_groups $group $inst 1
+          # Each partition's request registers stand on its own path from
+          # the request pins, so they form a group of their own.
+          set key $group
+          if {$group eq "line_req" && [regexp {g_port\\?\[(\d+)} [$inst getName] -> port]} {
+            set key line_req$port
+          }
+          dict set port_groups $key $inst 1
         }
         continue
       }

@@ -143,6 +143,15 @@ foreach inst $held {
 # the half period (-120 ps at global route, route-top-4). Gates that serve
 # a stage alone (a control bit's reset, a QN inverter) go with it, and
 # detailed placement legalizes them all.
+#
+# Edge registers on the east side
+# The line outputs' budget leaves 600 ps of the period to the top after
+# the last line stage, and the request inputs' 600 ps before the request
+# registers, so on the east side the edge register goes a quarter of the
+# path from its pin, and the middle hop keeps five twelfths of the path
+# (port 0's request copies missed by 64.6 ps at global route over two
+# thirds of it, route-top-6). The client inputs leave 450 ps, and their
+# edge registers stay at the pins.
 proc single_load_cells {flop} {
   set cells {}
   foreach iterm [$flop getITerms] {
@@ -177,8 +186,29 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The point at a distance along a bus's path from its edge pin: along the
+# strip at the pin's height, then up or down the channel to the partition's
+# pin height
+proc path_point {path distance} {
+  lassign $path edge_x edge_y corner_x pin_y
+  set along [expr {abs($corner_x - $edge_x)}]
+  if {$distance <= $along} {
+    return [list [expr {round($edge_x + ($corner_x > $edge_x ? $distance : -$distance))}] $edge_y]
+  }
+  return [list $corner_x [expr {round($edge_y + ($pin_y > $edge_y ? 1 : -1) * ($distance - $along))}]]
+}
+
 set channel_offset [expr {5 * $dbu}]
 set middle 0
+set edge 0
+# Each partition's request registers, by port and bit
+set request_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_odu_timing\.g_port\[(\d+)\]\.(request\w*)(\[\d+\])?\$} $name -> port name bit]} {
+    dict set request_flops $port,$name$bit $inst
+  }
+}
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "mapper_port"} {
     continue
@@ -195,12 +225,6 @@ foreach partition [$block getInsts] {
       set side 1
       set top_name line${port}_$field$bit
     } elseif {[regexp {^odu_(req|sof|mfas)(.*)$} $pin -> field bit]} {
-      # Synthesis merges the four equal copies into one register that
-      # serves every partition, which is left where the placer put it.
-      set partitions [lsearch -all [lmap term [[$iterm getNet] getITerms] {[[$term getInst] getMaster] getName}] mapper_port]
-      if {[llength $partitions] > 1} {
-        continue
-      }
       set stage [output_register [$iterm getNet] 2]
       set side 1
       set top_name [dict get {req line_req sof line_req_sof mfas line_req_mfas} $field]$bit
@@ -215,22 +239,37 @@ foreach partition [$block getInsts] {
     lassign [box_center [[lindex [$top_pin getBPins] 0] getBBox]] edge_x edge_y
     lassign [box_center [$iterm getBBox]] pin_x pin_y
     set corner_x [expr {$pin_x + $side * $channel_offset}]
-    set along [expr {abs($corner_x - $edge_x)}]
-    set from_edge [expr {2 * ($along + abs($pin_y - $edge_y)) / 3}]
-    if {$from_edge <= $along} {
-      set x [expr {$edge_x + ($corner_x > $edge_x ? $from_edge : -$from_edge)}]
-      set y $edge_y
-    } else {
-      set x $corner_x
-      set y [expr {$edge_y + ($pin_y > $edge_y ? 1 : -1) * ($from_edge - $along)}]
-    }
+    set path [list $edge_x $edge_y $corner_x $pin_y]
+    set total [expr {abs($corner_x - $edge_x) + abs($pin_y - $edge_y)}]
+    lassign [path_point $path [expr {2 * $total / 3}]] x y
     foreach inst [concat [list $flop] [single_load_cells $flop] [lrange $stage 0 end-1]] {
       $inst setLocation $x $y
     }
     incr middle
+    if {$side > 0} {
+      if {$field in {req sof mfas}} {
+        set name [dict get {req request sof request_sof mfas request_mfas} $field]
+        if {![dict exists $request_flops $port,$name$bit]} {
+          error "no request register $name$bit for [$partition getName]"
+        }
+        set edge_stage [list [dict get $request_flops $port,$name$bit]]
+      } else {
+        set edge_stage [pin_registers $top_pin]
+      }
+      if {![llength $edge_stage] || [lindex $edge_stage end] eq "NULL"} {
+        error "no edge register for [$partition getName]/$pin"
+      }
+      set edge_flop [lindex $edge_stage end]
+      lassign [path_point $path [expr {$total / 4}]] x y
+      foreach inst [concat [list $edge_flop] [single_load_cells $edge_flop] [lrange $edge_stage 0 end-1]] {
+        $inst setLocation $x $y
+      }
+      incr edge
+    }
   }
 }
 puts "middle bus stages and request copies placed a third of their path from the partition: $middle"
+puts "east edge registers placed a quarter of their path from the pin: $edge"
 write_db $out/global_place.odb
 
 # Scan chains of the top's own flops, by placement, on the scan ports after

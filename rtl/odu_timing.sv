@@ -12,39 +12,32 @@ module odu_timing #(
   output logic [8*PORTS-1:0] odu_mfas
 );
 
-  // Pin registers at the east edge
-  logic       request;
-  logic       request_sof;
-  logic [7:0] request_mfas;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request <= 1'b0;
-      request_sof <= 1'b0;
-    end else begin
-      request <= line_req;
-      request_sof <= line_req_sof;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    request_mfas <= line_req_mfas;
-  end
-
-  // One copy per partition, placed at its east edge. Synthesis would merge the equal copies into
-  // one register that drives all four partitions without keep.
+  // Pin registers and copies, one set per partition, so that each set can
+  // stand on its own partition's path from the request pins: one shared set
+  // at the east edge drove all four copies, and port 0's took 976 ps over
+  // about 600 um in one cycle. Synthesis would merge the equal registers into
+  // one set that serves every partition without keep.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic       request;
+    logic       request_sof;
+    logic [7:0] request_mfas;
+
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
+        request <= 1'b0;
+        request_sof <= 1'b0;
         odu_req[port] <= 1'b0;
         odu_sof[port] <= 1'b0;
       end else begin
+        request <= line_req;
+        request_sof <= line_req_sof;
         odu_req[port] <= request;
         odu_sof[port] <= request_sof;
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
+      request_mfas <= line_req_mfas;
       odu_mfas[8 * port +: 8] <= request_mfas;
     end
   end
