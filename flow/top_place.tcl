@@ -201,6 +201,7 @@ proc path_point {path distance} {
 set channel_offset [expr {5 * $dbu}]
 set middle 0
 set edge 0
+set edge_placed [dict create]
 # Each partition's request registers, by port and bit
 set request_flops [dict create]
 foreach inst [$block getInsts] {
@@ -219,14 +220,17 @@ foreach partition [$block getInsts] {
     if {[regexp {^client_(data|valid|sof)(.*)$} $pin -> field bit]} {
       set stage [output_register [$iterm getNet] 2]
       set side -1
+      set bus client
       set top_name client${port}_$field$bit
     } elseif {[regexp {^line_(data|valid|sof)(.*)$} $pin -> field bit]} {
       set stage [input_register [$iterm getNet] 1]
       set side 1
+      set bus line
       set top_name line${port}_$field$bit
     } elseif {[regexp {^odu_(req|sof|mfas)(.*)$} $pin -> field bit]} {
       set stage [output_register [$iterm getNet] 2]
       set side 1
+      set bus request
       set top_name [dict get {req line_req sof line_req_sof mfas line_req_mfas} $field]$bit
     } else {
       continue
@@ -247,7 +251,7 @@ foreach partition [$block getInsts] {
     }
     incr middle
     if {$side > 0} {
-      if {$field in {req sof mfas}} {
+      if {$bus eq "request"} {
         set name [dict get {req request sof request_sof mfas request_mfas} $field]
         if {![dict exists $request_flops $port,$name$bit]} {
           error "no request register $name$bit for [$partition getName]"
@@ -260,6 +264,10 @@ foreach partition [$block getInsts] {
         error "no edge register for [$partition getName]/$pin"
       }
       set edge_flop [lindex $edge_stage end]
+      if {[dict exists $edge_placed $edge_flop]} {
+        error "edge register [$edge_flop getName] found again for [$partition getName]/$pin"
+      }
+      dict set edge_placed $edge_flop 1
       lassign [path_point $path [expr {$total / 4}]] x y
       foreach inst [concat [list $edge_flop] [single_load_cells $edge_flop] [lrange $edge_stage 0 end-1]] {
         $inst setLocation $x $y
