@@ -112,8 +112,8 @@ eco-bench: $(foreach run,$(ECO_RUNS),$(ECO_OUT)/logs/eco_$(run).log) $(ECO_OUT)/
 # Layout of the revision on the base's final database: the netlist edits, placement of the new
 # cells, the new flops on ring clock leaves and in the ring chain, and the incremental global
 # route (eco-groute), then fill and detailed route (eco-route), final database, GDS and views
-# (eco-final). The detailed route needed 39 GB in pin access on an earlier timing ECO of this
-# block (run route-eco-2), so it is a target of its own.
+# (eco-final). The detailed route starts from the guides of every net, like the base's own, so
+# it needs the machine's memory to itself (29 GB in route-6) and runs on 8 threads.
 ECO_THREADS := 4
 ECO_TIMED = /usr/bin/time -v -o $(ECO_OUT)/logs/$(1).time $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
   -log $(ECO_OUT)/logs/$(1).log flow/$(2).tcl
@@ -127,6 +127,7 @@ $(ECO_OUT)/global_route.odb: $(ECO_OUT)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE
 	$(eco_env) $(call ECO_TIMED,eco_global_route,port_eco)
 
 eco-route: $(ECO_OUT)/routed.odb
+$(ECO_OUT)/routed.odb: ECO_THREADS := 8
 $(ECO_OUT)/routed.odb: $(ECO_OUT)/global_route.odb flow/eco_detail_route.tcl
 	$(eco_env) $(call ECO_TIMED,eco_detail_route,eco_detail_route)
 

@@ -15,6 +15,20 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Wires from the guides
+# On this database the router re-routes every net that has guides, over its
+# own old wires: the first pass ended with 6.0 million violations at 33.8 GB
+# and the run crashed (eco-route-1). Every signal net therefore loses its
+# wires, and the router starts from the incremental global route's guides.
+set stripped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "ECO route: $stripped nets lose their wires"
+
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the ECO did not touch. That net then loses its wires too, and the
 # route runs again.
