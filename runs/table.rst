@@ -349,3 +349,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0
      - 27,496
+   * - `eco-route-1 <eco-route-1.rst>`_
+     - mapper_port (ECO)
+     - a691693 (route-6's final database with the threshold swaps)
+     - ECO netlist edits and incremental global route; detailed route crashed after its first pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 6,034,887 after the first pass
+     - \-
