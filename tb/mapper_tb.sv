@@ -717,6 +717,28 @@ module mapper_tb;
     counting_done = 1;
   endtask
 
+  // Channels in AIS or LOP in PORT_STATUS after the write-back of a frame, against the states that
+  // the source's scenario gives every channel then. The count holds until the next frame's
+  // write-back, so a read that returns after the source has sent that frame's H3 bytes is too late.
+  task automatic check_defect_count(int p, int frame);
+    logic [1:0] status;
+    logic [31:0] value;
+    int expected;
+    while (h3_cycle(p, frame) == 0 || cycle < h3_cycle(p, frame) + 2000) core_cycles(500);
+    expected = 0;
+    for (int c = 0; c < 256; c++) expected += int'(expected_state(p, c, frame) > 0);
+    read_value(p + 1, PORT_STATUS, status, value);
+    if (h3_cycle(p, frame + 1) != 0)
+      fail($sformatf("port %0d: PORT_STATUS read after the write-back of frame %0d, too late for the count of frame %0d", p, frame + 1, frame));
+    else if (status != STATUS_OK || !value[0])
+      fail($sformatf("port %0d PORT_STATUS %b %h after the write-back of frame %0d, in frame expected", p, status, value, frame));
+    else if (int'(value[31:16]) != expected)
+      fail($sformatf("port %0d PORT_STATUS %h: %0d channels in AIS or LOP after the write-back of frame %0d, %0d expected",
+                     p, value, value[31:16], frame, expected));
+    else
+      $display("port %0d: %0d channels in AIS or LOP after the write-back of frame %0d", p, expected, frame);
+  endtask
+
   // port status at a known frame: the path AIS channels are in AIS
   task automatic check_channels();
     logic [1:0] status;
@@ -850,6 +872,12 @@ module mapper_tb;
     wait_locked();
     for (int p = 0; p < 4; p++) relock_allowed[p] = 0;
 
+    // The last rules (LOP and the second adjustments) show in the pointers of frame base + 10. One
+    // frame more lets the stopped port, in frame again after its framing loss, leave LOP with an NDF.
+    // Pointers leave about 42,300 cycles after a frame starts.
+    frames = 11;
+    void'($value$plusargs("frames=%d", frames));
+
     fork
       check_fill(3);
       begin
@@ -857,6 +885,16 @@ module mapper_tb;
         framing_loss(STOPPED_PORT);
       end
       check_channels();
+      // defect counts on the ports that stay in frame: none, path AIS, then LOP
+      begin
+        int count_frames [3] = '{2, 5, 10};
+        foreach (count_frames[i]) begin
+          if (count_frames[i] >= frames) continue;
+          for (int p = 0; p < 4; p++) begin
+            if (p != STOPPED_PORT) check_defect_count(p, base_frame[p] + count_frames[i]);
+          end
+        end
+      end
       // throughput over two frames after the stopped client has returned
       begin
         wait_frame(0, base_frame[0] + 2);
@@ -887,11 +925,6 @@ module mapper_tb;
       end
     join_none
 
-    // The last rules (LOP and the second adjustments) show in the pointers of frame base + 10. One
-    // frame more lets the stopped port, in frame again after its framing loss, leave LOP with an NDF.
-    // Pointers leave about 42,300 cycles after a frame starts.
-    frames = 11;
-    void'($value$plusargs("frames=%d", frames));
     wait_frame(0, base_frame[0] + frames);
     wait_frame(2, base_frame[2] + frames);
     core_cycles(42300 + RECORD_WINDOW);
@@ -1289,8 +1322,18 @@ module mapper_tb;
   task automatic jitter_test();
     wait_locked();
     relock_allowed = '{0, 0, 0, 0};
-    wait_frame(0, base_frame[0] + 2);
-    core_cycles(60000);
+    fork
+      begin
+        wait_frame(0, base_frame[0] + 2);
+        core_cycles(60000);
+      end
+
+      // Every channel is still in LOP after the write-back of the frame after the first written one
+      // and in NORM after the next, on all four ports, so the count of each lane is seen at both ends.
+      for (int frame = 1; frame <= 2; frame++) begin
+        for (int p = 0; p < 4; p++) check_defect_count(p, base_frame[p] + frame);
+      end
+    join
   endtask
 
   task automatic resets_test();
