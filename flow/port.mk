@@ -138,10 +138,11 @@ route-eco-port: $(PORT_OUT)/route_eco.odb
 $(PORT_OUT)/route_eco.odb: $(ROUTE_ECO_STAMP) $(PORT_OUT)/routed.odb
 	THREADS=$(ROUTE_THREADS) $(call PORT_TIMED,route_eco)
 
-FINAL_STAMP := $(call stamp,final,flow/port_final.tcl flow/port_setup.tcl flow/port_checks.tcl $(PORT_SDC))
+FINAL_STAMP := $(call stamp,final,flow/port_final.tcl flow/port_final_write.tcl flow/port_setup.tcl flow/port_checks.tcl $(PORT_SDC))
 final-port: $(PORT_OUT)/final.gds $(PORT_OUT)/final.png
 $(PORT_OUT)/final.odb: $(FINAL_STAMP) $(PORT_OUT)/routed.odb
 	THREADS=$(ROUTE_THREADS) $(call PORT_TIMED,final)
+	THREADS=$(ROUTE_THREADS) $(call PORT_TIMED,final_write)
 
 # GDS
 # The DEF is streamed with the platform's layer map, and the cells' GDS is

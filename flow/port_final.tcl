@@ -1,4 +1,4 @@
-# mapper_port final database, DEF, and timing on extracted parasitics
+# mapper_port timing on extracted parasitics, with threshold swaps for hold
 source flow/port_setup.tcl
 source flow/port_checks.tcl
 read_corners
@@ -37,7 +37,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach name [lsort -unique $launches] {
     set flop [get_cells $name]
     set master [get_property $flop ref_name]
-    if {![regsub {_75t_L$} $master {_75t_R} twin] || $name in $hold_swaps} {
+    if {![regsub {_75t_L$} $master {_75t_R} twin]} {
       continue
     }
     set setup [get_property [get_pins -of_objects $flop -filter "direction == output"] slack_max]
@@ -45,7 +45,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     replace_cell $flop $twin
-    lappend hold_swaps $name
+    lappend hold_swaps [[sta::sta_to_db_inst $flop] getName] $twin
     incr swapped
   }
   if {$swapped == 0} {
@@ -53,14 +53,11 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 set report [open $out/reports/final_hold_swaps.txt w]
-puts $report "flops swapped to RVT for hold: [llength $hold_swaps]"
-foreach name $hold_swaps {
-  puts $report $name
+puts $report "flops swapped to RVT for hold: [expr {[llength $hold_swaps] / 2}]"
+foreach {name twin} $hold_swaps {
+  puts $report "$name $twin"
 }
 close $report
-
-write_db $out/final.odb
-write_def $out/final.def
 report_corners $out/reports/final_timing.txt
 report_clock_arrival $out/reports/final_clock_arrival.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
