@@ -7,7 +7,7 @@ mapper_port,core_area_um2,51676.2
 mapper_port,die_area_um2,53713.4
 mapper_port,excepted_endpoints,3230
 mapper_port,exceptions,12
-mapper_port,hold_slack_ns,-0.001428
+mapper_port,hold_slack_ns,0.001146
 mapper_port,max_delays_ns,6
 mapper_port,period_ns,1
 mapper_port,power_mw,161.815
