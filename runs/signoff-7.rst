@@ -1,7 +1,7 @@
 signoff-7: mapper_port on route-6 with the threshold swaps, SIGNOFF FAIL on the final database's wires
 ======================================================================================================
 
-`signoff run signoff/mapper_port.toml --record -j 8` ran whole at commit 0f8b60f (the slack row of
+`signoff run signoff/mapper_port.toml --record -j 8` ran whole at commit 0ce755f (the slack row of
 signoff/pending removed) on route-6's final database with the 12 threshold swaps. It ended in SIGNOFF FAIL in
 1 h 51 min, with 25 checks passed and routing, drc and lvs failed::
 
