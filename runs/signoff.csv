@@ -1,5 +1,5 @@
 name,figure,value
-mapper_port,bench_cycles,1.50584e+06
+mapper_port,bench_cycles,1.50585e+06
 mapper_port,bench_opu3_mbps,40172.6
 mapper_port,bench_stm256_mbps,39813.9
 mapper_port,cell_area_um2,27495.5
@@ -10,7 +10,7 @@ mapper_port,exceptions,12
 mapper_port,hold_slack_ns,0.001146
 mapper_port,max_delays_ns,6
 mapper_port,period_ns,1
-mapper_port,power_mw,161.815
+mapper_port,power_mw,161.816
 mapper_port,setup_slack_ns,0.039054
 mapper_port,synth_cells,164735
 mapper_port,timed_endpoints,136440
