@@ -69,7 +69,24 @@ misses were the top's own chain 233, whose ends lie at port 3's banks, far from 
 
 Not done: a buffer at each partition output pin at the top, so that the partition's scan and line outputs see
 a short load; chain ends of the top's own chains near their pins; hold repair on extracted parasitics at the
-top. The whole sign-off of this database (run signoff-9, every check but drc and the function checks) is
+top. Sign-off's checks of this database (run signoff-9, every check but drc and the function checks) are
 recorded apart.
 
 .. image:: route-top-7-mapper_top.png
+
+Flat timing
+-----------
+
+`make check-flat` on route-6's final database and route-top-7 (both netlists, each level's extracted SPEF, one
+corner and mode a session)::
+
+    corner SS  mode func   setup_wns_ps -18.8  hold_wns_ps 11.8  skew_from_mean_ps 42.9  (at most 50.0)
+    FLAT FAIL SS func: 1 misses setup
+    FLAT PASS SS shift: 0 misses
+    corner FF  mode func   setup_wns_ps 169.9  hold_wns_ps 0.5   skew_from_mean_ps 39.7  (at most 50.0)
+    FLAT PASS FF func: 0 misses
+    FLAT PASS FF shift: 0 misses
+
+The SS func misses are the scan_out paths from port 3 above (-18.8 ps to scan_out[221]). On route-4 and
+route-top-2 the same check had read -132.4 ps, -83.1 ps across partition edges, 107.8 ps of skew from the mean
+and -32.1 ps of hold at FF.
