@@ -8,31 +8,31 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; two changes since freeze are listed with their reasons in the plan's RTL freeze section. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). The partition's last whole sign-off run (signoff-5, on route-6) ends in SIGNOFF OPEN: 27 checks pass, among them rtl, IR drop (VSS 0.48% against its 0.5% share) and electrical, which signoff-4 had left open, and one item stays open, hold at FF, missed by 1.4 ps on 9 scan hops. The final stage now repairs that miss by threshold swaps of the launching flops, which move no wire; made again so, route-6's final database holds +1.1 ps by the flow's extraction, not yet judged by sign-off. The top's last whole sign-off run (signoff-3) was on route-top-2. The top rebuilt on route-6 has reached global route (run route-top-6) and misses setup there by 64.6 ps on the ODU3 frame timing's copies for port 0; its DRC on route-top-5 shows no marker of the grid's via stacks in the half of the windows that ran (run drc-top-5). Neither level is signed off. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). `mapper_port` is signed off: its whole run signoff-8 on route-6 ends in SIGNOFF PASS with 28 checks passed. Its final stage repairs the last hold misses by threshold swaps of launching flops and writes the final database and DEF from the routed database with those swaps applied, because extraction re-encodes the wires of the database it runs on, and a DEF written after it broke the GDS (run signoff-7). The top rebuilt on that partition (run route-top-7) is routed with 0 violations, and its ODU3 request copies now meet timing; extraction leaves setup -17.8 ps at SS and hold -9.1 ps at FF, every miss on a scan port timed in the func mode. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +39.1 ps routed and extracted, by sign-off; `mapper_top` -132.4 ps by sign-off on route-top-2, -5.2 ps by the flow's extraction of route-top-5, and -64.6 ps at global route on route-6's views | signoff-5, signoff-3, route-top-5, route-top-6 |
-| hold | uncertainty 8 ps | `mapper_port` -1.4 ps at FF on 9 scan hops by sign-off, +1.1 ps by the flow's extraction after the final stage's threshold swaps (not yet signed off); `mapper_top` -24.5 ps at FF on route-top-2 by sign-off, -8.5 ps by the flow on route-top-5, +12.5 ps at global route on route-top-6 | signoff-5, route-6, signoff-3, route-top-5, route-top-6 |
-| skew at port registers | within 50 ps of the mean arrival | passes sign-off's clocks check on the partition; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, not yet judged by sign-off | signoff-5, signoff-3 |
-| slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, 141 by the flow on route-top-5 (long client wires), repeaters on wires over 100 um since | signoff-5, signoff-3, route-top-5 |
-| partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-5 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +39.1 ps routed and extracted, by sign-off; `mapper_top` -17.8 ps by the flow's extraction of route-top-7 (port 3's scan outputs in the func mode), -18.8 ps by flat timing across both levels | signoff-8, route-top-7 |
+| hold | uncertainty 8 ps | `mapper_port` +1.1 ps at FF by sign-off after the final stage's threshold swaps; `mapper_top` -9.1 ps at FF by the flow's extraction of route-top-7 (scan_in[228] into a counter bank flop), flat timing +0.5 ps at FF | signoff-8, route-top-7 |
+| skew at port registers | within 50 ps of the mean arrival | 28.0 ps in `mapper_port` by sign-off; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, 42.9 ps from the mean at SS by flat timing on route-top-7 | signoff-8, signoff-3, route-top-7 |
+| slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, none by the flow's extraction of route-top-7 (repeaters on wires over 100 um) | signoff-8, signoff-3, route-top-7 |
+| partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-8 |
 | partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-6 |
-| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-5 |
+| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-8 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-2 |
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top | route-top-2 |
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: a ring chain of 301 and 9 core chains of at most 610 | route-6, route-top-5 |
 | SLVT share of cells | at most 35% | 21.1% in `mapper_port`, 14.4% in `mapper_top`, routed | route-6, route-top-5 |
-| global-route overflow | none | 0 in both levels | route-6, route-top-6 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 6 min, 29.1 GB) and in `mapper_top` of route-top-5 | route-6, route-top-5 |
-| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both; `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict) | signoff-5, signoff-3, drc-top-5 |
-| static IR drop | 0.5% partition, 1.5% top | `mapper_port` VDD 0.35%, VSS 0.48% by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2 | signoff-5, signoff-3 |
-| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-5 |
-| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-5 |
-| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 21 cells by synthesis; 70 instances added, 0 placed cells moved and 2 ring-clock flops on ring chain 0 in the layout up to global route | eco-count-1, eco-layout-1 |
+| global-route overflow | none | 0 in both levels | route-6, route-top-7 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 6 min, 29.1 GB) and in `mapper_top` (1 h 28 min, 10.1 GB) | route-6, route-top-7 |
+| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-8); `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict); route-top-7 passes LVS (signoff-9's first attempt) | signoff-8, signoff-3, drc-top-5, signoff-9 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.484% (3.39 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2 | signoff-8, signoff-3 |
+| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-8 |
+| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-8 |
+| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 21 cells by synthesis; 72 instances added or resized, 2 placed cells moved and 2 ring-clock flops on ring chain 0 in the layout up to global route on route-6 | eco-count-1, eco-route-1 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-5, and the partition's from the same script on route-6's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On the routed databases of signoff-2 the scan shift and four-state checks passed and flat timing failed at SS and FF; they have not run on route-6.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-5, and the partition's from the same script on route-6's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-6 and route-top-7 the four-state check and the partition's scan shift pass (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.8 ps on port 3's scan outputs (run route-top-7).
 
 Open points that are not sign-off checks:
 
@@ -45,9 +45,9 @@ Open points that are not sign-off checks:
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-5's final database it finds 263 core and 99 ring port registers, the farthest 32.0 ps from the mean at SS.
 * The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). The NDF-enabled pointer after the first return to frame, after the client stops, is accepted but not demanded by the bench.
-* Mutants: in the partition's whole runs (signoff-2 and signoff-4; signoff-5 passes its bars too) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run.
+* Mutants: in the partition's whole runs (signoff-2 and signoff-4; signoff-5 passes its bars too) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The top's draw on the RTL with one set of ODU3 pin registers per partition left a new survivor, a lane's state bit held at 1 in port 1's count of channels in AIS or LOP; the bench now checks that count on every port in the jitter run (256, then 0) and on the ports in frame in the workload run, and a hand-mutated copy of the RTL fails the jitter run. Sign-off's mutation run has not judged the new check yet.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a core-reset restart are checked only on port 1 in the workload run.
-* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) has run on route-5's final database up to the incremental global route (run eco-layout-1): 70 instances added, 0 placed cells moved, the two ring-clock flops on ring chain 0. Its detailed route, final database, views and GDS, the sign-off runs of `signoff/mapper_port_eco.toml` and `signoff/mapper_top_eco.toml` (equivalence against the patched RTL, the `[frozen]` table) and the top revision's merged GDS have not run. The `[frozen]` table of the partition's revision cannot name the power grid alone, and its `except` list names gates of route-5, so it must be renewed on the current base. `duplicates` finds the ECO's detailed-route settings repeated from flow/port_route_eco.tcl; they are not folded yet.
+* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-6's final database up to the incremental global route (run eco-route-1): 72 instances added or resized, 2 placed cells moved, the two ring-clock flops on ring chain 0. Its detailed route kept the database's wires and routed the whole block over them (6,034,887 violations after the first pass at 33.8 GB, then a crash), so the stage now destroys every signal wire and routes from the guides, like the base's own route (29 GB, about an hour on 8 threads); it needs the machine to itself and has not run again. The revision's final database, views and GDS, the sign-off runs of `signoff/mapper_port_eco.toml` and `signoff/mapper_top_eco.toml` (equivalence against the patched RTL, the `[frozen]` table) and the top revision's merged GDS do not exist yet. The `[frozen]` table of the partition's revision cannot name the power grid alone, and its `except` list names gates of route-5, so it must be renewed on the current base. `duplicates` finds the ECO's detailed-route settings repeated from flow/port_route_eco.tcl; they are not folded yet.
 
 ## Tools
 
