@@ -359,3 +359,43 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 6,034,887 after the first pass
      - \-
+   * - `signoff-6 <signoff-6.rst>`_
+     - mapper_port
+     - c451561 (route-6 with 12 threshold swaps)
+     - sign-off, whole run, stopped for memory before its verdict (slack passed all its items)
+     - +0.039
+     - 0
+     - +0.001 (FF)
+     - \-
+     - \-
+     - 27,496
+   * - `route-top-7 <route-top-7.rst>`_
+     - mapper_top
+     - 0ce755f (route-6's routed views with the swaps)
+     - final database and GDS; flat timing with route-6
+     - -0.018
+     - -0.019
+     - -0.009 (FF)
+     - 0
+     - 0 (router)
+     - \-
+   * - `signoff-7 <signoff-7.rst>`_
+     - mapper_port
+     - 0ce755f (route-6 with 12 threshold swaps)
+     - sign-off, whole run (SIGNOFF FAIL on routing, drc and lvs: DEF written after extraction)
+     - +0.039
+     - 0
+     - +0.001 (FF)
+     - \-
+     - 34,062 V1.M2.EN.2 and others
+     - 27,496
+   * - `signoff-8 <signoff-8.rst>`_
+     - mapper_port
+     - ff348e4 (route-6 with 12 threshold swaps, final DEF from the routed database)
+     - sign-off, whole run (SIGNOFF PASS, 28 checks)
+     - +0.039
+     - 0
+     - +0.001 (FF)
+     - \-
+     - 0
+     - 27,496
