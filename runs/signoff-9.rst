@@ -3,7 +3,8 @@ signoff-9: mapper_top on route-top-7, sign-off's checks but drc and the function
 
 Sign-off ran on route-top-7 without drc and the function checks (`signoff run signoff/mapper_top.toml --only
 parasitics,corners,slack,clocks,electrical,ir,routing,placement,macros,power,sdc,constrained,exceptions,levels -j 4
---out build/signoff/top9`, commit 053c550's configuration), once the partition's own run had ended. Two
+--out build/signoff/top9`, at commit 444508a, whose pending list still held the top's levels row), once the partition's
+own run had ended. Two
 earlier attempts beside the partition's run (signoff-8) were stopped by a memory watch when the machine had
 under 3 GB left; the first had passed size, structure, grid and lvs (7 of 7 items) on this database.
 
