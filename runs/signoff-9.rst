@@ -9,7 +9,7 @@ earlier attempts beside the partition's run (signoff-8) were stopped by a memory
 under 3 GB left; the first had passed size, structure, grid and lvs (7 of 7 items) on this database.
 
 At landing the run had passed power (4 of 4 items, 1,551 s; each partition counted with its own 161.8 mW) and
-was in its routing check, so it gave no verdict. Its timing reports in the func mode were complete and were
+macros (11 of 11 items, 3,390 s) and was still running, so it gave no verdict. Its timing reports in the func mode were complete and were
 read from its folder (timing/func/SS and timing/func/FF)::
 
     SS setup   -0.0177   scan_out[221], from u_port3 (its scan_out[53])

@@ -39,7 +39,7 @@ Open points that are not sign-off checks:
 * The requirements accept a word buffer depth (`BUFFER_DEPTH`) of 4 to 16. Depths 4 and 6 do not work with this word-granular buffer (see the plan's word buffer section), so the supported depths are 8 (the default) and 16.
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench case is the ECO revision's slip run at 16 frames (`make eco-bench`), which passes on the patched RTL and fails on the base, as it must. The RTL and the reference model find a slip at the channel's next write-back, from the fill sampled there, and the frame after that write-back carries the NDF, as the specification states (model test `test_slip_is_recentred_at_the_next_write_back`, which failed on the earlier model that recentred at the slip itself and sent the NDF one frame early after an underflow).
-* The top's last whole sign-off run (run signoff-3, on route-top-2) passes 22 checks, lvs and ir among them (IR 1.450% against 1.5%), and leaves slack, clocks (port skew 95.0 ps), electrical and drc (5,172 M6.W.2 markers on the grid's via stacks) open. On route-top-7, sign-off's checks without drc and the function checks (run signoff-9) had passed size, structure, grid, lvs and power at landing, and its timing reports read setup -17.7 ps at SS and hold -9.6 ps at FF, all on scan ports in the func mode; its clocks, electrical, ir and levels verdicts and the drc on the split via stacks are still to come.
+* The top's last whole sign-off run (run signoff-3, on route-top-2) passes 22 checks, lvs and ir among them (IR 1.450% against 1.5%), and leaves slack, clocks (port skew 95.0 ps), electrical and drc (5,172 M6.W.2 markers on the grid's via stacks) open. On route-top-7, sign-off's checks without drc and the function checks (run signoff-9) had passed size, structure, grid, lvs, power and macros at landing, and its timing reports read setup -17.7 ps at SS and hold -9.6 ps at FF, all on scan ports in the func mode; its clocks, electrical, ir and levels verdicts and the drc on the split via stacks are still to come.
 * Neither level adds cells after detailed routing. The route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain. The partition's final stage instead repairs hold misses by swapping launching flops from LVT to RVT, which moves no wire (run route-6). The flow's extraction equals sign-off's parasitics value for value (slack to 0.1 ps in signoff-5).
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
