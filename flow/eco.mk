@@ -128,7 +128,7 @@ $(ECO_OUT)/global_route.odb: $(ECO_OUT)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE
 
 eco-route: $(ECO_OUT)/routed.odb
 $(ECO_OUT)/routed.odb: ECO_THREADS := 8
-$(ECO_OUT)/routed.odb: $(ECO_OUT)/global_route.odb flow/eco_detail_route.tcl
+$(ECO_OUT)/routed.odb: $(ECO_OUT)/global_route.odb flow/eco_detail_route.tcl flow/eco_round.tcl
 	$(eco_env) $(call ECO_TIMED,eco_detail_route,eco_detail_route)
 
 # The base's final stage, views and GDS, on the revision's folder

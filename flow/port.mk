@@ -132,7 +132,7 @@ $(PORT_OUT)/routed.odb: $(DETAIL_ROUTE_STAMP) $(PORT_OUT)/global_route.odb
 # route stopped with a crash after a connectivity error on an untouched
 # port net (run route-3), so the final stage reads the routed database
 # until the stage is mended.
-ROUTE_ECO_STAMP := $(call stamp,route_eco,flow/port_route_eco.tcl flow/port_setup.tcl flow/port_checks.tcl $(PORT_SDC))
+ROUTE_ECO_STAMP := $(call stamp,route_eco,flow/port_route_eco.tcl flow/eco_round.tcl flow/port_setup.tcl flow/port_checks.tcl $(PORT_SDC))
 .PHONY: route-eco-port
 route-eco-port: $(PORT_OUT)/route_eco.odb
 $(PORT_OUT)/route_eco.odb: $(ROUTE_ECO_STAMP) $(PORT_OUT)/routed.odb

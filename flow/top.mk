@@ -4,7 +4,7 @@ TOP := mapper_top
 TOP_OUT := build/$(TOP)
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 
-.PHONY: top synth-top views-top floorplan-top pdn-top place-top ir-top cts-top groute-top route-top final-top gds-top image-top
+.PHONY: top synth-top views-top floorplan-top pdn-top place-top ir-top cts-top groute-top route-top route-eco-top final-top gds-top image-top
 top: place-top
 
 # Run-time copies of the kit's Liberty, unpacked for ABC
@@ -95,9 +95,16 @@ route-top: $(TOP_OUT)/route.odb
 $(TOP_OUT)/route.odb: $(TOP_ROUTE_STAMP) $(TOP_OUT)/groute.odb
 	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/route.log flow/top_route.tcl
 
+# Timing ECO on the routed database, on extracted parasitics
+TOP_ROUTE_ECO_STAMP := $(call top_stamp,route_eco,flow/top_route_eco.tcl flow/eco_round.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
+route-eco-top: $(TOP_OUT)/route_eco.odb
+$(TOP_OUT)/route_eco.odb: $(TOP_ROUTE_ECO_STAMP) $(TOP_OUT)/route.odb
+	TOP_CORNERS="SS FF" /usr/bin/time -v -o $(TOP_OUT)/logs/route_eco.time \
+	  $(TOP_OPENROAD) -log $(TOP_OUT)/logs/route_eco.log flow/top_route_eco.tcl
+
 TOP_FINAL_STAMP := $(call top_stamp,final,flow/top_final.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
 final-top: $(TOP_OUT)/final.odb
-$(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route.odb
+$(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route_eco.odb
 	TOP_CORNERS="SS FF" $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
 # GDS
