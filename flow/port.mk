@@ -92,7 +92,8 @@ early-port: $(PORT_OUT)/placed.odb
 # Static IR drop on the power grid, and its feed points written into the
 # sign-off configuration
 .PHONY: sources-port
-ir-port: $(PORT_OUT)/pdn.odb
+ir-port: $(PORT_OUT)/reports/power_pdn.txt
+$(PORT_OUT)/reports/power_pdn.txt: $(PORT_OUT)/pdn.odb flow/port_ir.tcl
 	THREADS=$(THREADS) PORT_IR_STAGE=pdn $(PORT_OPENROAD) -threads $(THREADS) -log $(PORT_OUT)/logs/ir_pdn.log flow/port_ir.tcl
 sources-port: ir-port
 	$(PYTHON) flow/splice_sources.py signoff/$(PORT).toml $(PORT_OUT)/reports/ir_sources.toml

@@ -72,7 +72,8 @@ $(TOP_OUT)/placed.odb: $(TOP_PLACE_STAMP) $(TOP_OUT)/pdn.odb
 	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/place.log flow/top_place.tcl
 
 # Static IR drop on the power grid, fed at the bump pads
-ir-top: $(TOP_OUT)/placed.odb
+# The partition's logic power comes from its own IR run.
+ir-top: $(TOP_OUT)/placed.odb $(PORT_OUT)/reports/power_pdn.txt
 	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/ir_pdn.log flow/top_ir.tcl
 .PHONY: sources-top
 sources-top: ir-top
@@ -90,17 +91,22 @@ groute-top: $(TOP_OUT)/groute.odb
 $(TOP_OUT)/groute.odb: $(TOP_GROUTE_STAMP) $(TOP_OUT)/cts.odb
 	TOP_CORNERS="SS FF" $(TOP_OPENROAD) -log $(TOP_OUT)/logs/groute.log flow/top_groute.tcl
 
-TOP_ROUTE_STAMP := $(call top_stamp,route,flow/top_route.tcl flow/top_setup.tcl flow/mesh.tcl)
+# The two detailed routes run on eight threads, whatever THREADS says, since
+# the router's result depends on its thread count.
+TOP_ROUTE_THREADS := 8
+TOP_ROUTE_OPENROAD = THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -v -o $(TOP_OUT)/logs/$(1).time \
+  $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_OUT)/logs/$(1).log flow/top_$(1).tcl
+
+TOP_ROUTE_STAMP := $(call top_stamp,route,flow/top_route.tcl flow/top_setup.tcl flow/mesh.tcl threads=$(TOP_ROUTE_THREADS))
 route-top: $(TOP_OUT)/route.odb
 $(TOP_OUT)/route.odb: $(TOP_ROUTE_STAMP) $(TOP_OUT)/groute.odb
-	$(TOP_OPENROAD) -log $(TOP_OUT)/logs/route.log flow/top_route.tcl
+	$(call TOP_ROUTE_OPENROAD,route)
 
 # Timing ECO on the routed database, on extracted parasitics
-TOP_ROUTE_ECO_STAMP := $(call top_stamp,route_eco,flow/top_route_eco.tcl flow/eco_round.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
+TOP_ROUTE_ECO_STAMP := $(call top_stamp,route_eco,flow/top_route_eco.tcl flow/eco_round.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc threads=$(TOP_ROUTE_THREADS))
 route-eco-top: $(TOP_OUT)/route_eco.odb
 $(TOP_OUT)/route_eco.odb: $(TOP_ROUTE_ECO_STAMP) $(TOP_OUT)/route.odb
-	TOP_CORNERS="SS FF" /usr/bin/time -v -o $(TOP_OUT)/logs/route_eco.time \
-	  $(TOP_OPENROAD) -log $(TOP_OUT)/logs/route_eco.log flow/top_route_eco.tcl
+	TOP_CORNERS="SS FF" $(call TOP_ROUTE_OPENROAD,route_eco)
 
 TOP_FINAL_STAMP := $(call top_stamp,final,flow/top_final.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
 final-top: $(TOP_OUT)/final.odb

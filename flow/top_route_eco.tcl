@@ -79,8 +79,11 @@ global_connect
 # (route-top-8), where the stage's own first pass ends after 36 minutes at
 # 8.4 GB. So every signal and clock net loses its wires, and the route
 # starts from the guides, as the stage's own does.
-set stripped [strip_signal_wires $block]
-puts "route ECO: $stripped nets lose their wires"
-set_routing_layers -signal M2-M7 -clock M2-M7
-detail_route_retry $block $out/reports/route_eco_drc.rpt
+# A round that changes no cell keeps the routed database as it is.
+if {[dict size $nets] > 0} {
+  set stripped [strip_signal_wires $block]
+  puts "route ECO: $stripped nets lose their wires"
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  detail_route_retry $block $out/reports/route_eco_drc.rpt
+}
 write_db $out/route_eco.odb

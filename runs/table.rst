@@ -399,3 +399,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0
      - 27,496
+   * - `route-7 <route-7.rst>`_
+     - mapper_port
+     - 7e6346b
+     - final database, GDS and views, rebuilt from an empty build folder
+     - +0.038
+     - 0
+     - +0.001 (FF)
+     - 0
+     - 0 (router)
+     - 27,495
