@@ -133,7 +133,9 @@ $(ECO_OUT)/routed.odb: $(ECO_OUT)/global_route.odb flow/eco_detail_route.tcl flo
 
 # The base's final stage, views and GDS, on the revision's folder
 eco-final: $(ECO_OUT)/final.gds $(foreach corner,SS TT FF,$(ECO_OUT)/views/$(PORT)_$(corner).lib) $(ECO_OUT)/views/$(PORT).sdc
-$(ECO_OUT)/final.odb: $(ECO_OUT)/routed.odb flow/port_final.tcl flow/port_final_write.tcl $(FF_LIBS) $(PORT_MACRO_FF_LIBS)
+$(ECO_OUT)/final.odb: $(ECO_OUT)/routed.odb flow/eco_hierarchy.tcl flow/port_final.tcl flow/port_final_write.tcl \
+  $(FF_LIBS) $(PORT_MACRO_FF_LIBS)
+	$(eco_env) $(call ECO_TIMED,eco_hierarchy,eco_hierarchy)
 	$(eco_env) $(call ECO_TIMED,final,port_final)
 	$(eco_env) $(call ECO_TIMED,final_write,port_final_write)
 
