@@ -409,3 +409,23 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - 27,495
+   * - `eco-route-2 <eco-route-2.rst>`_
+     - mapper_port (ECO)
+     - 32d49cb (route-7's final database); final stage 545a21a
+     - ECO layout, detailed route, final database, GDS and views (ECO FIGURES PASS)
+     - +0.040
+     - 0
+     - +0.002 (FF)
+     - 0
+     - 0 (router)
+     - \-
+   * - `route-top-8 <route-top-8.rst>`_
+     - mapper_top
+     - 32d49cb (route-7's views)
+     - detailed route, then the route ECO's repair on extracted parasitics and its second detailed route
+     - +0.003 (before the route ECO)
+     - 0
+     - -0.010 (FF, before the route ECO)
+     - 0
+     - 0 (router)
+     - \-

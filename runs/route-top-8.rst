@@ -1,0 +1,61 @@
+route-top-8: mapper_top on route-7, with a timing ECO after the detailed route
+==============================================================================
+
+The top was rebuilt from synthesis on the views of route-7's final database (`make views-top final-top`,
+commits 7e6346b and 32d49cb), with two changes over route-top-7:
+
+* A timing ECO after the detailed route (flow/top_route_eco.tcl, `make route-eco-top`). It extracts the routed
+  database, repairs setup and then hold at SS and FF with margins of 10 ps, legalizes only the new and resized
+  cells, and routes again. The final stage reads its database.
+* Both detailed routes run on 8 threads (they had THREADS, 4, in route-top-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-top-7
+     - route-top-8
+   * - placement, SS setup / hold
+     - +9.3 / +11.7 ps
+     - +9.3 / +11.7 ps
+   * - clock trees and repair, SS setup / FF hold
+     - -0.6 / +4.8 ps
+     - -1.3 / +4.8 ps
+   * - global route and repair, setup (TNS) / hold, by the flow
+     - -30.0 ps (-0.04 ns) / -3.8 ps; overflow 0
+     - -30.0 ps (-0.04 ns) / -2.6 ps; overflow 0
+   * - detailed route
+     - 1 h 28 min on 4 threads, peak 10.1 GB, 0 violations
+     - 1 h 14 min on 8 threads, peak 10.9 GB, 0 violations
+   * - routed and extracted, SS setup / FF hold, by the route ECO
+     - -17.8 / -9.1 ps (final stage)
+     - +2.9 / -9.9 ps
+   * - route ECO repair
+     - \-
+     - setup: 6 threshold swaps, WNS +2.9 to +11.3 ps; hold: 9 BUFx2 hold buffers, 18 nets rerouted
+
+The flow's estimate of static IR drop on the placed database, fed at the bump pads, reads 0.62% on VDD and 0.56%
+on VSS against the top's share of 1.5% (`make ir-top`, with the partition's logic power of 81.6 mW from its own
+IR run), on the grid with one cut per M6 and M7 pad.
+
+Route ECO
+---------
+
+The extraction of the routed database leaves one hold miss beyond the margin, the same scan hop as in
+route-top-7, and setup within 10 ps on six scan outputs::
+
+    SS  setup_wns_ps    2.9
+    FF  hold_wns_ps     -9.9
+    Startpoint: scan_in[228] (input port clocked by core_clk)
+    Endpoint: u_pm_counters.g_port[1].u_banks/stale[483]$_SDFFE_PP1P_
+             -9.9   slack (VIOLATED)
+
+    [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+        final |       0 |       2 |            0 |    +0.0% |  10.198 |   0.000 | odu_mfas[25]$_DFF_P_/D
+    route ECO: 9 cells new or resized, 0 moved, 18 nets on their pins
+    route ECO: 43061 nets lose their wires
+
+The swaps keep their footprints and pins, so only the nine hold buffers count as changed. Every signal and
+clock net then loses its wires and the router starts from the guides, because with the wires kept the router
+took up every net again and its first pass had not ended after 35 minutes at 14.7 GB (a first attempt on
+route-top-7's database, stopped there).

@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros). `mapper_port` is signed off: its whole run signoff-8 on route-6 ends in SIGNOFF PASS with 28 checks passed. Its final stage repairs the last hold misses by threshold swaps of launching flops and writes the final database and DEF from the routed database with those swaps applied, because extraction re-encodes the wires of the database it runs on, and a DEF written after it broke the GDS (run signoff-7). The top rebuilt on that partition (run route-top-7) is routed with 0 violations, and its ODU3 request copies now meet timing; extraction leaves setup -17.8 ps at SS and hold -9.1 ps at FF, every miss on a scan port timed in the func mode. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-8 on route-6 ended in SIGNOFF PASS with 28 checks passed, and the rebuilt route-7, which differs from route-6 by a few picoseconds from the global route on, is judged again by run signoff-10. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2), and its partition sign-off is run signoff-eco-1. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -25,12 +25,12 @@ The RTL is frozen; three changes since freeze are listed with their reasons in t
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: a ring chain of 301 and 9 core chains of at most 610 | route-6, route-top-5 |
 | SLVT share of cells | at most 35% | 21.1% in `mapper_port`, 14.4% in `mapper_top`, routed | route-6, route-top-5 |
 | global-route overflow | none | 0 in both levels | route-6, route-top-7 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 6 min, 29.1 GB) and in `mapper_top` (1 h 28 min, 10.1 GB) | route-6, route-top-7 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 9 min, 29.1 GB, route-7), in `mapper_top` (1 h 14 min on 8 threads, 10.9 GB, route-top-8) and in the ECO revision (1 h 24 min, 29.2 GB) | route-7, route-top-8, eco-route-2 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-8); `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict); route-top-7 passes LVS (signoff-9's first attempt) | signoff-8, signoff-3, drc-top-5, signoff-9 |
-| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.484% (3.39 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2 | signoff-8, signoff-3 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.484% (3.39 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2; the flow's estimate for the placed top of route-top-8, with one cut per M6 and M7 pad of the via stacks, 0.62% on VDD and 0.56% on VSS | signoff-8, signoff-3, route-top-8 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-8 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-8 |
-| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 21 cells by synthesis; 72 instances added or resized, 2 placed cells moved and 2 ring-clock flops on ring chain 0 in the layout up to global route on route-6 | eco-count-1, eco-route-1 |
+| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 49 cells added by synthesis; 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
 
 The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-5, and the partition's from the same script on route-6's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-6 and route-top-7 the four-state check and the partition's scan shift pass (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.8 ps on port 3's scan outputs (run route-top-7).
 
@@ -40,14 +40,14 @@ Open points that are not sign-off checks:
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench case is the ECO revision's slip run at 16 frames (`make eco-bench`), which passes on the patched RTL and fails on the base, as it must. The RTL and the reference model find a slip at the channel's next write-back, from the fill sampled there, and the frame after that write-back carries the NDF, as the specification states (model test `test_slip_is_recentred_at_the_next_write_back`, which failed on the earlier model that recentred at the slip itself and sent the NDF one frame early after an underflow).
 * The top's last whole sign-off run (run signoff-3, on route-top-2) passes 22 checks, lvs and ir among them (IR 1.450% against 1.5%), and leaves slack, clocks (port skew 95.0 ps), electrical and drc (5,172 M6.W.2 markers on the grid's via stacks) open. On route-top-7, sign-off's checks without drc and the function checks (run signoff-9) had passed size, structure, grid, lvs, power and macros at landing, and its timing reports read setup -17.7 ps at SS and hold -9.6 ps at FF, all on scan ports in the func mode; its clocks, electrical, ir and levels verdicts and the drc on the split via stacks are still to come.
-* Neither level adds cells after detailed routing. The route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain. The partition's final stage instead repairs hold misses by swapping launching flops from LVT to RVT, which moves no wire (run route-6). The flow's extraction equals sign-off's parasitics value for value (slack to 0.1 ps in signoff-5).
+* The partition adds no cells after detailed routing. Its route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain, and the final stage instead repairs hold misses by swapping launching flops from LVT to RVT, which moves no wire (run route-6). The top's route ECO (`make route-eco-top`) is in the chain: it repairs on extracted parasitics, then strips every signal wire and routes again from the guides, which costs a second full detailed route (run route-top-8). The flow's extraction equals sign-off's parasitics value for value (slack to 0.1 ps in signoff-5).
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-5's final database it finds 263 core and 99 ring port registers, the farthest 32.0 ps from the mean at SS.
 * The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). The NDF-enabled pointer after the first return to frame, after the client stops, is accepted but not demanded by the bench.
 * Mutants: in the partition's whole runs (signoff-2 and signoff-4; signoff-5 passes its bars too) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The top's draw on the RTL with one set of ODU3 pin registers per partition left a new survivor, a lane's state bit held at 1 in port 1's count of channels in AIS or LOP; the bench now checks that count on every port in the jitter run (256, then 0) and on the ports in frame in the workload run, and a hand-mutated copy of the RTL fails the jitter run. Sign-off's mutation run has not judged the new check yet.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a core-reset restart are checked only on port 1 in the workload run.
-* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-6's final database up to the incremental global route (run eco-route-1): 72 instances added or resized, 2 placed cells moved, the two ring-clock flops on ring chain 0. Its detailed route kept the database's wires and routed the whole block over them (6,034,887 violations after the first pass at 33.8 GB, then a crash), so the stage now destroys every signal wire and routes from the guides, like the base's own route (29 GB, about an hour on 8 threads); it needs the machine to itself and has not run again. The revision's final database, views and GDS, the sign-off runs of `signoff/mapper_port_eco.toml` and `signoff/mapper_top_eco.toml` (equivalence against the patched RTL, the `[frozen]` table) and the top revision's merged GDS do not exist yet. The `[frozen]` table of the partition's revision cannot name the power grid alone, and its `except` list names gates of route-5, so it must be renewed on the current base. `duplicates` finds the ECO's detailed-route settings repeated from flow/port_route_eco.tcl; they are not folded yet.
+* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's sign-off is run signoff-eco-1; the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
 
 ## Tools
 
@@ -59,11 +59,11 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 30 minutes at commit c966f2e (10 steps passed), beside the partition's final stage; later commits change only records, README and pending rows.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 28 min 40 s at commit 7e6346b (10 steps passed), beside the partition's rebuild on 8 threads. The mutants of both levels take most of it (1,478 s and 1,647 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
 
 ## Building
 
-`make` builds both levels through placement. The later stages of the partition are `make cts-port`, `route-port` (global and detailed route), `route-eco-port` (one timing repair round on extracted parasitics, with the incremental route of what it touched; its detailed route costs a full route, see run route-eco-2, and it is not a prerequisite of the next stage), `final-port` (final database from the routed one, GDS and picture) and `views-port` (LEF, Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC). The top follows with `views-top`, `cts-top`, `groute-top`, `route-top`, `final-top`, `gds-top` and `image-top`; `make TOP_PORT_STAGE=cts ...` builds it on the partition's clock-tree database while the partition routes. The views' stamp follows the partition stage that the command line names, so every `make` call during such a build needs the same `TOP_PORT_STAGE`, or the next one rebuilds the top from its views. `make ir-port` and `make ir-top` give the IR estimates, and `make sources-port` and `make sources-top` also write their feed points into the sign-off configurations.
+`make` builds both levels through placement. The later stages of the partition are `make cts-port`, `route-port` (global and detailed route), `route-eco-port` (one timing repair round on extracted parasitics, with the incremental route of what it touched; its detailed route costs a full route, see run route-eco-2, and it is not a prerequisite of the next stage), `final-port` (final database from the routed one, GDS and picture) and `views-port` (LEF, Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC). The top follows with `views-top`, `cts-top`, `groute-top`, `route-top`, `route-eco-top` (the timing ECO after the detailed route, with a second detailed route on 8 threads), `final-top`, `gds-top` and `image-top`; `make TOP_PORT_STAGE=cts ...` builds it on the partition's clock-tree database while the partition routes. The views' stamp follows the partition stage that the command line names, so every `make` call during such a build needs the same `TOP_PORT_STAGE`, or the next one rebuilds the top from its views. `make ir-port` and `make ir-top` give the IR estimates, and `make sources-port` and `make sources-top` also write their feed points into the sign-off configurations.
 
 `make handoff` collects the hand-off views into `build/handoff/mapper_port/` and `build/handoff/mapper_top/` (and `mapper_port-eco/` once the ECO's final database exists): `NAME.gds` (SRAM cells empty), `NAME.lef`, `NAME.v`, `NAME_{SS,TT,FF}.lib` (func mode), `NAME_{SS,TT,FF}.spef` and `NAME_{func,shift}_{SS,TT,FF}.sdc` (ps and fF), with each session's log. It ran in 19 minutes on route-5 and route-top-5. The integration notes are in `doc/integration.rst`.
 
