@@ -33,6 +33,12 @@ commits 7e6346b and 32d49cb), with two changes over route-top-7:
    * - route ECO repair
      - \-
      - setup: 6 threshold swaps, WNS +2.9 to +11.3 ps; hold: 9 BUFx2 hold buffers, 18 nets rerouted
+   * - route ECO's detailed route from the guides
+     - \-
+     - 1 h 6 min for the whole stage on 8 threads, peak 14.7 GB, 0 violations
+   * - final, extracted, SS setup (TNS) / SS hold / FF hold
+     - -17.8 ps (-0.019 ns) / -3.2 ps / -9.1 ps
+     - +8.4 ps (0) / +26.4 ps / +9.4 ps; FF setup +179.8 ps; no slew, capacitance or fanout violator
 
 The flow's estimate of static IR drop on the placed database, fed at the bump pads, reads 0.62% on VDD and 0.56%
 on VSS against the top's share of 1.5% (`make ir-top`, with the partition's logic power of 81.6 mW from its own
@@ -59,3 +65,21 @@ The swaps keep their footprints and pins, so only the nine hold buffers count as
 clock net then loses its wires and the router starts from the guides, because with the wires kept the router
 took up every net again and its first pass had not ended after 35 minutes at 14.7 GB (a first attempt on
 route-top-7's database, stopped there).
+
+The final stage reads the route ECO's database and extracts it again with the new wires. Every path now meets
+its constraints by the flow's extraction at SS and FF, the worst hold at FF being a bank flop's own update path
+and a request copy into `odu_mfas`::
+
+    SS  setup_wns_ps    8.4
+    FF  hold_wns_ps     9.4
+    Startpoint: u_pm_counters.g_port[3].u_banks/update_word[51]$_SDFF_PP0_
+    Endpoint: u_pm_counters.g_port[3].u_banks/stale[38]$_SDFFE_PP1P_
+              9.4   slack (MET)
+
+The build from the partition's views to the top's final database took 3 h 40 min, with the partition's sign-off
+and the ECO's route beside it. GDS and picture followed (`make gds-top image-top`).
+
+.. image:: route-top-8-mapper_top.png
+
+Not run on this database in this record: sign-off's whole run, its drc on the via stacks with one cut per pad,
+and sign-off's IR.

@@ -422,10 +422,10 @@ stage that gives the figure. Each run has a record beside this table.
    * - `route-top-8 <route-top-8.rst>`_
      - mapper_top
      - 32d49cb (route-7's views)
-     - detailed route, then the route ECO's repair on extracted parasitics and its second detailed route
-     - +0.003 (before the route ECO)
+     - final database, GDS and picture, after the route ECO's repair and second detailed route
+     - +0.008
      - 0
-     - -0.010 (FF, before the route ECO)
+     - +0.009 (FF)
      - 0
      - 0 (router)
      - \-
