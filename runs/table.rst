@@ -429,3 +429,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - \-
+   * - `signoff-10 <signoff-10.rst>`_
+     - mapper_port
+     - 32d49cb (route-7)
+     - sign-off, whole run (SIGNOFF PASS, 28 checks)
+     - +0.038
+     - 0
+     - +0.001 (FF)
+     - \-
+     - 0
+     - 27,495

@@ -8,17 +8,17 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-8 on route-6 ended in SIGNOFF PASS with 28 checks passed, and the rebuilt route-7, which differs from route-6 by a few picoseconds from the global route on, is judged again by run signoff-10. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2), and its partition sign-off is run signoff-eco-1. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2), and its partition sign-off is run signoff-eco-1. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +39.1 ps routed and extracted, by sign-off on route-6, +37.6 ps by the flow's extraction of route-7; `mapper_top` +8.4 ps by the flow's extraction of route-top-8 after its route ECO (not yet judged by sign-off) | signoff-8, route-7, route-top-8 |
-| hold | uncertainty 8 ps | `mapper_port` +1.1 ps at FF by sign-off on route-6 after the final stage's threshold swaps, +1.3 ps by the flow's extraction of route-7; `mapper_top` +9.4 ps at FF by the flow's extraction of route-top-8 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-8, route-7, route-top-8 |
-| skew at port registers | within 50 ps of the mean arrival | 28.0 ps in `mapper_port` by sign-off; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, 42.9 ps from the mean at SS by flat timing on route-top-7 | signoff-8, signoff-3, route-top-7 |
-| slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, none by the flow's extraction of route-top-7 (repeaters on wires over 100 um) | signoff-8, signoff-3, route-top-7 |
-| partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-8 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +37.6 ps routed and extracted, by sign-off on route-7 (+39.1 ps on route-6); `mapper_top` +8.4 ps by the flow's extraction of route-top-8 after its route ECO (not yet judged by sign-off) | signoff-10, route-top-8 |
+| hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-7 after the final stage's threshold swaps; `mapper_top` +9.4 ps at FF by the flow's extraction of route-top-8 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-10, route-top-8 |
+| skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` by sign-off; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, 42.9 ps from the mean at SS by flat timing on route-top-7 | signoff-10, signoff-3, route-top-7 |
+| slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, none by the flow's extraction of route-top-7 (repeaters on wires over 100 um) | signoff-10, signoff-3, route-top-7 |
+| partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-10 |
 | partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-6 |
-| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-8 |
+| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-10 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-2 |
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top | route-top-2 |
@@ -26,10 +26,10 @@ The RTL is frozen; three changes since freeze are listed with their reasons in t
 | SLVT share of cells | at most 35% | 21.1% in `mapper_port`, 14.4% in `mapper_top`, routed | route-6, route-top-5 |
 | global-route overflow | none | 0 in both levels | route-6, route-top-7 |
 | detailed-route violations | none | 0 in `mapper_port` (1 h 9 min, 29.1 GB, route-7), in `mapper_top` (1 h 14 min on 8 threads, 10.9 GB, route-top-8) and in the ECO revision (1 h 24 min, 29.2 GB) | route-7, route-top-8, eco-route-2 |
-| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-8); `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict); route-top-7 passes LVS (signoff-9's first attempt) | signoff-8, signoff-3, drc-top-5, signoff-9 |
-| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.484% (3.39 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2; the flow's estimate for the placed top of route-top-8, with one cut per M6 and M7 pad of the via stacks, 0.62% on VDD and 0.56% on VSS | signoff-8, signoff-3, route-top-8 |
-| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-8 |
-| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-8 |
+| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-10); `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict); route-top-7 passes LVS (signoff-9's first attempt) | signoff-10, signoff-3, drc-top-5, signoff-9 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2; the flow's estimate for the placed top of route-top-8, with one cut per M6 and M7 pad of the via stacks, 0.62% on VDD and 0.56% on VSS | signoff-10, signoff-3, route-top-8 |
+| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-10 |
+| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 49 cells added by synthesis; 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
 
 The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-5, and the partition's from the same script on route-6's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-6 and route-top-7 the four-state check and the partition's scan shift pass (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.8 ps on port 3's scan outputs (run route-top-7).
