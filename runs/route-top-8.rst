@@ -83,3 +83,34 @@ and the ECO's route beside it. GDS and picture followed (`make gds-top image-top
 
 Not run on this database in this record: sign-off's whole run, its drc on the via stacks with one cut per pad,
 and sign-off's IR.
+
+Flat timing
+-----------
+
+`make check-flat` on route-7's final database and route-top-8 (both netlists, each level's extracted SPEF, one
+corner and mode a session)::
+
+    corner SS  mode func   setup_wns_ps -18.6  hold_wns_ps 19.5  skew_from_mean_ps 42.0  (at most 50.0)
+    FLAT FAIL SS func: 1 misses setup
+    FLAT PASS SS shift: 0 misses
+    corner FF  mode func   setup_wns_ps 170.0  hold_wns_ps 0.7   skew_from_mean_ps 40.7  (at most 50.0)
+    FLAT PASS FF func: 0 misses
+    FLAT PASS FF shift: 0 misses
+
+Port 3's scan outputs, the SS func misses of route-top-7, now pass. The five misses that are left (-18.6 ps worst,
+-101.9 ps in all) are scan inputs into the first flop of a partition's chain in the func mode, timed with the half
+period that the SDC gives the scan ports::
+
+    Startpoint: scan_in[143] (input port clocked by core_clk)
+    Endpoint: u_port2/u_generator/g_lane[0].u_lane/fill[2][1]$_DFFE_PP_
+                          626.5  626.5   clock network delay (propagated)
+                          500.0 1126.5 v input external delay
+         1    0.6   15.3   88.6 1353.2 v u_port2/hold36249/Y (BUFx2_ASAP7_75t_R)
+         1    0.9   12.3   29.4 1524.9 v u_port2/hold7546/Y (BUFx2_ASAP7_75t_R)
+                          551.4 1551.4   clock network delay (propagated)
+                                 -18.6   slack (VIOLATED)
+
+The path crosses 136 ps of top wire and seven of the partition's hold buffers, and its flop is clocked 75 ps
+before the mean. The top's own timing, with the partition as its Liberty view, reads the same inputs as met, and
+the 27 ps between the two was not traced in this run. The views are written without the SDC's driving cells, so
+the cause found for hold in earlier runs does not explain it.

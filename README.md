@@ -17,13 +17,13 @@ The RTL is frozen; three changes since freeze are listed with their reasons in t
 | skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` by sign-off; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, 42.9 ps from the mean at SS by flat timing on route-top-7 | signoff-10, signoff-3, route-top-7 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port`, and every input that meets gates is buffered; 116 pins over at SS in `mapper_top` of route-top-2, none by the flow's extraction of route-top-7 (repeaters on wires over 100 um) | signoff-10, signoff-3, route-top-7 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-10 |
-| partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-6 |
+| partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-7 |
 | partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-10 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
-| channels between partitions | at most 12 um | 9.94 um | route-top-2 |
-| keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top | route-top-2 |
-| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: a ring chain of 301 and 9 core chains of at most 610 | route-6, route-top-5 |
-| SLVT share of cells | at most 35% | 21.1% in `mapper_port`, 14.4% in `mapper_top`, routed | route-6, route-top-5 |
+| channels between partitions | at most 12 um | 9.94 um | route-top-8 |
+| keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (802,465 signal shapes checked) | route-top-8 |
+| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all, by `make check-targets` | route-7, route-top-8 |
+| SLVT share of cells | at most 35% | 21.1% in `mapper_port` (route-7) and 11.6% in `mapper_top` (route-top-8), routed, by `make check-targets` | route-7, route-top-8 |
 | global-route overflow | none | 0 in both levels | route-6, route-top-7 |
 | detailed-route violations | none | 0 in `mapper_port` (1 h 9 min, 29.1 GB, route-7), in `mapper_top` (1 h 14 min on 8 threads, 10.9 GB, route-top-8) and in the ECO revision (1 h 24 min, 29.2 GB) | route-7, route-top-8, eco-route-2 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-10); `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict); route-top-7 passes LVS (signoff-9's first attempt) | signoff-10, signoff-3, drc-top-5, signoff-9 |
@@ -32,7 +32,7 @@ The RTL is frozen; three changes since freeze are listed with their reasons in t
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 49 cells added by synthesis; 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-5, and the partition's from the same script on route-6's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-6 and route-top-7 the four-state check and the partition's scan shift pass (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.8 ps on port 3's scan outputs (run route-top-7).
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
