@@ -439,3 +439,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0
      - 27,495
+   * - `signoff-eco-1 <signoff-eco-1.rst>`_
+     - mapper_port (ECO)
+     - 545a21a (eco-route-2)
+     - sign-off, cut by the session's end (equiv and bench pass, frozen failed on 2 moved cells; passes after the table's fix)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -59,7 +59,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 28 min 40 s at commit 7e6346b (10 steps passed), beside the partition's rebuild on 8 threads. The mutants of both levels take most of it (1,478 s and 1,647 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 28 min 40 s at commit 7e6346b (10 steps passed), beside the partition's rebuild on 8 threads; later commits change only stages after placement, the ECO's final stage and configuration, records, README and pending rows, and CI was not run on them. The mutants of both levels take most of it (1,478 s and 1,647 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
 
 ## Building
 
