@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2), and its partition sign-off is run signoff-eco-1. Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction. `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and sign-off's checks on route-top-7 other than drc and the function checks are run signoff-9. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2); in sign-off its partition revision is equivalent to the patched RTL and passes its bench, and its whole run has not ended yet (run signoff-eco-1). Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,7 +47,7 @@ Open points that are not sign-off checks:
 * The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). The NDF-enabled pointer after the first return to frame, after the client stops, is accepted but not demanded by the bench.
 * Mutants: in the partition's whole runs (signoff-2 and signoff-4; signoff-5 passes its bars too) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The top's draw on the RTL with one set of ODU3 pin registers per partition left a new survivor, a lane's state bit held at 1 in port 1's count of channels in AIS or LOP; the bench now checks that count on every port in the jitter run (256, then 0) and on the ports in frame in the workload run, and a hand-mutated copy of the RTL fails the jitter run. Sign-off's mutation run has not judged the new check yet.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a core-reset restart are checked only on port 1 in the workload run.
-* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's sign-off is run signoff-eco-1; the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
+* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table now names; its other checks were not reached. the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
 
 ## Tools
 
