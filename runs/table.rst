@@ -449,3 +449,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `signoff-11 <signoff-11.rst>`_
+     - mapper_top
+     - 2c1d83c (route-top-8)
+     - sign-off's parasitics, corners, slack and electrical (pass, but for the stale pending rows)
+     - +0.008
+     - 0
+     - +0.009 (FF)
+     - \-
+     - \-
+     - \-
