@@ -31,6 +31,14 @@ table now names them (commit cd81130), and sign-off's frozen check alone then pa
     PASS  frozen       6 of 6 items passed, 234 s
             note: placement: frozen.except allows 47 changes
 
-Not judged in this run: slack, clocks, electrical, parasitics, drc, ir, power, gatesim, mutants and the rest. The
+Later in the run these passed too::
+
+    PASS  crossings    8 of 8 items passed, 2505 s
+    PASS  electrical   13 of 13 items passed, 2744 s
+    PASS  parasitics   3 of 3 items passed, 2753 s
+    PASS  slack        36 of 36 items passed, 2765 s
+    PASS  corners      11 of 11 items passed, 2765 s
+
+Not judged before the session's end: clocks, drc, ir, power, gatesim, mutants and the rest. The
 bench's spacing runs take 260 s, so the revision's mutants will take several times the base's. A whole run of the
 revision, and the top revision (`signoff/mapper_top_eco.toml`), are still to come.

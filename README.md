@@ -8,13 +8,13 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction, and sign-off's slack and electrical checks agree (run signoff-11). `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and on route-top-8 sign-off has judged only parasitics, corners, slack and electrical (run signoff-11), so its clocks, drc on the split via stacks and ir remain open. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2); in sign-off its partition revision is equivalent to the patched RTL and passes its bench, and its whole run has not ended yet (run signoff-eco-1). Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction, and sign-off's slack and electrical checks agree (run signoff-11). `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and on route-top-8 sign-off has judged only parasitics, corners, slack, clocks and electrical, which pass (run signoff-11), so its drc on the split via stacks, ir and the whole run remain open. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2); in sign-off its partition revision is equivalent to the patched RTL and passes its bench, and its whole run has not ended yet (run signoff-eco-1). Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +37.6 ps routed and extracted, by sign-off on route-7 (+39.1 ps on route-6); `mapper_top` +8.4 ps by sign-off on route-top-8 after its route ECO | signoff-10, signoff-11 |
 | hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-7 after the final stage's threshold swaps; `mapper_top` +9.4 ps at FF by sign-off on route-top-8 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-10, signoff-11 |
-| skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` by sign-off; 95.0 ps at the top's port registers on route-top-2 (68 of 554 over); per-group leaf buffers since, 42.9 ps from the mean at SS by flat timing on route-top-7 | signoff-10, signoff-3, route-top-7 |
+| skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) | signoff-10, signoff-11, signoff-3 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port` or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) | signoff-10, signoff-11, signoff-3 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-10 |
 | partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-7 |
