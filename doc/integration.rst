@@ -22,13 +22,23 @@ Hand-off views
    * - `NAME.v`
      - final netlist, with the scan chains stitched and the clock trees and repair buffers in place
    * - `NAME_SS.lib`, `_TT.lib`, `_FF.lib`
-     - timing model in the func mode, each written in a session with its corner alone, from extracted parasitics with propagated clocks
+     - timing model in the func mode, each written in a session with its corner alone, from extracted parasitics with propagated clocks, with the constraints' on-chip-variation derates in every arc (see below)
    * - `NAME_SS.spef`, `_TT.spef`, `_FF.spef`
      - extracted parasitics. The kit has one set of extraction rules, so the three files hold the same extraction
    * - `NAME_MODE_CORNER.sdc`
      - constraints of the mode (`func`, `shift`) as sign-off times them at that corner, with every port budget bound to the register nearest the mean clock arrival there. Times are in ps and capacitances in fF
 
 The SDC files name internal clock pins (`-reference_pin`), so they hold only for the netlist that they come with. The timing models are written from constraints without the port drivers, because the model generator would count the clock port's driver into every arc.
+
+The model generator (OpenSTA's write_timing_model) sets the constraints' derates aside. A parent applies its own cell derates to the model's delay arcs (clock to output), but not to its setup and hold arcs, so those would carry the partition's internal paths without the 5% early and late (10% on the SRAM models) that the block's own timing applies: a parent timed on such a model read the paths into the partition about 23 ps better than flat timing of both netlists did (runs route-7 and route-top-8; a scan input's setup arc 26 ps). The generator also gives each clock-to-output arc the latest arrival, which the parent then reads for hold too. The flow therefore times the block again from every port, with the derates and without, and changes the arcs (flow/derated_model.tcl; the flow's `build/mapper_port/views/mapper_port_CORNER_derates.txt` lists each arc's shift):
+
+* setup and hold arcs: the derated worst margin over the port's endpoints, late on the data and early on the capturing clock for setup, the other way round for hold;
+* clock-to-output arcs stay underated, since the parent derates them. In the SS and TT models they hold the latest arrival (for setup), in the FF model the earliest (for hold). The FF model is therefore optimistic for setup at FF and the SS model for hold at SS, where flat timing of both netlists had 170 ps and 19.5 ps to spare (route-top-8);
+* clock tree paths stay as written, underated.
+
+On a small block with a parent (tests/derated_model/run.sh) the derated models give the netlist's slack to 0.001 ps on every path across the block's edge, and the plain model misses by up to 5.4 ps.
+
+The clock-to-output arcs load the block's output driver with the parent's net as a lumped capacitance, so on a long parent wire they read later than flat timing does. That errs on the safe side.
 
 Pins
 ----

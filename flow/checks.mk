@@ -2,8 +2,8 @@
 
 CHECKS := build/checks
 CHECK_THREADS := 3
-.PHONY: check-own check-flat check-scan check-four-state check-targets check-netlists
-check-own: check-flat check-scan check-four-state check-targets
+.PHONY: check-own check-flat check-scan check-four-state check-targets check-netlists check-derated-model
+check-own: check-flat check-scan check-four-state check-targets check-derated-model
 
 # Each level's latest database: final once routed, else placed
 # The checks read whatever database a level has, and no target here depends on
@@ -98,3 +98,8 @@ check-targets:
 	$(OPENROAD) -python -exit flow/check_floorplan.py mapper_top $(TOP_CHECK_DB); \
 	top=$$?; \
 	[ $$port -eq 0 ] && [ $$top -eq 0 ]
+
+# The derated timing models of flow/derated_model.tcl against a small block's
+# netlist, with the plain model shown to miss
+check-derated-model:
+	bash tests/derated_model/run.sh $(CHECKS)/derated_model $(call kit_libs,SS)

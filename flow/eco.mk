@@ -150,7 +150,7 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb
 $(ECO_OUT)/views/$(PORT).sdc: $(PORT_VIEWS)/$(PORT).sdc
 	@mkdir -p $(@D)
 	cp $< $@
-$(ECO_OUT)/views/$(PORT)_%.lib: $(ECO_OUT)/final.odb $(ECO_OUT)/views/$(PORT).sdc flow/port_views.tcl $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+$(ECO_OUT)/views/$(PORT)_%.lib: $(ECO_OUT)/final.odb $(ECO_OUT)/views/$(PORT).sdc flow/port_views.tcl flow/derated_model.tcl $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	PORT_VIEW_CORNER=$* $(eco_env) THREADS=$(VIEW_THREADS) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) \
 	  -log $(ECO_OUT)/logs/views_$*.log flow/port_views.tcl
 

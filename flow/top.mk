@@ -46,14 +46,30 @@ PORT_STAGE := $(if $(TOP_PORT_STAGE),$(PORT_OUT)/$(TOP_PORT_STAGE).odb,\
   $(firstword $(foreach stage,final placed pdn floorplan,$(wildcard $(PORT_OUT)/$(stage).odb))))
 PORT_VIEW_SOURCE := $(strip $(if $(PORT_STAGE),$(PORT_STAGE),$(PORT_OUT)/synth.v))
 TOP_VIEWS := $(TOP_OUT)/views
-TOP_VIEW_STAMP := $(call top_stamp,views,$(PORT_VIEW_SOURCE) constraints/mapper_port.sdc flow/top_views.tcl flow/top_setup.tcl flow/mesh.tcl)
-views-top: $(TOP_VIEWS)/mapper_port.lef
-$(TOP_VIEWS)/mapper_port.lef: $(TOP_VIEW_STAMP) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_LIBS)
-	@mkdir -p $(TOP_VIEWS) $(TOP_OUT)/logs $(TOP_OUT)/reports
-	for corner in SS FF TT; do \
-	  TOP_PORT_SOURCE=$(PORT_VIEW_SOURCE) TOP_CORNER=$$corner \
-	  $(TOP_OPENROAD) -log $(TOP_OUT)/logs/views_$$corner.log flow/top_views.tcl || exit 1; \
+TOP_VIEW_LIBS := $(foreach corner,SS FF TT,$(TOP_VIEWS)/mapper_port_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/mapper_port.lef $(TOP_VIEW_LIBS)
+TOP_VIEW_STAMP := $(call top_stamp,views,$(PORT_VIEW_SOURCE) constraints/mapper_port.sdc flow/top_views.tcl flow/derated_model.tcl flow/top_setup.tcl flow/mesh.tcl)
+views-top: $(TOP_VIEWS)/written
+# Each corner in a session of its own, side by side, into a scratch folder.
+# A view replaces the old one only where its content changed, so that a new
+# timing model alone leaves the floorplan, which reads the abstract, standing:
+# the models then redo the timing ECO after detailed routing and the final
+# stage, while placement, trees and routes stand. A new abstract redoes
+# every stage from the floorplan.
+$(TOP_VIEWS)/written: $(TOP_VIEW_STAMP) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_LIBS)
+	rm -rf $(TOP_VIEWS)/new
+	@mkdir -p $(TOP_VIEWS)/new $(TOP_OUT)/logs $(TOP_OUT)/reports
+	pids=""; for corner in SS FF TT; do \
+	  TOP_PORT_SOURCE=$(PORT_VIEW_SOURCE) TOP_CORNER=$$corner TOP_VIEW_DIR=$(TOP_VIEWS)/new \
+	  $(TOP_OPENROAD) -log $(TOP_OUT)/logs/views_$$corner.log flow/top_views.tcl > /dev/null & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
+	for file in $(notdir $(TOP_VIEW_FILES)) $(foreach corner,SS FF TT,mapper_port_$(corner).spef); do \
+	  cmp -s $(TOP_VIEWS)/new/$$file $(TOP_VIEWS)/$$file || mv $(TOP_VIEWS)/new/$$file $(TOP_VIEWS)/$$file; \
 	done
+	rm -rf $(TOP_VIEWS)/new
+	touch $@
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/written ;
 
 # Floorplan, power grid and placement
 TOP_FLOORPLAN_STAMP := $(call top_stamp,floorplan,flow/top_floorplan.tcl flow/top_setup.tcl flow/mesh.tcl)
@@ -105,12 +121,12 @@ $(TOP_OUT)/route.odb: $(TOP_ROUTE_STAMP) $(TOP_OUT)/groute.odb
 # Timing ECO on the routed database, on extracted parasitics
 TOP_ROUTE_ECO_STAMP := $(call top_stamp,route_eco,flow/top_route_eco.tcl flow/eco_round.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc threads=$(TOP_ROUTE_THREADS))
 route-eco-top: $(TOP_OUT)/route_eco.odb
-$(TOP_OUT)/route_eco.odb: $(TOP_ROUTE_ECO_STAMP) $(TOP_OUT)/route.odb
+$(TOP_OUT)/route_eco.odb: $(TOP_ROUTE_ECO_STAMP) $(TOP_OUT)/route.odb $(TOP_VIEW_LIBS)
 	TOP_CORNERS="SS FF" $(call TOP_ROUTE_OPENROAD,route_eco)
 
 TOP_FINAL_STAMP := $(call top_stamp,final,flow/top_final.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
 final-top: $(TOP_OUT)/final.odb
-$(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route_eco.odb
+$(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route_eco.odb $(TOP_VIEW_LIBS)
 	TOP_CORNERS="SS FF" $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
 # GDS

@@ -52,8 +52,10 @@ set before [cell_snapshot $block]
 # The misses left after the detailed route in route-top-7 were two scan
 # outputs of port 3, whose pins drove 30 fF of top wire, and one scan input
 # into a bank flop clocked 70 ps late. Margins of 10 ps cover the new nets,
-# which are timed without wires until the final stage extracts them, and the
-# 4 to 6 ps by which flat timing reads hold worse than the partition's view.
+# which are timed without wires until the final stage extracts them. The
+# partition's timing models carry the constraints' derates (flow/
+# derated_model.tcl); before they did, flat timing read the paths into and
+# out of a partition about 23 ps worse than the top did (route-top-8).
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -skip_pin_swap

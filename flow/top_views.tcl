@@ -1,6 +1,10 @@
 # Abstract and timing model of mapper_port for the top, one corner a session
 source flow/top_setup.tcl
 set source $::env(TOP_PORT_SOURCE)
+# The views' folder, where make asks for another
+if {[info exists ::env(TOP_VIEW_DIR)]} {
+  set views $::env(TOP_VIEW_DIR)
+}
 
 foreach lib $::env(PORT_MACRO_LIBS) {
   read_liberty $lib
@@ -149,21 +153,18 @@ if {$stage eq "placed"} {
 
 # Constraints
 # The views leave out the SDC's port drivers, because write_timing_model
-# would count the clock port's driver into every arc.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc constraints/mapper_port.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+# would count the clock port's driver into every arc, and its port delays
+# and loads, which the model sets aside. (An output load read before the
+# parasitics was timed wrongly until they were read again, which made the
+# model's output arcs 25 to 57 ps late at SS.)
+source flow/derated_model.tcl
+derated_model::read_sdc constraints/mapper_port.sdc
 
-# The SDC's output loads are timed wrongly until the parasitics are read
-# again, which made the model's output arcs 25 to 57 ps late at SS.
-if {$stage eq "final"} {
-  read_spef $views/mapper_port_$corner.spef
-}
-
+# The model keeps the constraints' derates; the fast view's clock-to-output
+# arcs take the earliest arrival, for hold, the others the latest.
 set model $views/mapper_port_$corner.lib
-write_timing_model -library_name mapper_port_$corner -cell_name mapper_port $model
+derated_model::write mapper_port_$corner mapper_port $model \
+  [expr {$corner eq "FF" ? "earliest" : "latest"}] $out/reports/views_derates_$corner.txt
 
 # Interim clock pins
 # Before the partition has its clock trees, each clock is one unbuffered net:

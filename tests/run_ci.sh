@@ -38,6 +38,9 @@ done
 step "bench depth 16" bash tests/bench_run.sh depth16 16 +test=jitter +deviation=5
 step "bench workload 7 frames" bash tests/bench_run.sh workload7 8 +test=workload +frames=7
 
+# The partition's timing models keep the constraints' derates: checked on a small block
+step "derated timing model" make check-derated-model
+
 # Partition through global placement, which stops on an unconstrained endpoint, an SDC line that matches
 # nothing, an illegal macro or an unconnected supply
 export TMPDIR=/tmp
