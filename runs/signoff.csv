@@ -15,19 +15,19 @@ mapper_port,setup_slack_ns,0.037591
 mapper_port,synth_cells,164735
 mapper_port,timed_endpoints,136440
 mapper_port,wire_length_um,1.04691e+06
-mapper_top,bench_cycles,1.50584e+06
+mapper_top,bench_cycles,1.50585e+06
 mapper_top,bench_opu3_mbps,40172.6
 mapper_top,bench_stm256_mbps,39813.9
-mapper_top,cell_area_um2,5770.18
+mapper_top,cell_area_um2,5890.22
 mapper_top,core_area_um2,378744
 mapper_top,die_area_um2,382124
-mapper_top,excepted_endpoints,5768
+mapper_top,excepted_endpoints,5792
 mapper_top,exceptions,12
-mapper_top,hold_slack_ns,-0.024489
+mapper_top,hold_slack_ns,0.009262
 mapper_top,max_delays_ns,6
 mapper_top,period_ns,1
-mapper_top,power_mw,713.48
-mapper_top,setup_slack_ns,-0.132408
-mapper_top,synth_cells,26882
-mapper_top,timed_endpoints,26128
-mapper_top,wire_length_um,731027
+mapper_top,power_mw,707.666
+mapper_top,setup_slack_ns,0.009887
+mapper_top,synth_cells,27046
+mapper_top,timed_endpoints,26368
+mapper_top,wire_length_um,797629

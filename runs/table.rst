@@ -459,3 +459,33 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `signoff-12 <signoff-12.rst>`_
+     - mapper_top
+     - 6407362 (route-top-8)
+     - whole sign-off, stopped for memory after 13 checks (all passed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `route-top-9 <route-top-9.rst>`_
+     - mapper_top
+     - 6ea50a5
+     - derated partition models, route ECO and final stage on route-top-8's routes
+     - +0.010
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0 (router)
+     - \-
+   * - `signoff-13 <signoff-13.rst>`_
+     - mapper_top
+     - 6ea50a5 (route-top-9)
+     - whole sign-off: 28 checks pass; FAIL on the stale drc pending row only (drc's own items pass)
+     - +0.010
+     - 0
+     - +0.009 (FF)
+     - \-
+     - pass
+     - \-

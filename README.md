@@ -8,14 +8,14 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves, one scan hop of hold at FF (-9.9 ps) and six scan outputs within 10 ps of setup at SS, before a second detailed route; its final database meets setup (+8.4 ps at SS) and hold (+9.4 ps at FF) by the flow's extraction, and sign-off's slack and electrical checks agree (run signoff-11). `mapper_top` is not signed off: its last whole run is signoff-3 on route-top-2, and on route-top-8 sign-off has judged only parasitics, corners, slack, clocks and electrical, which pass (run signoff-11), so its drc on the split via stacks, ir and the whole run remain open. The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2); in sign-off its partition revision is equivalent to the patched RTL and passes its bench, and its whole run has not ended yet (run signoff-eco-1). Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves before a second detailed route. The partition's timing models now carry the constraints' derates, which OpenSTA's write_timing_model sets aside: the top had read paths into a partition about 23 ps better than flat timing (run route-top-9, checked on a small block by `make check-derated-model`). On those models the top's route ECO was redone on route-top-8's routes (run route-top-9), and its final database meets setup (+9.9 ps at SS) and hold (+9.1 ps at FF) by the flow's extraction. Its whole sign-off run signoff-13 passed 28 checks, drc's own items on the split via stacks and ir (1.300% against 1.5%) included, and failed only on the pending row for drc, which the run showed to be stale and which is now gone; `mapper_top` has therefore not yet had a whole run that ends in SIGNOFF PASS. Flat timing across both levels still misses setup at SS in the func mode on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9). The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2); in sign-off its partition revision is equivalent to the patched RTL and passes its bench, and its whole run has not ended yet (run signoff-eco-1). Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +37.6 ps routed and extracted, by sign-off on route-7 (+39.1 ps on route-6); `mapper_top` +8.4 ps by sign-off on route-top-8 after its route ECO | signoff-10, signoff-11 |
-| hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-7 after the final stage's threshold swaps; `mapper_top` +9.4 ps at FF by sign-off on route-top-8 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-10, signoff-11 |
-| skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) | signoff-10, signoff-11, signoff-3 |
-| slew | 320 ps (Liberty) | no pin over in `mapper_port` or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) | signoff-10, signoff-11, signoff-3 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +37.6 ps routed and extracted, by sign-off on route-7 (+39.1 ps on route-6); `mapper_top` +9.9 ps by sign-off on route-top-9, on the partition's derated models, after its route ECO | signoff-10, signoff-13 |
+| hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-7 after the final stage's threshold swaps; `mapper_top` +9.3 ps at FF by sign-off on route-top-9 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-10, signoff-13 |
+| skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
+| slew | 320 ps (Liberty) | no pin over in `mapper_port` or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-10 |
 | partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-7 |
 | partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-10 |
@@ -26,20 +26,20 @@ The RTL is frozen; three changes since freeze are listed with their reasons in t
 | SLVT share of cells | at most 35% | 21.1% in `mapper_port` (route-7) and 11.6% in `mapper_top` (route-top-8), routed, by `make check-targets` | route-7, route-top-8 |
 | global-route overflow | none | 0 in both levels | route-6, route-top-7 |
 | detailed-route violations | none | 0 in `mapper_port` (1 h 9 min, 29.1 GB, route-7), in `mapper_top` (1 h 14 min on 8 threads, 10.9 GB, route-top-8) and in the ECO revision (1 h 24 min, 29.2 GB) | route-7, route-top-8, eco-route-2 |
-| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-10); `mapper_top` of route-top-2 passes LVS and had 5,172 M6.W.2 and 102 M7.W.3 markers on its grid's via stacks; with one cut per pad, half of the drawn windows on route-top-5 show none (no verdict); route-top-7 passes LVS (signoff-9's first attempt) | signoff-10, signoff-3, drc-top-5, signoff-9 |
-| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` 1.450% on VDD by sign-off on route-top-2; the flow's estimate for the placed top of route-top-8, with one cut per M6 and M7 pad of the via stacks, 0.62% on VDD and 0.56% on VSS | signoff-10, signoff-3, route-top-8 |
+| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-10); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-10, signoff-13, signoff-3 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-10 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 49 cells added by synthesis; 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. Flat timing has not been run again on route-top-9. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
 * The requirements accept a word buffer depth (`BUFFER_DEPTH`) of 4 to 16. Depths 4 and 6 do not work with this word-granular buffer (see the plan's word buffer section), so the supported depths are 8 (the default) and 16.
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench case is the ECO revision's slip run at 16 frames (`make eco-bench`), which passes on the patched RTL and fails on the base, as it must. The RTL and the reference model find a slip at the channel's next write-back, from the fill sampled there, and the frame after that write-back carries the NDF, as the specification states (model test `test_slip_is_recentred_at_the_next_write_back`, which failed on the earlier model that recentred at the slip itself and sent the NDF one frame early after an underflow).
-* The top's last whole sign-off run (run signoff-3, on route-top-2) passes 22 checks, lvs and ir among them (IR 1.450% against 1.5%), and leaves slack, clocks (port skew 95.0 ps), electrical and drc (5,172 M6.W.2 markers on the grid's via stacks) open. On route-top-7, sign-off's checks without drc and the function checks (run signoff-9) had passed size, structure, grid, lvs, power and macros at landing, and its timing reports read setup -17.7 ps at SS and hold -9.6 ps at FF, all on scan ports in the func mode; its clocks, electrical, ir and levels verdicts and the drc on the split via stacks are still to come.
+* The top's last whole sign-off run (run signoff-13, on route-top-9, 2 h 38 min) ended SIGNOFF FAIL with 28 checks passed, lvs, drc's own items on the split via stacks and ir (1.300%) among them; it failed only on its stale drc pending row, now removed, and no whole run has followed. Run signoff-12 on route-top-8 was stopped for memory. The partition's timing models hold a scan input's setup and hold as scalars taken at an ideal transition at the pin, so a slow edge from a long top wire into a small first cell is left out of the top's own timing (route-top-9); flat timing sees it.
 * The partition adds no cells after detailed routing. Its route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain, and the final stage instead repairs hold misses by swapping launching flops from LVT to RVT, which moves no wire (run route-6). The top's route ECO (`make route-eco-top`) is in the chain: it repairs on extracted parasitics, then strips every signal wire and routes again from the guides, which costs a second full detailed route (run route-top-8). The flow's extraction equals sign-off's parasitics value for value (slack to 0.1 ps in signoff-5).
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
@@ -59,7 +59,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 28 min 40 s at commit 7e6346b (10 steps passed), beside the partition's rebuild on 8 threads; later commits change only stages after placement, the ECO's final stage and configuration, records, README and pending rows, and CI was not run on them. The mutants of both levels take most of it (1,478 s and 1,647 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 36 min 23 s at commit 6ea50a5 (11 steps passed), beside the top's route ECO on 8 threads and the ECO revision's views (28 min 40 s at 7e6346b, beside the partition's rebuild); later commits change only records, README, docs and pending rows. The mutants of both levels take most of it (1,478 s and 1,647 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
 
 ## Building
 
@@ -67,7 +67,7 @@ It runs the reference model's unit tests, `signoff run --only lock,design,bench,
 
 `make handoff` collects the hand-off views into `build/handoff/mapper_port/` and `build/handoff/mapper_top/` (and `mapper_port-eco/` once the ECO's final database exists): `NAME.gds` (SRAM cells empty), `NAME.lef`, `NAME.v`, `NAME_{SS,TT,FF}.lib` (func mode), `NAME_{SS,TT,FF}.spef` and `NAME_{func,shift}_{SS,TT,FF}.sdc` (ps and fF), with each session's log. It ran in 19 minutes on route-5 and route-top-5. The integration notes are in `doc/integration.rst`.
 
-`make signoff` takes both levels to GDS and runs sign-off on each (the partition's beside the top's build), then the ECO revision (`eco-count eco-bench eco-final eco-figures` and sign-off on both revision configurations), the project's own checks (`make check-own`: flat timing across both levels in `sta`, a scan shift through every chain, a four-state Icarus run of the RTL top, and the layout targets that sign-off does not judge) and the hand-off views. It takes many hours and runs outside CI; it has not yet been run whole from a clean checkout. Only a sign-off run that ends in SIGNOFF PASS at every level, with those checks passing, signs the design off.
+`make signoff` takes both levels to GDS and runs sign-off on each (the partition's beside the top's build), then the ECO revision (`eco-count eco-bench eco-final eco-figures` and sign-off on both revision configurations), the project's own checks (`make check-own`: flat timing across both levels in `sta`, a scan shift through every chain, a four-state Icarus run of the RTL top, the layout targets that sign-off does not judge, and the derated timing model check) and the hand-off views. It takes many hours and runs outside CI; it has not yet been run whole from a clean checkout. Only a sign-off run that ends in SIGNOFF PASS at every level, with those checks passing, signs the design off.
 
 ## Layout of the repository
 
