@@ -88,15 +88,16 @@ Flat timing
 -----------
 
 `make -j2 check-flat` on route-7's final database and route-top-9 (both netlists, each level's extracted SPEF). Make
-stopped at the SS func miss before it started FF shift, which was then started on its own (`make flat-FF_shift`)::
+stopped at the SS func miss before it started FF shift, which then ran on its own (`make flat-FF_shift`)::
 
     corner SS  mode func   setup_wns_ps -16.7 (TNS -63.2)  hold_wns_ps 24.5  skew_from_mean_ps 40.9  (at most 50.0)
     FLAT FAIL SS func: 1 misses setup
     FLAT PASS SS shift: 0 misses
     corner FF  mode func   setup_wns_ps 168.3  hold_wns_ps 0.7  boundary hold 17.5  skew_from_mean_ps 40.9
     FLAT PASS FF func: 0 misses
+    corner FF  mode shift  setup_wns_ps 861.1  hold_wns_ps 3.4  boundary hold 17.5
+    FLAT PASS FF shift: 0 misses
 
 The five SS func misses are the same scan inputs into the partitions' chain heads as on route-top-8 (-18.6 ps,
 TNS -101.9 ps), the worst again scan_in[143] into u_port2's fill[2][1]. The boundary hold at FF rose from +10.9 ps
 to +17.5 ps with the repair on the derated fast model.
-FF shift had not ended when this record was written; on route-top-8 it passed (hold +3.4 ps).

@@ -32,7 +32,7 @@ The RTL is frozen; three changes since freeze are listed with their reasons in t
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 49 cells added by synthesis; 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift and FF func (hold +0.7 ps). The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
