@@ -1,4 +1,4 @@
-Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event), and the directed +test=slip run (store slips at +spacing=3).
+Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event) with an adjustment one spacing after an NDF to offset 781 or 782, and the directed +test=slip run (store slips at +spacing=3).
 Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 --- a/tb/line_check.sv
 +++ b/tb/line_check.sv
@@ -121,7 +121,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
 --- a/tb/mapper_tb.sv
 +++ b/tb/mapper_tb.sv
-@@ -986,7 +986,7 @@
+@@ -1180,7 +1180,7 @@
      expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
      for (int hop = 1; hop <= 4; hop++) begin
        expect_write(hop, GEN_CTRL, 32'hFFFF_FFFF, STATUS_OK);
@@ -130,13 +130,14 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1284,6 +1284,285 @@
+@@ -1560,6 +1560,289 @@
      end
    endtask
  
 +  // Adjustment spacing from GEN_CTRL on every port (+spacing=0 to 3). The generated adjustments are
 +  // counted after the pointers of the frame before each one is due and of the frame in which it is
-+  // due, so each must come exactly in its frame.
++  // due, so each must come exactly in its frame. The channels with upstream events are also checked
++  // frame by frame, so an adjustment one spacing after an NDF to offset 781 or 782 must not be late.
 +  task automatic spacing_test();
 +    int spacing_select;
 +    int due [4];
@@ -150,29 +151,32 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    due[1] = due[0] + 1;
 +    due[2] = g_port[0].u_source.adjust_frame(2) - 1;
 +    due[3] = due[2] + 1;
-+    foreach (due[i]) begin
-+      int seen;
-+      seen = 0;
-+      for (int p = 0; p < 4; p++) wait_frame(p, base_frame[p] + due[i] + 1);
-+      for (int p = 0; p < 4; p++) begin
-+        for (int c = 0; c < 256; c++) begin
-+          int increments;
-+          int decrements;
-+          int want_increments;
-+          int want_decrements;
-+          increments = adjusts_seen(p, c, 1);
-+          decrements = adjusts_seen(p, c, 0);
-+          want_increments = adjusts_expected(p, c, base_frame[p] + due[i], 1);
-+          want_decrements = adjusts_expected(p, c, base_frame[p] + due[i], 0);
-+          seen += increments + decrements;
-+          if (increments != want_increments || decrements != want_decrements)
-+            fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated up to frame %0d, %0d and %0d expected",
-+                           p, c, increments, decrements, base_frame[p] + due[i], want_increments, want_decrements));
++    fork
++      check_event_frames(due[3], -1);
++      foreach (due[i]) begin
++        int seen;
++        seen = 0;
++        for (int p = 0; p < 4; p++) wait_frame(p, base_frame[p] + due[i] + 1);
++        for (int p = 0; p < 4; p++) begin
++          for (int c = 0; c < 256; c++) begin
++            int increments;
++            int decrements;
++            int want_increments;
++            int want_decrements;
++            increments = adjusts_seen(p, c, 1);
++            decrements = adjusts_seen(p, c, 0);
++            want_increments = adjusts_expected(p, c, base_frame[p] + due[i], 1);
++            want_decrements = adjusts_expected(p, c, base_frame[p] + due[i], 0);
++            seen += increments + decrements;
++            if (increments != want_increments || decrements != want_decrements)
++              fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated up to frame %0d, %0d and %0d expected",
++                             p, c, increments, decrements, base_frame[p] + due[i], want_increments, want_decrements));
++          end
 +        end
++        $display("spacing %0d frames: %0d adjustments generated on the four ports up to frame %0d of port 0",
++                 g_port[0].u_source.spacing_frames, seen, base_frame[0] + due[i]);
 +      end
-+      $display("spacing %0d frames: %0d adjustments generated on the four ports up to frame %0d of port 0",
-+               g_port[0].u_source.spacing_frames, seen, base_frame[0] + due[i]);
-+    end
++    join
 +  endtask
 +
 +  // Store slips at a spacing of 16 frames (+test=slip +spacing=3). The increment and decrement
@@ -416,7 +420,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1442,6 +1721,8 @@
+@@ -1733,6 +2016,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
@@ -427,7 +431,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -112,6 +112,51 @@
+@@ -129,12 +129,61 @@
      return 0;
    endfunction
  
@@ -444,6 +448,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    if ($value$plusargs("spacing=%d", spacing_select)) spacing_frames = spacing_table[spacing_select % 4];
 +    void'($value$plusargs("second_event=%d", second_event));
 +    slip_run = $test$plusargs("test=slip");
++    end_adjust = FIRST_EVENT + spacing_frames;
 +  end
 +
 +  // In the slip run (+test=slip) the increment and decrement channels get SLIP_EVENTS upstream
@@ -476,39 +481,87 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    return (second_event + 1 > first + spacing_frames) ? second_event + 1 : first + spacing_frames;
 +  endfunction
 +
++  // The channels with close events keep their plain sequences at spacings above 4 frames, where
++  // an NDF would hold back an adjustment that waits for the spacing, and both sets keep them in the
++  // slip run. The NDF to offset 781 or 782 comes one spacing before the adjustment.
+   function automatic bit close_events(int c);
+-    return c >= CLOSE_FIRST && c < END_FIRST;
++    return c >= CLOSE_FIRST && c < END_FIRST && spacing_frames == 4 && !slip_run;
+   endfunction
+ 
+   function automatic bit end_offset(int c);
+-    return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS);
++    return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS) && !slip_run;
+   endfunction
+ 
    // outgoing adjustments expected up to frame f: the generator follows one frame late
-   function automatic int expected_out_adjust(int c, int f, bit increment);
-     int relative;
-@@ -119,9 +164,9 @@
-     relative = f - base_frame;
-     count = 0;
+@@ -146,13 +195,13 @@
      case (scenario_of(c))
--      INCREMENTS: if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
--      DECREMENTS: if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
--      OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(relative >= SECOND_EVENT + 1);
-+      INCREMENTS: if (increment) count = int'(relative >= adjust_frame(1)) + int'(relative >= adjust_frame(2));
-+      DECREMENTS: if (!increment) count = int'(relative >= adjust_frame(1)) + int'(relative >= adjust_frame(2));
-+      OPPOSITE: count = increment ? int'(relative >= adjust_frame(1)) : int'(relative >= adjust_frame(2));
+       INCREMENTS: begin
+         if (increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+-        else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
++        else if (increment) count = int'(relative >= adjust_frame(1)) + int'(relative >= adjust_frame(2));
+       end
+       DECREMENTS: begin
+         if (!increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+-        else if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(!close_events(c) && relative >= SECOND_EVENT + 1);
++        else if (!increment) count = int'(relative >= adjust_frame(1)) + int'(!close_events(c) && relative >= adjust_frame(2));
+       end
+-      OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(!close_events(c) && relative >= SECOND_EVENT + 1);
++      OPPOSITE: count = increment ? int'(relative >= adjust_frame(1)) : int'(!close_events(c) && relative >= adjust_frame(2));
        default: ;
      endcase
      return count;
-@@ -194,8 +239,8 @@
-     action[c] = SEND_NORMAL;
-     if (base_frame >= 0 && relative >= 0) begin
-       case (scenario_of(c))
--        INCREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
--        DECREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
-+        INCREMENTS: if (upstream_adjusts(relative)) action[c] = SEND_INCREMENT;
-+        DECREMENTS: if (upstream_adjusts(relative)) action[c] = SEND_DECREMENT;
+@@ -184,13 +233,13 @@
+     case (scenario_of(c))
+       INCREMENTS: begin
+         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+-        if (close_events(c)) return $sformatf("increments in frames %0d and %0d, offset above 782 in frame %0d", first, base_frame + SECOND_EVENT, base_frame + CLOSE_BAD_OFFSET);
+-        return $sformatf("increments in frames %0d and %0d", first, base_frame + SECOND_EVENT);
++        if (close_events(c)) return $sformatf("increments in frames %0d and %0d, offset above 782 in frame %0d", first, base_frame + second_event, base_frame + CLOSE_BAD_OFFSET);
++        return $sformatf("increments in frames %0d and %0d", first, base_frame + second_event);
+       end
+       DECREMENTS: begin
+         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, decrement in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+         if (close_events(c)) return $sformatf("decrement in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_DECREMENT);
+-        return $sformatf("decrements in frames %0d and %0d", first, base_frame + SECOND_EVENT);
++        return $sformatf("decrements in frames %0d and %0d", first, base_frame + second_event);
+       end
+       NEW_DATA_FLAG: begin
+         if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
+@@ -198,7 +247,7 @@
+       end
+       OPPOSITE: begin
+         if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
+-        return $sformatf("increment in frame %0d, decrement in frame %0d", first, base_frame + SECOND_EVENT);
++        return $sformatf("increment in frame %0d, decrement in frame %0d", first, base_frame + second_event);
+       end
+       default: return "no event";
+     endcase
+@@ -294,7 +343,7 @@
+             if (relative == FIRST_EVENT) action[c] = SEND_NDF;
+             else if (relative == end_adjust) action[c] = SEND_INCREMENT;
+           end else begin
+-            if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
++            if (upstream_adjusts(relative)) action[c] = SEND_INCREMENT;
+             else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
+           end
+         end
+@@ -306,7 +355,7 @@
+             if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
+             else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
+           end else begin
+-            if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
++            if (upstream_adjusts(relative)) action[c] = SEND_DECREMENT;
+           end
+         end
          NEW_DATA_FLAG: begin
-           if (relative == FIRST_EVENT) action[c] = SEND_NDF;
-           else if (relative == EARLY_EVENT) action[c] = SEND_EARLY;
-@@ -207,7 +252,7 @@
-         LOSS_OF_POINTER: if (relative >= INVALID_FIRST) action[c] = SEND_INVALID;
+@@ -322,7 +371,7 @@
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
--          else if (relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
-+          else if (relative == second_event) action[c] = SEND_DECREMENT;
+           else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;
+-          else if (!close_events(c) && relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
++          else if (!close_events(c) && relative == second_event) action[c] = SEND_DECREMENT;
          end
          POINTER_JUMP: if (relative == FIRST_EVENT) action[c] = SEND_JUMP;
          default: ;

@@ -278,6 +278,11 @@ module line_check #(
     b2_ready = 0;
     b1_sum = 0;
     for (int i = 0; i < 768; i++) b2_sum[i] = 0;
+
+    // The read side starts or moves its frame only at a core reset or as it locks at a return to
+    // frame. Every channel is in LOP then, and sends AU-AIS while the port free-runs, so every
+    // payload byte of the frame found here is all ones up to its pointers.
+    for (int c = 0; c < 256; c++) out_ais[c] = 1;
   endfunction
 
   // one byte of the outgoing STM-256
@@ -302,7 +307,7 @@ module line_check #(
         discarded += pending;
         pending = 0;
       end else begin
-        fail($sformatf("outgoing frame moved by %0d bytes", position - 768));
+        fail($sformatf("outgoing frame moved by %0d bytes, so STM-256 bytes were lost or repeated", position - 768));
         moves++;
         commit();
       end

@@ -61,6 +61,7 @@ module mapper_tb;
   logic [31:0] line_rate;
   logic worst_client [4] = '{0, 1, 0, 1};
   int deviation = 2;
+  int worst_period [4] = '{997, 997, 997, 997};
   logic stop [4] = '{1, 1, 1, 1};
   logic corrupt [4] = '{0, 0, 0, 0};
   int base_frame [4] = '{-1, -1, -1, -1};
@@ -126,6 +127,7 @@ module mapper_tb;
       .corrupt_framing(corrupt[p]),
       .worst_client(worst_client[p]),
       .deviation(deviation),
+      .worst_period(worst_period[p]),
       .base_frame(base_frame[p]),
       .cycle(cycle),
       .data(client_data[p]),
@@ -172,6 +174,10 @@ module mapper_tb;
     void'($value$plusargs("deviation=%d", deviation));
     if ($test$plusargs("client=worst") || ($test$plusargs("test=jitter") && !$test$plusargs("client=even"))) worst_client = '{1, 1, 1, 1};
     else if ($test$plusargs("client=even")) worst_client = '{0, 0, 0, 0};
+
+    // The worst client of the jitter run turns at 997 cycles on port 0 and at longer periods on the
+    // others, so that the read side locks while the client lies at either edge of its band.
+    if ($test$plusargs("test=jitter")) worst_period = '{997, 3001, 10007, 33013};
   end
 
   // ODU3 request timing. MFAS steps from 2 back to 255, so PSI[0] is due in every fourth frame and a
@@ -179,13 +185,66 @@ module mapper_tb;
   logic [32:0] line_phase = '0;
   int request_index = 0;
   logic [7:0] next_mfas = 8'd254;
+
+  // The framer may run up to one request behind its even schedule. +framer=stuff runs one request
+  // behind from 2 requests before each fixed-stuff block to 12 after it, where the word buffer is
+  // fullest, and +framer=walk draws every 17 cycles whether it is on time or one request behind
+  // (+seed=N). The jitter run takes the first unless told otherwise. The other runs keep the even
+  // schedule, which the resets run needs to time the end of a core reset from the requests to come.
+  localparam int FRAMER_EVEN = 0;
+  localparam int FRAMER_WALK = 1;
+  localparam int FRAMER_STUFF = 2;
+
+  int framer = FRAMER_EVEN;
+  bit framer_late = 0;
+  int framer_timer = 0;
+  logic [31:0] framer_random = 32'h2545F491;
+  bit stuff_window [1905];
+  longint requests_due = 0;
+  longint requests_made = 0;
+
+  initial begin
+    int seed;
+    string kind;
+    if ($test$plusargs("test=jitter")) framer = FRAMER_STUFF;
+    if ($value$plusargs("framer=%s", kind)) framer = (kind == "walk") ? FRAMER_WALK : (kind == "stuff") ? FRAMER_STUFF : FRAMER_EVEN;
+    if ($value$plusargs("seed=%d", seed)) framer_random ^= 32'(seed) * 32'h9E3779B9;
+
+    // requests around the two fixed-stuff blocks of each of the four OPU3 rows
+    for (int i = 0; i < 1905; i++) stuff_window[i] = 0;
+    for (int row = 0; row < 4; row++) begin
+      int block_columns [2] = '{1265, 2545};
+      foreach (block_columns[b]) begin
+        int first_byte;
+        first_byte = 3810 * row + block_columns[b] - 15;
+        for (int i = first_byte / 8 - 2; i <= (first_byte + 15) / 8 + 12; i++) stuff_window[i] = 1;
+      end
+    end
+  end
+
   always @(negedge core_clk) begin
     logic [32:0] next_phase;
+    bit send;
     next_phase = {1'b0, line_phase[31:0]} + {1'b0, line_rate};
     line_phase <= next_phase;
-    line_req <= next_phase[32];
-    line_req_sof <= next_phase[32] && request_index == 0;
-    if (next_phase[32]) begin
+    requests_due += longint'(next_phase[32]);
+    if (framer == FRAMER_WALK) begin
+      framer_timer++;
+      if (framer_timer == 17) begin
+        framer_timer = 0;
+        framer_random ^= framer_random << 13;
+        framer_random ^= framer_random >> 17;
+        framer_random ^= framer_random << 5;
+        framer_late = framer_random[0];
+      end
+    end else begin
+      framer_late = (framer == FRAMER_STUFF) && stuff_window[request_index];
+    end
+    send = requests_made < requests_due - longint'(framer_late);
+    if (send) requests_made++;
+    line_req <= send;
+    line_req_sof <= send && request_index == 0;
+    if (send) begin
       if (request_index == 0) begin
         line_req_mfas <= next_mfas;
         next_mfas <= (next_mfas == 8'd2) ? 8'd255 : next_mfas + 8'd1;
@@ -438,6 +497,13 @@ module mapper_tb;
     while (source_frame(p) < frame) core_cycles(64);
   endtask
 
+  // Every channel starts in LOP after a core reset and at each return to frame, so PORT_STATUS
+  // counts all 256 in AIS or LOP until the first of them leave it, two frames later.
+  function automatic void check_restart_count(int p, logic [31:0] value, string when);
+    if (value[31:16] != 16'd256)
+      fail($sformatf("port %0d PORT_STATUS %h %s: %0d channels in AIS or LOP, all 256 in LOP expected", p, value, when, value[31:16]));
+  endfunction
+
   // In frame and locked: the first written frame is the one whose output the checker locks to
   // after PORT_STATUS shows in frame.
   task automatic wait_locked();
@@ -453,6 +519,7 @@ module mapper_tb;
           if (status == STATUS_OK && value[0]) begin
             pending[p] = 0;
             locks_before[p] = check_locks(p);
+            check_restart_count(p, value, "as the port goes in frame after the core reset");
           end
         end
       end
@@ -580,6 +647,33 @@ module mapper_tb;
       1: return increment ? g_port[1].u_check.increment_count[channel] : g_port[1].u_check.decrement_count[channel];
       2: return increment ? g_port[2].u_check.increment_count[channel] : g_port[2].u_check.decrement_count[channel];
       default: return increment ? g_port[3].u_check.increment_count[channel] : g_port[3].u_check.decrement_count[channel];
+    endcase
+  endfunction
+
+  function automatic int ndfs_seen(int p, int channel);
+    case (p)
+      0: return g_port[0].u_check.ndf_count[channel];
+      1: return g_port[1].u_check.ndf_count[channel];
+      2: return g_port[2].u_check.ndf_count[channel];
+      default: return g_port[3].u_check.ndf_count[channel];
+    endcase
+  endfunction
+
+  function automatic int ndfs_expected(int p, int channel, int frame);
+    case (p)
+      0: return g_port[0].u_source.expected_out_ndf(channel, frame);
+      1: return g_port[1].u_source.expected_out_ndf(channel, frame);
+      2: return g_port[2].u_source.expected_out_ndf(channel, frame);
+      default: return g_port[3].u_source.expected_out_ndf(channel, frame);
+    endcase
+  endfunction
+
+  function automatic string events_of(int p, int channel);
+    case (p)
+      0: return g_port[0].u_source.event_text(channel);
+      1: return g_port[1].u_source.event_text(channel);
+      2: return g_port[2].u_source.event_text(channel);
+      default: return g_port[3].u_source.event_text(channel);
     endcase
   endfunction
 
@@ -739,6 +833,54 @@ module mapper_tb;
       $display("port %0d: %0d channels in AIS or LOP after the write-back of frame %0d", p, expected, frame);
   endtask
 
+  // Outgoing NDF-enabled pointers and adjustments of the channels with upstream adjustments or NDFs
+  // (kinds 1, 2, 3 and 6), after the pointers of every frame from the restart, two frames after the
+  // first written one, to the given one, on every port but the skipped one. A frame's pointers have
+  // left when the next incoming frame starts. This catches an upstream NDF or adjustment that the
+  // interpreter refuses, and an outgoing one a frame late.
+  task automatic check_event_frames(int last, int skipped);
+    bit failed [4][256];
+    int channels [4];
+    for (int p = 0; p < 4; p++) begin
+      channels[p] = 0;
+      for (int c = 0; c < 256; c++) failed[p][c] = 0;
+    end
+    for (int relative = 2; relative <= last; relative++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p != skipped) wait_frame(p, base_frame[p] + relative + 1);
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (p == skipped || frame_moves(p) > 0) continue;
+        for (int c = 0; c < 256; c++) begin
+          int increments;
+          int decrements;
+          int ndfs;
+          int want_increments;
+          int want_decrements;
+          int want_ndfs;
+          if (!(scenario_of(p, c) inside {1, 2, 3, 6}) || failed[p][c]) continue;
+          increments = adjusts_seen(p, c, 1);
+          decrements = adjusts_seen(p, c, 0);
+          ndfs = ndfs_seen(p, c);
+          want_increments = adjusts_expected(p, c, base_frame[p] + relative, 1);
+          want_decrements = adjusts_expected(p, c, base_frame[p] + relative, 0);
+          want_ndfs = ndfs_expected(p, c, base_frame[p] + relative);
+          if (increments != want_increments || decrements != want_decrements || ndfs != want_ndfs) begin
+            failed[p][c] = 1;
+            fail($sformatf("port %0d channel %0d: %0d increments, %0d decrements and %0d NDF-enabled pointers sent up to frame %0d, %0d, %0d and %0d expected after the upstream %s",
+                           p, c, increments, decrements, ndfs, base_frame[p] + relative, want_increments, want_decrements, want_ndfs, events_of(p, c)));
+          end
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (p == skipped) continue;
+      for (int c = 0; c < 256; c++) channels[p] += int'(scenario_of(p, c) inside {1, 2, 3, 6} && !failed[p][c]);
+      $display("port %0d: outgoing NDFs and adjustments in their frames up to frame %0d on %0d of 128 channels with upstream events",
+               p, base_frame[p] + last, channels[p]);
+    end
+  endtask
+
   // port status at a known frame: the path AIS channels are in AIS
   task automatic check_channels();
     logic [1:0] status;
@@ -812,6 +954,7 @@ module mapper_tb;
     end while (!(status == STATUS_OK && value[1:0] == 2'b01) && cycle < stop_end + 400000);
     if (!(status == STATUS_OK && value[1:0] == 2'b01)) fail($sformatf("port %0d not in frame after the client returned", p));
     else if (cycle > stop_end + 2 * FRAME_CYCLES + 5000) fail($sformatf("port %0d in frame %0d cycles after the client returned", p, cycle - stop_end));
+    else check_restart_count(p, value, "as the port goes in frame after the client returned");
 
     // the read side locks to the incoming frame within 400 words and stays there
     core_cycles(5000);
@@ -834,21 +977,38 @@ module mapper_tb;
     wait_frame(p, first + 1);
     corrupt[p] = 1;
     wait_frame(p, first + 4);
-    relock_allowed[p] = 1;
     core_cycles(5000);
     free_run[p] = 1;
     framing_lost = cycle;
+    $display("port %0d: out of frame after the broken framing patterns of frames %0d to %0d, by cycle %0d", p, first + 1, first + 4, cycle);
     wait_frame(p, first + 5);
     corrupt[p] = 0;
     core_cycles(60000);
 
     // In frame at the confirming pattern, which opens frame first + 6. The client kept its rate while
-    // the framing was lost, so the outgoing frame need not move when the read side locks again.
+    // the framing was lost, so the read side locks again on its free-running frame's own position.
+    // The outgoing frame must not move, neither as the port goes out of frame nor as it locks again,
+    // and B1 and B2 are checked all the way through.
     wait_frame(p, first + 6);
     free_run[p] = 0;
     return_frame = first + 6;
-    core_cycles(5000);
-    relock_allowed[p] = 0;
+    $display("port %0d: framing pattern back at its place, in frame from cycle %0d", p, cycle);
+    fork
+      core_cycles(5000);
+      check_return_count(p);
+    join
+  endtask
+
+  // PORT_STATUS from the confirming framing pattern on, well before the frame's write-back
+  task automatic check_return_count(int p);
+    logic [1:0] status;
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do read_value(p + 1, PORT_STATUS, status, value);
+    while (!(status == STATUS_OK && value[0]) && cycle < start + 4000);
+    if (!(status == STATUS_OK && value[0])) fail($sformatf("port %0d PORT_STATUS %b %h 4,000 cycles after the confirming framing pattern", p, status, value));
+    else check_restart_count(p, value, "as the port goes in frame after the framing loss");
   endtask
 
   task automatic workload();
@@ -885,6 +1045,7 @@ module mapper_tb;
         framing_loss(STOPPED_PORT);
       end
       check_channels();
+      check_event_frames(frames - 1, STOPPED_PORT);
       // defect counts on the ports that stay in frame: none, path AIS, then LOP
       begin
         int count_frames [3] = '{2, 5, 10};
@@ -1137,6 +1298,7 @@ module mapper_tb;
     for (int hop = 1; hop <= 4; hop++) begin
       read_value(hop, PORT_STATUS, status, value);
       if (status != STATUS_OK || value[0]) fail($sformatf("PORT_STATUS %h status %b of hop %0d after the core reset", value, status, hop));
+      else check_restart_count(hop - 1, value, "after the core reset");
     end
 
     // PSI with the written payload types after the reload
@@ -1145,6 +1307,86 @@ module mapper_tb;
       psi_before = g_port[0].u_check.psi_frames;
       while (g_port[0].u_check.psi_frames < psi_before + 2) core_cycles(1000);
     end
+
+    // Ring resets during the configuration transfer of a write, at the top and then on every port.
+    // Each reset returns every port to the payload type 0x02.
+    for (int p = 0; p < 4; p++) payload_type_other[p] = 8'h02;
+    foreach (TRANSFER_RESET_NS[i]) tick_reset_in_transfer(TRANSFER_RESET_NS[i]);
+    for (int p = 0; p < 4; p++) begin
+      payload_type[p] = 8'h02;
+      payload_type_other[p] = 8'h02;
+    end
+    for (int p = 0; p < 4; p++) psi_reset_in_transfer(p, TRANSFER_RESET_NS[p % 3]);
+  endtask
+
+  // A ring reset during the configuration transfer of a write. The pin falls the given time after
+  // the ring edge at which the target segment samples byte 7, so the segment has committed the
+  // write and the core may already hold it, and rises four ring cycles later. Nothing is written
+  // after it, and the write's answer is lost in the reset.
+  localparam real TRANSFER_RESET_NS [3] = '{6.0, 12.0, 18.0};
+
+  task automatic reset_in_transfer(int hop, logic [15:0] address, logic [31:0] value, real delay_ns);
+    logic [7:0] frame [8];
+    ring_lock();
+    build_frame(hop, WRITE, address, value, NO_ERROR, frame);
+    send_frame(frame);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_sync = 0;
+        ring_in_data = 0;
+      end
+      begin
+        repeat (hop + 1) @(posedge ring_clk);
+        #(delay_ns);
+        ring_rst_n = 0;
+      end
+    join
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (40) @(negedge ring_clk);
+    out_queue.delete();
+    ring_busy = 0;
+  endtask
+
+  // The core must go back to the reset period of a billion cycles, so SECOND_COUNT stops ticking
+  // at the written period of 4,096 once the reload is done.
+  task automatic tick_reset_in_transfer(real delay_ns);
+    logic [1:0] status;
+    logic [31:0] first;
+    logic [31:0] last;
+    reset_in_transfer(0, TICK_PERIOD, 32'd4096, delay_ns);
+    expect_read(0, TICK_PERIOD, STATUS_OK, 32'd1000000000);
+    core_cycles(1000);
+    read_value(0, SECOND_COUNT, status, first);
+    core_cycles(2 * 4096);
+    read_value(0, SECOND_COUNT, status, last);
+    if (status != STATUS_OK || last != first)
+      fail($sformatf("SECOND_COUNT from %0d to %0d in 8,192 cycles after a ring reset %0.1f ns into the transfer of TICK_PERIOD 4,096: the core kept the written period",
+                     first, last, delay_ns));
+  endtask
+
+  function automatic int checker_errors(int p);
+    case (p)
+      0: return g_port[0].u_check.errors;
+      1: return g_port[1].u_check.errors;
+      2: return g_port[2].u_check.errors;
+      default: return g_port[3].u_check.errors;
+    endcase
+  endfunction
+
+  // The core must go back to the reset payload type 0x02 in PSI[0]
+  task automatic psi_reset_in_transfer(int p, real delay_ns);
+    int errors_before;
+    payload_type_other[p] = 8'h60 + 8'(p);
+    reset_in_transfer(p + 1, AMP_CTRL, 32'h60 + p, delay_ns);
+    expect_read(p + 1, AMP_CTRL, STATUS_OK, 32'h02);
+    core_cycles(1000);
+    payload_type_other[p] = 8'h02;
+    errors_before = checker_errors(p);
+    wait_psi(1);
+    if (checker_errors(p) != errors_before)
+      fail($sformatf("port %0d: PSI[0] not back to the reset payload type after a ring reset %0.1f ns into the transfer of AMP_CTRL %h", p, delay_ns, 8'h60 + 8'(p)));
   endtask
 
   // Release the core reset so that the first cycle after it, sampled at the third edge, carries a
@@ -1210,6 +1452,7 @@ module mapper_tb;
         read_value(1, PORT_STATUS, status, value);
         if (status == STATUS_NOT_READY && value != 0) fail("not-ready PORT_STATUS carries data");
         if (status == STATUS_OK && value[0]) fail("PORT_STATUS in frame at the end of a core reset");
+        if (status == STATUS_OK) check_restart_count(0, value, "at the end of a core reset");
         if (status != STATUS_NOT_READY && status != STATUS_OK) fail($sformatf("PORT_STATUS status %b after a core reset", status));
       end
     join
@@ -1320,6 +1563,10 @@ module mapper_tb;
   // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
   // show whether the word buffer keeps the stream whole.
   task automatic jitter_test();
+    // force_au_ais written to port 0 during a ring reset must not stay in the core, or its channels
+    // keep sending AU-AIS after they leave LOP
+    reset_in_transfer(1, GEN_CTRL, 32'h0000_0100, 12.0);
+    expect_read(1, GEN_CTRL, STATUS_OK, 32'h0);
     wait_locked();
     relock_allowed = '{0, 0, 0, 0};
     fork
@@ -1448,6 +1695,7 @@ module mapper_tb;
         return;
       end
       frame[p] = source_frame(p);
+      check_restart_count(p, value, "as the port goes in frame after the core reset");
     end
 
     for (int pass = 0; pass < 2; pass++) begin

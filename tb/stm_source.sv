@@ -9,6 +9,7 @@ module stm_source #(
   input  logic        corrupt_framing,
   input  logic        worst_client,
   input  int          deviation,
+  input  int          worst_period,
   input  int          base_frame,
   input  longint      cycle,
   output logic [63:0] data,
@@ -41,6 +42,21 @@ module stm_source #(
   localparam int INVALID_FIRST = 3;
   localparam int LOP_FRAME = INVALID_FIRST + 7;
 
+  // Channels 128 to 191 of the increment, decrement, opposite and NDF kinds carry events closer
+  // together than three normal frames, which G.707 Annex C takes: an NDF two frames after an
+  // increment, an NDF three frames after a decrement, two NDFs two frames apart, and an increment
+  // just after an offset above 782. Channels 192 to 255 of the increment and decrement kinds take an
+  // NDF to offset 781 or 782 in place of their first adjustment, and adjust four frames later, as
+  // soon as G.707 allows, so that the outgoing adjustment is due exactly one spacing after the
+  // outgoing NDF.
+  localparam int CLOSE_FIRST = 128;
+  localparam int END_FIRST = 192;
+  localparam int CLOSE_NDF_AFTER_INCREMENT = FIRST_EVENT + 2;
+  localparam int CLOSE_NDF_AFTER_DECREMENT = FIRST_EVENT + 3;
+  localparam int CLOSE_SECOND_NDF = FIRST_EVENT + 2;
+  localparam int CLOSE_BAD_OFFSET = SECOND_EVENT - 1;
+  int end_adjust = FIRST_EVENT + 4;
+
   // Action codes of one frame
   localparam int SEND_NORMAL = 0;
   localparam int SEND_INCREMENT = 1;
@@ -50,6 +66,7 @@ module stm_source #(
   localparam int SEND_INVALID = 5;
   localparam int SEND_JUMP = 6;
   localparam int SEND_EARLY = 7;
+  localparam int SEND_BAD_OFFSET = 8;
 
   int frame_number = -1;
   int training_frames = 1;
@@ -112,6 +129,14 @@ module stm_source #(
     return 0;
   endfunction
 
+  function automatic bit close_events(int c);
+    return c >= CLOSE_FIRST && c < END_FIRST;
+  endfunction
+
+  function automatic bit end_offset(int c);
+    return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS);
+  endfunction
+
   // outgoing adjustments expected up to frame f: the generator follows one frame late
   function automatic int expected_out_adjust(int c, int f, bit increment);
     int relative;
@@ -119,12 +144,64 @@ module stm_source #(
     relative = f - base_frame;
     count = 0;
     case (scenario_of(c))
-      INCREMENTS: if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
-      DECREMENTS: if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
-      OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(relative >= SECOND_EVENT + 1);
+      INCREMENTS: begin
+        if (increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+        else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
+      end
+      DECREMENTS: begin
+        if (!increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+        else if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(!close_events(c) && relative >= SECOND_EVENT + 1);
+      end
+      OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(!close_events(c) && relative >= SECOND_EVENT + 1);
       default: ;
     endcase
     return count;
+  endfunction
+
+  // outgoing NDF-enabled pointers expected up to frame f, the one of the restart included
+  function automatic int expected_out_ndf(int c, int f);
+    int relative;
+    int count;
+    relative = f - base_frame;
+    count = int'(relative >= NORM_FRAME);
+    case (scenario_of(c))
+      INCREMENTS: if (end_offset(c)) count += int'(relative >= FIRST_EVENT + 1);
+      DECREMENTS: begin
+        if (end_offset(c)) count += int'(relative >= FIRST_EVENT + 1);
+        else if (close_events(c)) count += int'(relative >= CLOSE_NDF_AFTER_DECREMENT + 1);
+      end
+      NEW_DATA_FLAG: count += int'(relative >= FIRST_EVENT + 1) + int'(close_events(c) && relative >= CLOSE_SECOND_NDF + 1);
+      OPPOSITE: if (close_events(c)) count += int'(relative >= CLOSE_NDF_AFTER_INCREMENT + 1);
+      default: ;
+    endcase
+    return count;
+  endfunction
+
+  // upstream events of a channel, for messages
+  function automatic string event_text(int c);
+    int first;
+    first = base_frame + FIRST_EVENT;
+    case (scenario_of(c))
+      INCREMENTS: begin
+        if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+        if (close_events(c)) return $sformatf("increments in frames %0d and %0d, offset above 782 in frame %0d", first, base_frame + SECOND_EVENT, base_frame + CLOSE_BAD_OFFSET);
+        return $sformatf("increments in frames %0d and %0d", first, base_frame + SECOND_EVENT);
+      end
+      DECREMENTS: begin
+        if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, decrement in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+        if (close_events(c)) return $sformatf("decrement in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_DECREMENT);
+        return $sformatf("decrements in frames %0d and %0d", first, base_frame + SECOND_EVENT);
+      end
+      NEW_DATA_FLAG: begin
+        if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
+        return $sformatf("NDF in frame %0d, early increment in frame %0d", first, base_frame + EARLY_EVENT);
+      end
+      OPPOSITE: begin
+        if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
+        return $sformatf("increment in frame %0d, decrement in frame %0d", first, base_frame + SECOND_EVENT);
+      end
+      default: return "no event";
+    endcase
   endfunction
 
   initial begin
@@ -138,6 +215,10 @@ module stm_source #(
     else if ($test$plusargs("test=resets")) shift = 4;
     void'($value$plusargs("frame_shift=%d", shift));
     lead = (PORT * 3 + shift) % 8 + 1;
+
+    // In the workload and jitter runs the ports' words are a quarter of a word period apart, so
+    // each port meets the framer's requests at another phase.
+    if ($test$plusargs("test=workload") || $test$plusargs("test=jitter")) phase = {1'b0, 32'(PORT) << 30};
     byte_index = FRAME_BYTES - lead;
     column = ROW_BYTES - lead;
     channel = 256 - lead;
@@ -187,6 +268,20 @@ module stm_source #(
     end
   endfunction
 
+  // An offset above 782 that no majority vote reads as an increment or decrement
+  function automatic int bad_offset(int from);
+    logic [9:0] change;
+    int inverted_i;
+    int inverted_d;
+    for (int target = 783; target < 1024; target++) begin
+      change = 10'(from) ^ 10'(target);
+      inverted_i = int'(change[9]) + int'(change[7]) + int'(change[5]) + int'(change[3]) + int'(change[1]);
+      inverted_d = int'(change[8]) + int'(change[6]) + int'(change[4]) + int'(change[2]) + int'(change[0]);
+      if (inverted_i < 3 && inverted_d < 3) return target;
+    end
+    return 1023;
+  endfunction
+
   // pointer action at H1
   function automatic void decide(int c);
     int relative;
@@ -194,10 +289,29 @@ module stm_source #(
     action[c] = SEND_NORMAL;
     if (base_frame >= 0 && relative >= 0) begin
       case (scenario_of(c))
-        INCREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
-        DECREMENTS: if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
+        INCREMENTS: begin
+          if (end_offset(c)) begin
+            if (relative == FIRST_EVENT) action[c] = SEND_NDF;
+            else if (relative == end_adjust) action[c] = SEND_INCREMENT;
+          end else begin
+            if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
+            else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
+          end
+        end
+        DECREMENTS: begin
+          if (end_offset(c)) begin
+            if (relative == FIRST_EVENT) action[c] = SEND_NDF;
+            else if (relative == end_adjust) action[c] = SEND_DECREMENT;
+          end else if (close_events(c)) begin
+            if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
+            else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
+          end else begin
+            if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
+          end
+        end
         NEW_DATA_FLAG: begin
           if (relative == FIRST_EVENT) action[c] = SEND_NDF;
+          else if (close_events(c) && relative == CLOSE_SECOND_NDF) action[c] = SEND_NDF;
           else if (relative == EARLY_EVENT) action[c] = SEND_EARLY;
         end
         PATH_AIS: begin
@@ -207,7 +321,8 @@ module stm_source #(
         LOSS_OF_POINTER: if (relative >= INVALID_FIRST) action[c] = SEND_INVALID;
         OPPOSITE: begin
           if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
-          else if (relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
+          else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;
+          else if (!close_events(c) && relative == SECOND_EVENT) action[c] = SEND_DECREMENT;
         end
         POINTER_JUMP: if (relative == FIRST_EVENT) action[c] = SEND_JUMP;
         default: ;
@@ -225,17 +340,18 @@ module stm_source #(
         pointer[c] = (pointer[c] + 782) % 783;
         expected_decrements[c]++;
       end
-      // The NDF flag is decoded with one bit in error, so the NDF scenario sends 1101.
+      // The NDF flag is decoded with one bit in error, so the NDF scenario sends 1101 first.
       SEND_NDF: begin
-        pointer[c] = (pointer[c] + 391) % 783;
-        pointer_word[c] = {(scenario_of(c) == NEW_DATA_FLAG) ? 4'b1101 : 4'b1001, 2'b10, 10'(pointer[c])};
+        pointer[c] = end_offset(c) ? 781 + (c / 8) % 2 : (pointer[c] + 391) % 783;
+        pointer_word[c] = {(scenario_of(c) == NEW_DATA_FLAG && relative == FIRST_EVENT) ? 4'b1101 : 4'b1001, 2'b10, 10'(pointer[c])};
         expected_ndf[c]++;
       end
-      // An increment two frames after an NDF breaks the three-normal-frame rule. It must be
-      // ignored, so the data is not shifted.
+      // An increment two frames after an NDF comes too soon. It must be ignored, so the data is
+      // not shifted.
       SEND_EARLY: pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c]) ^ 10'h2AA};
       SEND_AIS: pointer_word[c] = 16'hFFFF;
       SEND_INVALID: pointer_word[c] = {4'b0110, 2'b01, 10'(pointer[c])};
+      SEND_BAD_OFFSET: pointer_word[c] = {4'b0110, 2'b10, 10'(bad_offset(pointer[c]))};
       SEND_JUMP: begin
         pointer[c] = jump_target(pointer[c]);
         pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c])};
@@ -252,12 +368,13 @@ module stm_source #(
   function automatic logic [7:0] frame_byte();
     // section overhead
     if (slot < 9 && row != 3) begin
+      // a broken framing pattern has its last 8 A1 and first 8 A2 bytes cleared
       if (row == 0 && column < 768) begin
-        if (corrupt_framing) return 8'h00;
+        if (corrupt_framing && column >= 760) return 8'h00;
         if (frame_number == 1 && column == error_byte) return error_a1;
         return 8'hF6;
       end
-      if (row == 0 && column < 1536) return 8'h28;
+      if (row == 0 && column < 1536) return (corrupt_framing && column < 776) ? 8'h00 : 8'h28;
       if (row == 0 && column == 1536) return 8'h01;
       if (row == 0) return 8'hCC;
       return 8'h00;
@@ -345,7 +462,7 @@ module stm_source #(
       ideal += longint'(next_phase[32]);
       if (worst_client) begin
         timer++;
-        if (timer == 997) begin
+        if (timer >= worst_period) begin
           timer = 0;
           late = !late;
         end
@@ -361,8 +478,9 @@ module stm_source #(
 
   // Word pacing. The frames before the first written one only train the aligner, so they are sent in
   // every cycle to shorten the runs. After it the words follow the phase of the client rate, evenly
-  // spread, or for the worst client on time and deviation - 1 words late in turn, 997 cycles each,
-  // so that the words of any window of n cycles stay within r n - deviation and r n + deviation.
+  // spread, or for the worst client on time and deviation - 1 words late in turn, worst_period
+  // cycles each, so that the words of any window of n cycles stay within r n - deviation and
+  // r n + deviation.
   always @(negedge clk) begin
     logic [32:0] next_phase;
     bit send;
@@ -372,7 +490,7 @@ module stm_source #(
     ideal_words += longint'(next_phase[32]);
     if (worst_client) begin
       worst_timer++;
-      if (worst_timer == 997) begin
+      if (worst_timer >= worst_period) begin
         worst_timer = 0;
         worst_late = !worst_late;
       end

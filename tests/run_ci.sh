@@ -34,8 +34,10 @@ for level in mapper_port mapper_top; do
 done
 
 # Bench runs that sign-off's bench does not make: the word buffer at depth 16 with the widest client
-# that depth tolerates, and the workload run that ends out of frame, after its framing loss
+# that depth tolerates, the framer on a random walk within its one request, and the workload run
+# that ends out of frame, after its framing loss
 step "bench depth 16" bash tests/bench_run.sh depth16 16 +test=jitter +deviation=5
+step "bench framer walk" bash tests/bench_run.sh framer_walk 8 +test=jitter +framer=walk +seed=1
 step "bench workload 7 frames" bash tests/bench_run.sh workload7 8 +test=workload +frames=7
 
 # The partition's timing models keep the constraints' derates: checked on a small block
