@@ -3,7 +3,7 @@ Integration notes
 
 `mapper_top` is a hard block of 782.352 x 488.430 um in ASAP7 that maps four STM-256 client streams into four OPU3 payloads. It holds four copies of the partition `mapper_port` (184.032 x 291.870 um) in one row along its north edge, and below them a strip of 196.560 um with the ODU3 frame timing, the bus stages, the performance counters with their eight 256x64 banks, the register-ring controller and the keep-out. These notes are for the chip team that places `mapper_top`, and for a team that places `mapper_port` on its own. Port behaviour and registers are specified in the interface specification, and sizes and budgets are derived in the plan. Figures name the run in `runs/` that measured them.
 
-The design is not signed off. Both levels are routed without a detailed-route violation (runs route-5 and route-top-5), and the open items are listed at the end.
+The design is not signed off. The README gives its status, the figures of the runs that it names, and the open points, and `signoff/pending` lists every sign-off miss with its figure.
 
 Hand-off views
 --------------
@@ -165,7 +165,7 @@ Every flop is an SDFHx1, whose only output is inverting, so each chain inverts a
      - 607 to 610
      - route-top-5
 
-The specification's limit is 700 flops a chain, and 690 in the partition. A shift through every chain passed on the placed top (run place-top-4) and on the routed databases of signoff-2, and has not run on those of route-5 and route-top-5.
+The specification's limit is 700 flops a chain, and 690 in the partition. A shift through every chain of the partition passed on its routed database of route-7 (`make check-scan`). The top's shift through all its chains passed on the placed top (run place-top-4) and has not run on the routed tops of route-top-8 and route-top-9.
 
 Register ring
 -------------
@@ -224,48 +224,9 @@ Limitations
 * The SRAM macros are the kit's abstract models, with typical timing only and no layout. A chip must replace them with real memories of the same pins and size and repeat timing, IR and DRC.
 * The timing models cover the func mode only. Shift is timed on the netlist with the shift SDC.
 * The word buffer works at depths 8 (the default) and 16 only (see the plan's word buffer section).
-* Neither level has a timing repair after detailed routing.
-* Flat timing read hold inside a partition 4 to 6 ps worse than the partition alone did, and the partition's FF hold margin is 4.3 ps (run route-5).
+* The timing models hold a scan input's setup and hold as scalars taken at an ideal transition at the pin, so a slow edge from a long parent wire into the partition's first cell is not in the parent's own timing. Flat timing of both netlists sees it.
 
 Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - partition registers that synthesis recoded without names (sign-off's rtl check)
-     - 10 of 33,709 registers
-     - signoff-4
-   * - partition inputs without a buffer
-     - 5 ports (`core_rst_n`, `ring_in_data[4]` to `[6]`, `ring_rst_n`); the placement now buffers every input that reaches logic, not yet rebuilt
-     - signoff-4
-   * - partition IR drop against its 0.5% share
-     - VDD 0.819%, VSS 0.860%, at the elastic-store column's west edge; the logic straps now span the rows, not yet rebuilt
-     - signoff-4
-   * - top setup and hold
-     - -132.4 ps at SS, -24.5 ps at FF by sign-off on route-top-2; -5.2 ps at SS, -8.2 ps at FF and -1.0 ps at TT with the hand-off SDC on route-top-5
-     - signoff-3, route-top-5
-   * - top slew
-     - 116 pins over 320 ps by sign-off on route-top-2; 141 pins by the flow on route-top-5
-     - signoff-3, route-top-5
-   * - top clocks
-     - port skew 95.0 ps against 50 ps, clock slew at TT 197.5 ps against 60 ps
-     - signoff-3
-   * - top DRC
-     - 5,172 M6.W.2 and 102 M7.W.3 markers on the grid's via stacks of route-top-2; the stacks have one cut per pad since, not yet judged
-     - signoff-3
-   * - flat timing across both levels
-     - setup -132.4 ps and hold -32.1 ps
-     - route-4 with route-top-2
-   * - partition models in the top
-     - The top is built and timed with its own copy of the partition's models (flow/top_views.tcl), which reads the SPEF only before the SDC. Its output arcs at SS are 25 to 57 ps later than those of the hand-off models. Direct timing of the partition at 0.72 fF and without derates gives `line_data[0]` 439.2 ps against 434.6 ps in the hand-off model and 468.7 ps in the top's copy, and `event_valid` 530.7 ps against 507.3 and 564.6 ps, so the top's hold on partition outputs reads up to about 30 ps optimistic
-     - route-5, route-top-5
-   * - the top's whole sign-off on route-top-5
-     - not run
-     -
-   * - ECO revision (layout script, sign-off configuration, equivalence proof)
-     - not built, so there are no `-eco` views
-     - eco-count-1
+The open items and their figures are the README's open points and the rows of `signoff/pending`.

@@ -199,7 +199,7 @@ The top gives every `client<p>_*` path the same number of flop stages and every 
 Client side
 -----------
 
-The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. The number of valid words received up to any cycle `t` stays within a band of `b` words below an even schedule `r t + c`, where `r` is the long-term rate, at most 0.65, and `c` is a fixed phase. The tolerated band depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 4 words at depth 16. It must hold at every phase of the client, also when the read side locks to the written stream, because the client can then cross its whole band before the JC decisions have moved the fill. For example, a client that alternates every thousand cycles between an even schedule and one word behind it keeps within `b = 1`. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
+The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. The number of valid words received up to any cycle `t` stays within a band of `b` words below an even schedule `r t + c`, where `r` is the long-term rate, at most 0.65, and `c` is a fixed phase. The tolerated band depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 4 words at depth 16. It must hold at every phase of the client and while `line_req` keeps within its own bound (see Line side), also when the read side locks to the written stream, because the client can then cross its whole band before the JC decisions have moved the fill. For example, a client that alternates every thousand cycles between an even schedule and one word behind it keeps within `b = 1`. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
 
 The aligner searches for the 768 A1 (0xF6) and 768 A2 (0x28) bytes at all eight byte offsets of the word. It declares in-frame after two consecutive frames with the framing pattern at the expected place, and out-of-frame after four consecutive frames without it. The framing pattern checked is the last 8 A1 bytes followed by the first 8 A2 bytes. Out-of-frame is also declared when `client_valid` stays low for 64 consecutive cycles, which is far beyond the spread bound above, because otherwise a client that stops would freeze the read side (see Loss of frame).
 
@@ -225,16 +225,16 @@ Each AU-4 pointer is interpreted per G.707 Annex C with the states NORM, AIS and
      - decrement: the three H3 bytes carry data in this frame
    * - H1 and H2 all ones
      - counted toward AIS: three consecutive give the AIS state
-   * - anything else (invalid offset, invalid NDF, SS bits not 10)
+   * - anything else (invalid offset, invalid NDF), and any pointer whose SS bits are not 10
      - counted toward LOP: eight consecutive give the LOP state
 
-An increment, decrement or NDF is accepted only when the three previous frames of that channel carried a normal pointer, which is a pointer of the first row of the table (NDF normal and the offset equal to the current pointer). An increment or decrement inverts the offset bits in the frame that carries it. In NORM, eight consecutive NDF-enabled pointers also give LOP. AIS and LOP leave to NORM on three consecutive equal normal pointers. In AIS, a valid NDF-enabled pointer also leaves AIS at once. Channels in AIS or LOP carry AU-AIS out.
+An NDF-enabled pointer is taken in any frame in NORM or AIS. An increment or decrement is taken only when the last NDF, increment or decrement that the channel took is more than three frames back, whatever the frames between carried. For example, after an NDF in frame `n` an increment in frame `n + 3` is refused and one in frame `n + 4` is taken. An increment or decrement inverts the offset bits in the frame that carries it. In NORM, eight consecutive NDF-enabled pointers also give LOP, and the eighth still moves the pointer and counts as an NDF event. AIS and LOP leave to NORM on three consecutive equal normal pointers. In AIS, a valid NDF-enabled pointer also leaves AIS at once. Channels in AIS or LOP carry AU-AIS out.
 
 The counters interact as follows, where G.707 leaves the choice open:
 
 * A new pointer candidate does not count toward LOP, and it clears the count of invalid pointers.
-* An NDF that is refused in NORM, because the three previous frames did not all carry a normal pointer, counts as an invalid pointer.
-* The frame in which a candidate is accepted counts as the first of the three normal frames.
+* An increment or decrement that is refused counts as an invalid pointer.
+* In LOP an NDF-enabled pointer counts toward nothing and breaks a run of equal pointers.
 * An NDF that is taken in AIS counts toward the eight NDF-enabled pointers that give LOP.
 
 The VC-4 bytes of a channel are those of the 261 payload columns, in order, with the H3 bytes added in a decrement frame and the three bytes after H3 removed in an increment frame. The J1 byte is the payload byte at offset `3 p` after the last H3, where `p` is the current pointer.
@@ -264,9 +264,9 @@ The outgoing STM-256 frame is the incoming frame delayed by a fixed number of va
    * - every other section overhead byte
      - 0x00
 
-The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the next frame carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
+The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the channel's next outgoing pointer carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
 
-A channel in AIS or LOP, or every channel while `force_au_ais` is set or the port is out of frame, sends AU-AIS: every byte of the channel's AU-4 is all ones, the whole AU-4 pointer (H1, the two Y bytes, H2, the two fixed all-ones bytes and the three H3 bytes) included. The section overhead stays valid. Every byte after the first row of section overhead is scrambled as on the input.
+A channel in AIS or LOP, or every channel while `force_au_ais` is set or the port is out of frame, sends AU-AIS: every byte of the channel's AU-4 is all ones, the whole AU-4 pointer (H1, the two Y bytes, H2, the two fixed all-ones bytes and the three H3 bytes) included. The section overhead stays valid. When `force_au_ais` is cleared, each channel goes on with NDF 0110 at its offset. Every byte after the first row of section overhead is scrambled as on the input.
 
 Line side
 ---------
@@ -295,12 +295,12 @@ An OPU3 frame is sent as 4 rows of 3,810 bytes (columns 15 to 3824), row after r
    * - every other column 17 to 3824
      - STM-256 data in order
 
-JC 00 carries 15,104 client bytes in the frame (1,888 words), JC 01 one more and JC 11 one less. JC 10 is never sent. The JC decision is taken from the mean fill of the port's word buffer over the previous OPU3 frame and keeps the fill centred. JC is 00 while the port is out of frame. The STM-256 byte stream is continuous across frames, with no byte lost or repeated while the port is in frame and `client_valid` keeps within its bound.
+JC 00 carries 15,104 client bytes in the frame (1,888 words), JC 01 one more and JC 11 one less. JC 10 is never sent. The JC decision is taken from the mean fill of the port's word buffer over the previous OPU3 frame and keeps the fill centred. JC is 00 while the port is out of frame. The STM-256 byte stream is continuous across frames, with no byte lost or repeated while the port is in frame and `client_valid` and `line_req` keep within their bounds.
 
 Loss of frame
 -------------
 
-While the aligner is out of frame the read side free-runs at 1,888 words per OPU3 frame on average, driven by the AMP's demand, and sends a valid outgoing frame in which every channel carries AU-AIS. The AMP holds its word buffer's fill at the JC target meanwhile by moving the requests that make no word, by one word per frame at most. When the aligner goes in frame again, the read side locks again to the incoming frame, and every channel restarts with an NDF-enabled pointer. The interpreter starts every channel in LOP after a core reset and again at each return to frame, so a channel carries AU-AIS until its third equal normal pointer, in the second frame after the confirming framing pattern, and that frame carries its NDF-enabled pointer. A run that ends earlier sees AU-AIS on every channel of the port. A lock that lands on the free-running frame's own position keeps the outgoing frame, with B1 and B2 valid. A loss of frame is reported as a defect on every channel (see Events).
+While the aligner is out of frame the read side free-runs at 1,888 words per OPU3 frame on average, driven by the AMP's demand, and sends a valid outgoing frame in which every channel carries AU-AIS. The words of the incoming frame that are on their way when the frame is lost are sent first, and the free-running words follow them with no word added or left out, so the word buffer's fill stays where JC held it. The AMP holds the fill at the JC target meanwhile by moving the requests that make no word, by one word per frame at most. When the aligner goes in frame again, the read side locks again to the incoming frame, and every channel restarts with an NDF-enabled pointer. The read side locks at the first written word that falls on the free-running frame's next position, so the outgoing frame is kept, with B1 and B2 valid, whenever the incoming frame comes back where the free-running frame stands. If none of the first 32 written words falls there, it locks at the 32nd and the outgoing frame moves. The interpreter starts every channel in LOP after a core reset and again at each return to frame, so a channel carries AU-AIS until its third equal normal pointer, in the second frame after the confirming framing pattern, and that frame carries its NDF-enabled pointer. A run that ends earlier sees AU-AIS on every channel of the port. A loss of frame is reported as a defect on every channel (see Events).
 
 Register ring
 -------------
@@ -348,7 +348,7 @@ Every segment forwards a frame with the hop count decremented by one, modulo 16,
    * - check bad
      - error
      - nothing written
-   * - operation reserved, address not mapped, or write to a read-only register
+   * - operation reserved, address not mapped, write to a read-only register, or read of a write-only register
      - error
      - nothing written
    * - read of a core-domain register while the core is in reset or reloading, or a two-step read whose result is not ready
@@ -366,7 +366,7 @@ A write is committed only after byte 7 has arrived, so a bad check never changes
 Port registers (hops 1 to 4)
 ----------------------------
 
-Configuration registers live in the ring domain and reach the core domain through the configuration crossing. Status registers marked core are copied from the core domain.
+Configuration registers live in the ring domain and reach the core domain through the configuration crossing. Status registers marked core are copied from the core domain. Bits that the table does not name read as 0 and are ignored on write.
 
 .. list-table:: `mapper_port` registers
    :header-rows: 1
@@ -395,7 +395,7 @@ Configuration registers live in the ring domain and reach the core domain throug
      - `PORT_STATUS`
      - RO, core
      - 
-     - bit 0 in frame, bit 1 client timeout, bits 15:8 JC of the last OPU3 frame (bits 9:8), bits 31:16 number of channels in AIS or LOP
+     - bit 0 in frame, bit 1 client timeout, bits 15:8 JC of the last OPU3 frame (bits 9:8), bits 31:16 number of channels in AIS or LOP after the last frame's write-back, and 256 while the port is out of frame
    * - 0x0020
      - `CHANNEL_SELECT`
      - WO
@@ -405,10 +405,12 @@ Configuration registers live in the ring domain and reach the core domain throug
      - `CHANNEL_STATUS`
      - RO, core, two-step
      - 
-     - bits 9:0 received pointer, bits 11:10 state (0 NORM, 1 AIS, 2 LOP), bits 25:16 generated pointer, bits 31:28 store fill in bytes at the last write-back
+     - bits 9:0 received pointer and bits 11:10 state (0 NORM, 1 AIS, 2 LOP), both from the channel's last H2; bits 25:16 generated pointer, set at the write-back and when the channel's J1 leaves the store at another offset, so it can lead the pointer sent by a frame, and free before the channel's first write-back, while it sends AU-AIS and while its store is recentred; bits 31:28 store fill in bytes at the last write-back
 
 Top registers (hop 0)
 ---------------------
+
+Bits that the table does not name read as 0 and are ignored on write.
 
 .. list-table:: `mapper_top` registers
    :header-rows: 1
@@ -427,7 +429,7 @@ Top registers (hop 0)
      - `TICK_PERIOD`
      - RW
      - 1,000,000,000
-     - core cycles per counter second (at least 4,096)
+     - core cycles per counter second (at least 4,096). A write applies to the running second, which ends once it has lasted the new period, or as soon as the value reaches the core if it is already longer
    * - 0x0010
      - `SECOND_COUNT`
      - RO, core
@@ -452,7 +454,7 @@ Top registers (hop 0)
 Two-step reads
 --------------
 
-A write to a select register (`CHANNEL_SELECT`, `COUNTER_SELECT`) requests the value from the core domain and clears the result. A read of the result register returns not ready until the value has arrived, then ok with the value, and keeps returning it until the next select write. A select write while a request is pending replaces it, and only the last request's value is returned. A reset of either domain drops a pending request, and the result reads not ready until the next select write completes. A result arrives within 64 core cycles and 8 ring cycles of the select write's commit.
+A write to a select register (`CHANNEL_SELECT`, `COUNTER_SELECT`) requests the value from the core domain and clears the result. A read of the result register returns not ready until the value has arrived, then ok with the value, and keeps returning it until the next select write. A select write while a request is pending replaces it, and only the last request's value is returned. A reset of either domain drops a pending request, and the result reads not ready until the next select write completes. A result arrives within 64 core cycles and 8 ring cycles of the select write's commit. A select written while the core is in reset or reloading is dropped.
 
 Configuration crossing and resets
 ---------------------------------
@@ -467,16 +469,16 @@ A reset of one domain resets only that domain. Both reset pins are asynchronous 
    * - Domain in reset
      - Behaviour
    * - core (`core_rst_n` low)
-     - client input is ignored, `line<p>_valid` stays low, no event record is sent, counters do not change, and a ring read of a core-domain register answers not ready. After the reset ends the core requests a full reload of the configuration and keeps the port idle (client words ignored, no line words) until the reload is done, within 32 ring cycles
+     - client input is ignored, `line<p>_valid` stays low, no event record is sent, counters do not change and after it both banks read zero until new records arrive, and a ring read of a core-domain register answers not ready. After the reset ends the core requests a full reload of the configuration and keeps the port idle (client words ignored, no line words) until the reload is done, within 32 ring cycles
    * - ring (`ring_rst_n` low)
      - ring bytes are not forwarded, `ring_out_sync` and `ring_out_data` stay low, and the core keeps running on the configuration it last received. After the reset ends the ring registers hold their reset values, and the core takes them at the next transfer, so a reset of the ring domain returns the configuration to its reset values
 
-The core ignores the crossing while a synchronized copy of the ring reset, stretched past the ring's synchronizer delay, is asserted, and requests a reload when it ends. In the first cycle after a reset ends, every port of that domain behaves as stated above: a ring frame whose byte 0 arrives then is handled normally, and a client word that arrives then is ignored until the reload is done. A ring frame whose byte 0 arrives while the ring domain is still in reset is lost, with no answer.
+The core ignores the crossing while a synchronized copy of the ring reset, stretched past the ring's synchronizer delay, is asserted, and takes the ring's reload after it ends. In the first cycle after a reset ends, every port of that domain behaves as stated above: a ring frame whose byte 0 arrives then is handled normally, and a client word that arrives then is ignored until the reload is done. A ring frame whose byte 0 arrives while the ring domain is still in reset is lost, with no answer.
 
 Events and performance counters
 -------------------------------
 
-Each port sends at most one event record per channel per frame, after the channel's write-back, and at most one record every two cycles. `event_code` bits are: bit 0 increment, bit 1 decrement, bit 2 NDF (received), bit 3 defect. A record is sent when any bit is set, and a channel in AIS or LOP, or any channel while the port is out of frame, sends a record with the defect bit in every frame.
+Each port sends at most one event record per channel per frame, after the channel's write-back, and at most one record every two cycles. `event_code` bits are: bit 0 increment and bit 1 decrement (received), bit 2 NDF (received, or the recentring of the channel's store), bit 3 defect. A record is sent when any bit is set, and a channel in AIS or LOP, or any channel while the port is out of frame, sends a record with the defect bit in every frame.
 
 The top keeps, for each port and channel, two counter words of 64 bits in two banks that alternate each second on a tick of `TICK_PERIOD` core cycles. Fields are counts within one second:
 

@@ -250,14 +250,14 @@ The generator samples the fill at the channel's write-back (row 4, slot 6), befo
    * - 8 or 9
      - decrement (the outgoing frame reads 3 bytes more)
 
-The outgoing H1 to H3 of a channel pass the read side 6 slots after the write-back, so a decision goes out in the same outgoing frame, and its 3-byte step is complete before the next write-back. An upstream adjustment in frame `n` is seen at the write-back of frame `n + 1` and followed there. G.707 allows an upstream adjustment only after three normal frames, and the generator keeps four frames between its own, so at the base spacing the generator can follow every upstream adjustment one frame late. At a spacing of `s` frames it follows an upstream adjustment in each direction only if upstream adjustments of one sign come at least `s` frames apart. At spacings of 6, 8 and 16 frames the tolerated upstream rate is one adjustment in 6, 8 and 16 frames, and faster sequences end in the recentring that the interface specification defines.
+The outgoing H1 to H3 of a channel pass the read side 6 slots after the write-back, so a decision goes out in the same outgoing frame, and its 3-byte step is complete before the next write-back. An upstream adjustment in frame `n` is seen at the write-back of frame `n + 1` and followed there. G.707 takes an upstream adjustment only when the last adjustment or NDF is more than three frames back, and the generator keeps four frames between its own adjustments and NDFs, so at the base spacing the generator can follow every upstream adjustment one frame late. At a spacing of `s` frames it follows an upstream adjustment in each direction only if upstream adjustments of one sign come at least `s` frames apart. At spacings of 6, 8 and 16 frames the tolerated upstream rate is one adjustment in 6, 8 and 16 frames, and faster sequences end in the recentring that the interface specification defines.
 
 Out of frame, the read side free-runs and writes stop, so the store contents are not used (every channel carries AU-AIS). At the return to frame every channel's store restarts at a fill of 12 bytes behind the first written byte, which sets the NDF pointer.
 
 Word buffer
 -----------
 
-The generator writes one outgoing STM-256 word into the word buffer for every incoming valid word, and the AMP mapper reads data words for the line requests. In an OPU3 row of 3,810 bytes, 136 bytes of a frame carry no client data: 2 fixed stuff blocks of 16 bytes per row and the overhead bytes of columns 15 to 17. The fill swing inside a frame is the sum of these terms:
+The generator writes one outgoing STM-256 word into the word buffer for every incoming valid word, and the AMP mapper reads data words for the line requests. In an OPU3 row of 3,810 bytes, 136 bytes of a frame carry no client data: 2 fixed stuff blocks of 16 bytes per row and the overhead bytes of columns 15 to 17. JC holds the fill's mean over a frame at a target, and the fill strays from that mean by the sum of these terms:
 
 .. list-table:: Word buffer fill budget
    :header-rows: 1
@@ -274,37 +274,70 @@ The generator writes one outgoing STM-256 word into the word buffer for every in
    * - Output rotator
      - 1
      - The data is not word aligned on the line, so a partial word is held
+   * - Whole-word writes
+     - 1
+     - A word is written at once, so the fill moves in steps of 8 bytes even with an exactly even client
    * - `client_valid` band
      - 2 `b`
-     - A band of `b` words, counted twice because the client can cross it before the JC decisions move the fill, which is the case when the read side locks
+     - A band of `b` words, counted twice because JC may have centred the fill with the client at either edge of it, and JC moves the fill by one byte per frame at most
+   * - `line_req` band
+     - 2
+     - The framer keeps within one request of its even schedule, which moves the fill by a word either way in the same manner
+   * - Lock
+     - 2
+     - At the lock the read side's words change from the AMP's request timing to the client's. The two have the same rate but unrelated phases, so the mean fill moves by up to a word either way before JC can act
 
-The plan first counted a fixed part of 4 words and so a tolerated deviation of `floor((BUFFER_DEPTH - 4) / 2)` words. That left out the granularity of the buffer: a whole word is written and a whole word is read, and a stuff block of 16 bytes lands on top of both, so even with an exactly even client the fill swings between 36 and 40 bytes. Four words hold only 32, and a fill model of the buffer finds no JC target that fits depth 4 under offsets of 20 ppm. The measured limits come from the bench's jitter run on the final RTL of this revision, in which all four ports take a client that alternates every 997 cycles between two schedules a whole number of words apart (the band below), and from a fill model of the buffer for depth 4:
+With an even client and an even framer the first four rows give a swing of 38 bytes. The buffer therefore needs `9 + 2 b` words, 11 for the band of 1 word at depth 8 and 17 for the band of 4 words at depth 16. `BUFFER_DEPTH` stays the depth that the interface specification states the band against, and the buffer has `BUFFER_DEPTH + 4` words: 12 at depth 8 (768 flops) and 20 at depth 16. The fill target is 2 bytes below the middle of the buffer (46 bytes at depth 8), which centres the swing of an even client.
 
-.. list-table:: Tolerated `client_valid` band, measured
+We checked the budget in a simulation of `amp_mapper` alone with a behavioural read side. The client sat at either edge of its band at the lock and moved to the other edge after it, the framer wandered within its one request or crossed it once after the lock, and the lock fell at 20 instants across an OPU3 frame, with the framer 0 and 40 ppm faster and slower than the client. The margins below are the worst found, as room in bytes above the fill at any write and below the fill that a request needs:
+
+.. list-table:: Word buffer margins, worst case found
    :header-rows: 1
 
    * - `BUFFER_DEPTH`
-     - Band of the client (words)
-     - Result
-   * - 4
-     - 0 (even)
-     - one overflow and one underflow per frame (earlier RTL, port 0)
+     - Words
+     - Client band (words)
+     - Framer band (requests)
+     - Above (bytes)
+     - Below (bytes)
    * - 8
+     - 8 (`BUFFER_DEPTH` alone)
      - 1
-     - pass (`+test=jitter +deviation=2` at every frame offset, `+frame_shift=0` to `7`, and the workload run)
+     - 0
+     - -7
+     - -6
    * - 8
+     - 10
+     - 1
+     - 1
+     - -4
      - 2
-     - overflow at the return to frame (`+test=workload +deviation=3`, port 1, cycle 402,840)
-   * - 16
-     - 4
-     - pass (`+test=jitter +deviation=5`)
-   * - 16
+   * - 8
+     - 11
+     - 1
+     - 1
+     - 0
      - 6
-     - overflow (`+deviation=7`)
+   * - 8
+     - 12
+     - 1
+     - 1
+     - 4
+     - 10
+   * - 16
+     - 20
+     - 4
+     - 1
+     - 12
+     - 18
 
-So depth 8 tolerates a band of 1 word and depth 16 a band of 4. A band of 2 at depth 8 passes the jitter run but overflows in the workload run, where port 1 returns to frame with its client at one edge of the band. The lock is the tight case: in steady state the JC decisions keep the fill centred and the band needs `b` words, but from the lock the client can cross its whole band in one direction before the first decision. Depth 8 is the smallest that works, and it comes nearest the size estimate, so it is the default. The requirements accept depths from 4 to 16, and depths 4 and 6 do not work with this buffer. That miss is listed in the README and in the design review table (R7). A buffer that writes and reads bytes rather than words would narrow the swing, and is not built.
+A negative margin is a refused write or a request without its data. `BUFFER_DEPTH` words alone fail at the lock even with an even framer, and 2 more words for the framer still overflow. 11 words, the budget's figure, leave nothing above the fill in one case, so the buffer has 12. Depth 16 gets the same 4 words, 3 more than its band needs. The bench's jitter runs cover the client band with an even framer (`+test=jitter` at depth 8, `+test=jitter +deviation=5` at depth 16). Depths below 8 are not supported, because by the budget depth 6 leaves no room for a client band and depth 4 does not hold an even client. That miss is listed in the README and in the design review table (R7).
 
-The JC decision compares the mean fill over the previous OPU3 frame with the centre, `BUFFER_DEPTH / 2` words. A mean more than half a byte above it gives JC 01 (NJO carries data), more than half a byte below it JC 11 (PJO carries no data), and otherwise JC 00. The mean is used because the fill at a single word jumps by 8 bytes, which made a decision from one sample swing back and forth. Each frame moves the mean by one byte at most, and 20 ppm on each side gives about 0.3 bytes per frame of drift. While the read side free-runs, JC stays 00, and the AMP steers the fill's frame mean to the same target by moving the phase of the 17 requests in each frame that make no word: a step of 238 requests moves the mean by one byte. At the return to frame the fill is then where JC holds it, and the read side locks at the first written word, so no word is lost or repeated.
+A request takes its bytes from the word at the read slot and from the next one, and the buffer is read in the following cycle. The request may count a word that is written only in that cycle, and the read then takes it from the write port. Whether it does is decided from the word count in the request cycle, not from the slots at the read. A full buffer writes the slot being read in that same cycle, and the read must then give the slot's old word, which it does because the write lands only at the end of the cycle.
+
+The JC decision compares the mean fill over the previous OPU3 frame with the target. A mean more than half a byte above it gives JC 01 (NJO carries data), more than half a byte below it JC 11 (PJO carries no data), and otherwise JC 00. The mean is used because the fill at a single word jumps by 8 bytes, which made a decision from one sample swing back and forth. Each frame moves the mean by one byte at most, and 20 ppm on each side gives about 0.3 bytes per frame of drift. While the read side free-runs, JC stays 00, and the AMP steers the fill's frame mean to the same target by moving the phase of the 17 requests in each frame that make no word: a step of 238 requests moves the mean by one byte.
+
+The write stream trails the aligner's in-frame state by the interpreter's four stages. At the loss of frame the read side stays locked until the words already on their way have been made, and takes the AMP's demand from the next cycle, so the fill stays where JC held it. At the return to frame the read side waits for a written word that lands where its free-running counter goes next, and locks there. The two counters make their words at different times, so even a frame that comes back at its old place can stand a word off for a few cycles, and a lock at the first written word would move the outgoing frame by 8 bytes. After 32 written words without such a word the read side locks anyway, and the outgoing frame moves. The wait can leave one byte more in some channels' stores, and the first write-back after the return to frame recentres every channel's store anyway.
 
 B2 accumulators and hold register
 ---------------------------------
@@ -334,7 +367,7 @@ The state word has 46 bits in the bank, of which 26 are carried through the hold
    * - 19:18
      - consecutive all-ones pointers (toward AIS)
    * - 21:20
-     - consecutive normal frames
+     - frames still to wait before an increment or decrement is taken (3 after each NDF, increment or decrement taken)
    * - 41:22
      - unused, written as 0
    * - 45:42
@@ -446,3 +479,15 @@ Changes to rtl/ after freeze:
      - At the top's global route (on route-4's partition views) the worst setup paths ran from the request registers into `u_port0` over 708 um: Yosys had merged the four copies into one register that drove all four partitions from the east edge (10 flops in the netlist for 40 in the RTL).
    * - The ODU3 timing unit's pin registers (`request`, `request_sof`, `request_mfas`) are one set per partition, so that each set can stand on its own partition's path from the request pins (the top's placement puts it a quarter of the way from the pins). The request still takes two top cycles to the partition and the line answer latency stays at 8 cycles.
      - At the top's global route on route-6's partition views (run route-top-6), port 0's request copies missed setup by 64.6 ps: one pin register at the east edge drove all four copies, and port 0's path took 976 ps over about 600 um in one cycle, with a hold buffer at its start for port 3's short branch.
+   * - The word buffer has `BUFFER_DEPTH` + 4 words, and its read takes a word from the write port only when the word count of the request cycle shows that word not yet written (see Word buffer).
+     - Bench runs with the framer one request behind its even schedule (`+framer=stuff` and `+framer=walk`): a full buffer wrote the slot that was being read, the read took the word eight words later, and at depth 8 the buffer overflowed at a fixed stuff block after the lock with a client at the edge of its band.
+   * - At a loss of frame the read side stays locked until the words in flight are made and then follows the AMP's demand, which is always sent. At the return to frame it locks at the first of 32 written words that lands on its free-running place.
+     - The workload run with the framing pattern broken in four frames: the read side made words beside the demand, the word buffer overflowed about 150 requests later, and the relock at the unchanged position moved the outgoing frame by 8 bytes.
+   * - The ring side of each configuration crossing resets its copy of the core's acknowledge to 1, so that after a ring reset it starts the reload only once the core has dropped an acknowledge left from before.
+     - The ring run with a ring reset 6 to 18 ns after byte 7 of a write to `TICK_PERIOD` or `AMP_CTRL`: the ring took the stale acknowledge for the reload's, and the core kept the written value for good.
+   * - `PORT_STATUS` counts all 256 channels in AIS or LOP while the port is out of frame, after a core reset included.
+     - The ring, resets and workload runs read 0, or the count from before a loss of frame, while every channel was in LOP.
+   * - The pointer interpreter takes an NDF-enabled pointer in any frame in NORM or AIS, and an increment or decrement once the last NDF, increment or decrement taken is more than three frames back (G.707 Annex C). State bits 21:20 hold the frames still to wait.
+     - The workload run's channels 128 to 191, with an NDF one to three frames after an adjustment, two NDFs two frames apart, and an increment after an invalid pointer: each was refused.
+   * - After a J1 move to offset 781 or 782 the spacing count is loaded one step on when the NDF's frame has already gone out.
+     - The workload run's channels 192 to 255: after an outgoing NDF to 781 or 782 the next adjustment went out one frame late.

@@ -6,10 +6,10 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
     * - every other section overhead byte
       - 0x00
  
--The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the next frame carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
-+The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least as many outgoing frames apart as `adjustment_spacing` in `GEN_CTRL` selects (4, 6, 8 or 16 frames, and 4 after a reset), counted from the channel's last adjustment or NDF. An adjustment that falls due inside that spacing waits for the first frame after it, where the fill at the write-back decides again. A new setting applies to each channel from its next adjustment or NDF on. At a spacing of `s` frames the generator follows at most one upstream adjustment of one sign in `s` frames, so a faster upstream sequence makes the store overflow or underflow, and the channel is recentred as described below. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the next frame carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
+-The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the channel's next outgoing pointer carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
++The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least as many outgoing frames apart as `adjustment_spacing` in `GEN_CTRL` selects (4, 6, 8 or 16 frames, and 4 after a reset), counted from the channel's last adjustment or NDF. An adjustment that falls due inside that spacing waits for the first frame after it, where the fill at the write-back decides again. A new setting applies to each channel from its next adjustment or NDF on. At a spacing of `s` frames the generator follows at most one upstream adjustment of one sign in `s` frames, so a faster upstream sequence makes the store overflow or underflow, and the channel is recentred as described below. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the channel's next outgoing pointer carries the new offset with NDF enabled. When a channel's store overflows or underflows, the read pointer is moved by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
  
- A channel in AIS or LOP, or every channel while `force_au_ais` is set or the port is out of frame, sends AU-AIS: every byte of the channel's AU-4 is all ones, the whole AU-4 pointer (H1, the two Y bytes, H2, the two fixed all-ones bytes and the three H3 bytes) included. The section overhead stays valid. Every byte after the first row of section overhead is scrambled as on the input.
+ A channel in AIS or LOP, or every channel while `force_au_ais` is set or the port is out of frame, sends AU-AIS: every byte of the channel's AU-4 is all ones, the whole AU-4 pointer (H1, the two Y bytes, H2, the two fixed all-ones bytes and the three H3 bytes) included. The section overhead stays valid. When `force_au_ais` is cleared, each channel goes on with NDF 0110 at its offset. Every byte after the first row of section overhead is scrambled as on the input.
  
 @@ -385,7 +385,7 @@
       - `GEN_CTRL`
@@ -51,7 +51,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
    input  logic        free_run_demand,
  
    input  logic        write_valid,
-@@ -349,10 +350,18 @@
+@@ -369,10 +370,18 @@
      query_lane <= query_select[2:0];
    end
  
@@ -74,7 +74,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
    logic [7:0] lane_byte [8];
 --- a/rtl/ring_segment.sv
 +++ b/rtl/ring_segment.sv
-@@ -131,6 +131,7 @@
+@@ -133,6 +133,7 @@
  
    // Registers
    logic        ring_force_au_ais;
@@ -82,7 +82,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
    logic [7:0]  ring_payload_type;
    logic [31:0] status_copy;
    logic [7:0]  select_index;
-@@ -163,7 +164,7 @@
+@@ -165,7 +166,7 @@
    always_comb begin
      case (address)
        ADDRESS_PORT_ID:        read_value = PORT_ID;
@@ -91,7 +91,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
        ADDRESS_AMP_CTRL:       read_value = {24'd0, ring_payload_type};
        ADDRESS_PORT_STATUS:    read_value = status_copy;
        ADDRESS_CHANNEL_STATUS: read_value = result_data;
-@@ -301,18 +302,24 @@
+@@ -303,18 +304,24 @@
      end
    end
  
@@ -121,7 +121,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
    assign config_start = !config_request & !config_ack_ring & (config_dirty | !core_ready_ring);
  
    always_ff @(posedge ring_clk) begin
-@@ -341,7 +348,7 @@
+@@ -343,7 +350,7 @@
      .clk      (ring_clk),
      .rst_n    (ring_rst_n),
      .load     (config_start),

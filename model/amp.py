@@ -16,6 +16,14 @@ NJO_BYTE = 3 * OPU_ROW_BYTES + 1
 PJO_BYTE = 3 * OPU_ROW_BYTES + 2
 JC_BYTES = (1, OPU_ROW_BYTES + 1, 2 * OPU_ROW_BYTES + 1)
 
+# Word buffer slots beyond BUFFER_DEPTH: a word either side of the centre for the framer's deviation
+# of one request, and another for the change of the read side's timing at the lock
+EXTRA_SLOTS = 4
+
+
+def buffer_slots(buffer_depth):
+    return buffer_depth + EXTRA_SLOTS
+
 
 def jc_from_fill(fill_words, centre_words):
     if fill_words >= centre_words + 1:
@@ -77,7 +85,7 @@ def map_frames(stream, write_cycles, request_cycles, request_sof, request_mfas, 
     to that cycle less the bytes already mapped. A frame that the stream cannot fill is not made.
     Returns a list of (request index, mfas, jc, fill in words, frame bytes).
     """
-    centre = buffer_depth // 2
+    centre = buffer_slots(buffer_depth) // 2
     frames = []
     taken = 0
     starts = np.flatnonzero(request_sof)

@@ -29,6 +29,15 @@ def sequences():
                         11: settle(50) + [AIS_WORD] * 3 + [pointer_word(60, True)] + settle(60, 2)},
         "pointer_lop": {12: settle(50) + [0x0000] * 8 + settle(70, 4),
                         13: settle(50) + [pointer_word(60, True)] * 9 + settle(60, 4)},
+        "pointer_ndf_after_adjustment": {
+            14: settle(100) + [adjusted_word(100, 1), pointer_word(101), pointer_word(500, True)] + settle(500, 4),
+            15: settle(100) + [adjusted_word(100, -1)] + settle(99, 2) + [pointer_word(600, True)] + settle(600, 4),
+            16: settle(100) + [pointer_word(200, True), pointer_word(200), pointer_word(700, True)] + settle(700, 4)},
+        "pointer_adjustment_after_ndf": {
+            17: settle(100) + [pointer_word(200, True)] + settle(200, 2)
+                + [adjusted_word(200, 1), adjusted_word(200, 1)] + settle(201, 4)},
+        # 868 has the offset bits of 100 with bits 9 and 8 set, which reads as neither adjustment
+        "pointer_increment_after_invalid": {18: settle(100) + [pointer_word(868), adjusted_word(100, 1)] + settle(101, 4)},
     }
 
 

@@ -294,6 +294,7 @@ class PortGenerator:
                 if place % 3 or offset != self.pointer[channel]:
                     self.pointer[channel] = offset
                     self.ndf[channel] = True
+                    self.decision[channel] = 0
                     self.last_adjust[channel] = number + (row >= POINTER_ROW)
 
     def run(self, frames, write_end):

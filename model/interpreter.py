@@ -33,7 +33,8 @@ class ChannelState:
     invalid_count: int = 0
     ndf_count: int = 0
     ais_count: int = 0
-    normal_run: int = 0
+    # frames still to wait before an increment or decrement is taken
+    adjustment_wait: int = 0
 
 
 def classify(word, channel):
@@ -67,11 +68,10 @@ def step(channel, word):
     """Interpret one frame's pointer. Returns the event bits of the frame."""
     kind, offset = classify(word, channel)
     events = 0
-    accepted = channel.normal_run >= 3
-    if kind in ("increment", "decrement") and not accepted:
+    # An increment or decrement is taken once the last NDF, increment or decrement taken is more
+    # than three frames back. An NDF is taken in any frame outside LOP.
+    if kind in ("increment", "decrement") and channel.adjustment_wait > 0:
         kind = "invalid"
-    if kind == "ndf" and channel.state == NORM and not accepted:
-        kind = "ndf_refused"
     if kind == "ndf" and channel.state == LOP:
         kind = "ndf_refused"
 
@@ -83,10 +83,10 @@ def step(channel, word):
     if kind != "candidate":
         channel.candidate_count = 0
 
-    if kind == "normal":
-        channel.normal_run = min(channel.normal_run + 1, 3)
+    if kind in ("increment", "decrement", "ndf"):
+        channel.adjustment_wait = 3
     else:
-        channel.normal_run = 0
+        channel.adjustment_wait = max(channel.adjustment_wait - 1, 0)
 
     if kind == "increment":
         channel.pointer = (channel.pointer + 1) % (POINTER_MAX + 1)
@@ -114,7 +114,6 @@ def step(channel, word):
             channel.pointer = offset
             channel.state = NORM
             channel.candidate_count = 0
-            channel.normal_run = 1
 
     # State changes toward AIS and LOP
     if channel.ais_count == 3 and channel.state != AIS:

@@ -12,6 +12,8 @@ from .interpreter import EVENT_DEFECT
 
 DELAY_WORDS = 32 * DELAY_SLOTS
 WRITE_LATENCY = 12
+LOCK_WORDS = 32
+DEMAND = np.array([amp.free_run_demand(index) for index in range(amp.WORDS_PER_FRAME)], dtype=np.int64)
 EVENT_LATENCY = 4
 EVENT_GAP = 2
 B1_BYTE = ROW_BYTES
@@ -103,17 +105,27 @@ class Port:
         locks, stream, valid_cycles = align(valid, data)
         stretches = [self.locked(lock, stream, valid_cycles) for lock in locks]
 
-        # Out of frame from reset to the first locked word, and from each loss to the next
-        free = []
-        since = 0
-        for lock, stretch in zip(locks, stretches):
-            free.append((since, stretch["first_made"]))
-            since = lock.end_cycle
-        if not locks or locks[-1].reason != "end":
-            free.append((since, len(valid)))
-        locked_made = np.sort(np.concatenate([np.zeros(0, dtype=np.int64)] +
-                                             [piece.cycles for stretch in stretches for piece in stretch["pieces"]]))
-        jcs, fills, free_made = self.word_buffer(locked_made, free, request_cycles, request_sof)
+        # The read side locks at the first of LOCK_WORDS written words that lands where its
+        # free-running counter goes next, and at the last of them otherwise. The free-running words
+        # before the lock do not depend on where it falls, so a first pass with the latest lock finds it.
+        skips = [LOCK_WORDS - 1] * len(stretches)
+        for attempt in range(2):
+            for stretch, skip in zip(stretches, skips):
+                self.read_pieces(stretch, skip)
+
+            # Out of frame from reset to the first locked word, and from each loss to the next
+            free = []
+            since = 0
+            for stretch in stretches:
+                free.append((since, stretch["first_made"]))
+                since = stretch["last_made"] + 1
+            if not locks or locks[-1].reason != "end":
+                free.append((since, len(valid)))
+            locked_made = np.sort(np.concatenate([np.zeros(0, dtype=np.int64)] +
+                                                 [piece.cycles for stretch in stretches for piece in stretch["pieces"]]))
+            jcs, fills, free_made = self.word_buffer(locked_made, free, request_cycles, request_sof)
+            if attempt == 0:
+                skips = self.lock_skips(stretches, free, free_made)
 
         # Read side in time order: AU-AIS words out of frame, then each locked stretch
         pieces = []
@@ -169,31 +181,63 @@ class Port:
             aligned = number * FRAME_WORDS + POINTER_ROW * ROW_WORDS + 32 * WRITEBACK_SLOT + channel // 8
             records.append((int(available(aligned)) + EVENT_LATENCY, channel, code))
 
-        # Each read-side word is made when the incoming word 384 words later arrives
+        return {"generator": generator, "records": records, "outgoing": outgoing, "frames": len(frames),
+                "first": first, "end": end, "available": available}
+
+    def read_pieces(self, stretch, skip):
+        """Words of one stretch that the read side makes from the lock on, each when the incoming
+        word 384 words later arrives."""
+        first = stretch["first"] + skip
+        end = stretch["end"]
+        available = stretch["available"]
         pieces = []
         read_position = (0, 0)
-        for number in range(-1, len(frames)):
+        for number in range(-1, stretch["frames"]):
             low = max(first - DELAY_WORDS, number * FRAME_WORDS)
             high = min(end - DELAY_WORDS, (number + 1) * FRAME_WORDS)
             if low >= high:
                 continue
-            content = section_overhead(ais_frame()) if number < 0 else section_overhead(outgoing[number])
+            content = section_overhead(ais_frame()) if number < 0 else section_overhead(stretch["outgoing"][number])
             made = available(np.arange(low, high) + DELAY_WORDS) + WRITE_LATENCY
             pieces.append(Piece(content, low - number * FRAME_WORDS, high - number * FRAME_WORDS, made, True))
             read_position = (number, high - number * FRAME_WORDS)
         if read_position[1] == FRAME_WORDS:
             read_position = (read_position[0] + 1, 0)
-        first_made = int(available(first)) + WRITE_LATENCY
-        return {"generator": generator, "pieces": pieces, "records": records, "read_position": read_position,
-                "first_made": first_made}
+        stretch["pieces"] = pieces
+        stretch["read_position"] = read_position
+        stretch["first_made"] = int(available(first)) + WRITE_LATENCY
+        stretch["last_made"] = int(pieces[-1].cycles[-1]) if pieces else stretch["first_made"]
+
+    def lock_skips(self, stretches, free, free_made):
+        """Written words that each lock lets pass before the one that lands on the free-running place."""
+        skips = []
+        read_word = 0
+        for (low, high), stretch in zip(free, stretches):
+            made = free_made[(free_made >= low) & (free_made < high)]
+            available = stretch["available"]
+            skip = LOCK_WORDS - 1
+            for candidate in range(LOCK_WORDS):
+                aligned = stretch["first"] + candidate
+                if aligned >= stretch["end"]:
+                    break
+                cycle = int(available(aligned)) + WRITE_LATENCY
+                free_place = (read_word + int(np.searchsorted(made, cycle))) % FRAME_WORDS
+                if free_place == (aligned - DELAY_WORDS) % FRAME_WORDS:
+                    skip = candidate
+                    break
+            skips.append(skip)
+            read_word = stretch["read_position"][1] % FRAME_WORDS
+        return skips
 
     def word_buffer(self, locked_made, free, request_cycles, request_sof):
         """JC of every OPU3 frame and the cycles of the words made out of frame.
 
-        Out of frame the read side makes a word whenever the fill after a request would fall below
-        the centre, so it makes 1,888 words per frame once the fill is centred.
+        From reset to the first lock the read side makes a word whenever the fill after a request
+        would fall below the centre. After a loss of frame it makes one word at each request but the
+        17 of a frame that the demand skips, from the request after the last word of the write
+        stream, so the fill stays where JC held it, and JC is 00 meanwhile.
         """
-        centre = self.buffer_depth // 2
+        centre = amp.buffer_slots(self.buffer_depth) // 2
         per_word = {jc: np.bincount(amp.PLACES[jc] // 8, minlength=amp.WORDS_PER_FRAME)
                     for jc in amp.PLACES}
         jcs = []
@@ -207,19 +251,27 @@ class Port:
             cycles = request_cycles[start:start + amp.WORDS_PER_FRAME]
             locked = np.searchsorted(locked_made, cycles, side="right")
             fill = (8 * (locked[0] + extra) - consumed) // 8
-            jc = amp.jc_from_fill(fill, centre)
+            starting = np.zeros(len(cycles), dtype=bool)
+            demanded = np.zeros(len(cycles), dtype=bool)
+            for index, (low, high) in enumerate(free):
+                inside = (cycles >= low) & (cycles < high)
+                if index == 0:
+                    starting |= inside
+                else:
+                    demanded |= inside
+            jc = amp.JC_NONE if demanded[0] else amp.jc_from_fill(fill, centre)
             jcs.append(jc)
             fills.append(int(fill))
             after = consumed + np.cumsum(per_word[jc])
-            inside = np.zeros(len(cycles), dtype=bool)
-            for low, high in free:
-                inside |= (cycles >= low) & (cycles < high)
-            if inside.any():
-                need = np.where(inside, -(-(after + 8 * centre) // 8) - locked, extra)
+            steps = np.zeros(len(cycles), dtype=np.int64)
+            if starting.any():
+                need = np.where(starting, -(-(after + 8 * centre) // 8) - locked, extra)
                 total = np.maximum.accumulate(np.maximum(need, extra))
                 steps = np.diff(np.concatenate([[extra], total]))
+            steps = steps + np.where(demanded, DEMAND, 0)
+            if steps.any():
                 free_made.append(np.repeat(cycles, steps))
-                extra = int(total[-1])
+                extra += int(steps.sum())
             consumed = int(after[-1])
         made = np.concatenate(free_made) if free_made else np.zeros(0, dtype=np.int64)
         return jcs, fills, made

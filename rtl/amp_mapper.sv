@@ -1,9 +1,9 @@
 // AMP mapper of one port: places the outgoing STM-256 into OPU3 frames in the framer's timing.
 // Each request takes the next OPU3 word, whose overhead and stuff bytes come from a table of gap
 // words and whose data bytes come from a byte window of the word buffer. The JC of each frame is
-// decided from the mean buffer fill over the frame before, which keeps the fill centred. Out of frame
-// we pace the generator's free-running read side at 1,888 words per OPU3 frame, and hold the fill at
-// the same centre by moving the requests that make no word.
+// decided from the mean buffer fill over the frame before, which keeps the fill centred. We pace the
+// generator's read side at 1,888 words per OPU3 frame while it free-runs, and hold the fill at the
+// same centre by moving the requests that make no word.
 module amp_mapper #(
   parameter int BUFFER_DEPTH = 8
 ) (
@@ -29,7 +29,11 @@ module amp_mapper #(
   output logic [1:0]  frame_jc
 );
 
-  localparam int POINTER_WIDTH = (BUFFER_DEPTH > 8) ? 4 : ((BUFFER_DEPTH > 4) ? 3 : 2);
+  // BUFFER_DEPTH words hold the mapping's own swing and the client band. Four more hold a word
+  // either side of the centre for the framer's deviation of one request, and another for the move
+  // of the fill when the read side locks and its words change from our timing to the client's.
+  localparam int SLOTS = BUFFER_DEPTH + 4;
+  localparam int POINTER_WIDTH = $clog2(SLOTS);
   localparam int COUNT_WIDTH = POINTER_WIDTH + 2;
   localparam int FILL_WIDTH = COUNT_WIDTH + 3;
 
@@ -38,14 +42,14 @@ module amp_mapper #(
   localparam int COUNT_BIAS = 2;
   localparam int FILL_BIAS = 8 * COUNT_BIAS;
 
-  localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(BUFFER_DEPTH - 1);
-  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(BUFFER_DEPTH + COUNT_BIAS);
+  localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(SLOTS - 1);
+  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(SLOTS + COUNT_BIAS);
 
   // Fill targets in bytes. The fill swings about 36 bytes in a frame (a stuff block, a word
   // written and a word read at once), and the mean that centres this swing in the buffer lies two
   // bytes below its middle. JC follows the mean over a frame, with half a byte either side, because
   // the fill at any one word jumps by the 8 bytes of a write.
-  localparam int                    FILL_TARGET = 4 * BUFFER_DEPTH - 2 + FILL_BIAS;
+  localparam int                    FILL_TARGET = 4 * SLOTS - 2 + FILL_BIAS;
   localparam logic [FILL_WIDTH-1:0] FILL_PRIMED = FILL_WIDTH'(FILL_TARGET - 8);
   localparam int                    SUM_WIDTH = FILL_WIDTH + 11;
   localparam logic [SUM_WIDTH-1:0]  SUM_HIGH = SUM_WIDTH'(FILL_TARGET * 1905 + 952);
@@ -199,7 +203,7 @@ module amp_mapper #(
   assign word_first = active & (request_sof | word_layout_first);
 
   // Word buffer, with its fill in bytes
-  logic [63:0]              buffer [BUFFER_DEPTH];
+  logic [63:0]              buffer [SLOTS];
   logic [POINTER_WIDTH-1:0] write_slot;
   logic [POINTER_WIDTH-1:0] read_slot;
   logic [POINTER_WIDTH-1:0] read_slot_next;
@@ -207,16 +211,18 @@ module amp_mapper #(
   logic [2:0]               read_offset;
   logic                     priming;
 
-  logic                  write_accept;
-  logic [FILL_WIDTH-1:0] fill;
-  logic [FILL_WIDTH-1:0] fill_written;
-  logic [FILL_WIDTH-1:0] fill_visible;
-  logic                  enough;
-  logic                  consume;
-  logic [3:0]            offset_sum;
-  logic                  pop;
+  logic                   write_accept;
+  logic [COUNT_WIDTH-1:0] count_written;
+  logic [FILL_WIDTH-1:0]  fill;
+  logic [FILL_WIDTH-1:0]  fill_written;
+  logic [FILL_WIDTH-1:0]  fill_visible;
+  logic                   enough;
+  logic                   consume;
+  logic [3:0]             offset_sum;
+  logic                   pop;
 
   assign write_accept = running & stm_valid & (word_count != FULL_COUNT);
+  assign count_written = word_count + COUNT_WIDTH'(write_accept);
   assign fill_written = write_accept ? fill + FILL_WIDTH'(8) : fill;
 
   // The buffer is read at the end of the next cycle, so a word written now or in the next cycle
@@ -324,6 +330,8 @@ module amp_mapper #(
   logic                     s2_valid;
   logic                     s2_sof;
   logic                     s2_starved;
+  logic                     s2_forward;
+  logic                     s2_forward_next;
   logic [2:0]               s2_offset;
   logic [POINTER_WIDTH-1:0] s2_slot;
   logic [POINTER_WIDTH-1:0] s2_slot_next;
@@ -341,8 +349,13 @@ module amp_mapper #(
     end
   end
 
+  // A word that the request counted but that is written only in the read's cycle comes from the
+  // write port. We decide this from the word count here rather than from the slots at the read,
+  // because a full buffer writes the slot being read in that cycle, and the read needs its old word.
   always_ff @(posedge clk) begin
     s2_starved <= !consume;
+    s2_forward <= (count_written <= COUNT_WIDTH'(COUNT_BIAS));
+    s2_forward_next <= (count_written <= COUNT_WIDTH'(COUNT_BIAS + 1));
     s2_offset <= read_offset;
     s2_slot <= read_slot;
     s2_slot_next <= read_slot_next;
@@ -393,12 +406,12 @@ module amp_mapper #(
     end
   end
 
-  // A word written in this cycle lands at the same edge as the read, so we take it from the write
+  // Buffer read, with the word written in this cycle taken from the write port
   logic [63:0] s2_word;
   logic [63:0] s2_word_next;
 
-  assign s2_word = (write_accept && (write_slot == s2_slot)) ? stm_data : buffer[s2_slot];
-  assign s2_word_next = (write_accept && (write_slot == s2_slot_next)) ? stm_data : buffer[s2_slot_next];
+  assign s2_word = s2_forward ? stm_data : buffer[s2_slot];
+  assign s2_word_next = s2_forward_next ? stm_data : buffer[s2_slot_next];
 
   always_ff @(posedge clk) begin
     s3_window <= {s2_word, s2_word_next};
@@ -434,6 +447,8 @@ module amp_mapper #(
   // the JC target by moving the phase of the skipped requests. A step of 238 moves the mean by one
   // byte and a step of a whole frame (1,905) by one word, which we use when the mean is more than
   // half a word off. The read side then locks again with the fill where JC holds it in frame.
+  // The demand goes out in frame as well. The generator takes it from the cycle after the last word
+  // of the write stream, so no word is made twice at the loss of frame.
   localparam logic [SUM_WIDTH-1:0] WORD_SUM_HIGH = SUM_WIDTH'((FILL_TARGET + 4) * 1905);
   localparam logic [SUM_WIDTH-1:0] WORD_SUM_LOW = SUM_WIDTH'((FILL_TARGET - 4) * 1905);
   localparam int                   PHASE_WIDTH = 13;
@@ -473,7 +488,7 @@ module amp_mapper #(
       free_run_demand <= 1'b0;
       if (active) begin
         demand_phase <= demand_skip ? demand_phase_sum - FRAME_PHASE : demand_phase_sum;
-        free_run_demand <= !locked_held & !demand_skip;
+        free_run_demand <= !demand_skip;
       end
     end
   end

@@ -202,12 +202,18 @@ module event_report (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_sum <= 9'd0;
-      defect_channels <= 16'd0;
     end else if (count_valid) begin
       count_sum <= count_total;
-      if (count_last) begin
-        defect_channels <= {7'd0, count_total};
-      end
+    end
+  end
+
+  // Out of frame, and so also after a core reset, the interpreter holds every channel in LOP until
+  // its first write-back in frame, and the count says so.
+  always_ff @(posedge clk) begin
+    if (!in_frame) begin
+      defect_channels <= 16'd256;
+    end else if (count_valid && count_last) begin
+      defect_channels <= {7'd0, count_total};
     end
   end
 

@@ -110,7 +110,9 @@ module generator_lane (
 
   // A J1 that leaves at another offset restarts the channel's spacing. The move comes at any time
   // of the frame and the count lives in the state word, so the move marks the count invalid here,
-  // and the next write-back loads it again.
+  // and the next write-back loads it again. A J1 at offset 781 or 782 leaves after the write-back
+  // of the outgoing frame that carries its NDF. The NDF flag is clear again at the next write-back,
+  // which then loads the count one step on, so the spacing still counts from the NDF's frame.
   logic [31:0]      count_valid;
 
   // Write-back, first cycle
@@ -169,6 +171,7 @@ module generator_lane (
   spacing_count u_spacing (
     .count       (wb1_spare),
     .count_valid (wb1_count_valid),
+    .ndf_pending (wb1_ndf),
     .reload      (recentre | (new_decision != ADJUST_NONE)),
     .load_value  (spacing_load),
     .done        (spacing_done),

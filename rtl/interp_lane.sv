@@ -57,7 +57,7 @@ module interp_lane (
   localparam int INVALID_LSB    = 12;
   localparam int NDF_LSB    = 15;
   localparam int AIS_LSB    = 18;
-  localparam int NORMAL_RUN_LSB    = 20;
+  localparam int WAIT_LSB   = 20;
   localparam int SPARE_LSB  = 22;
   localparam int FLAGS_LSB  = 26;
 
@@ -191,7 +191,7 @@ module interp_lane (
     class_new = normal_ndf & received_valid & !class_norm & !class_inc & !class_dec;
 
     return {class_new, class_dec, class_inc, class_norm, class_ndf, class_ais,
-            entry[SPARE_LSB +: 4], entry[NORMAL_RUN_LSB +: 2], entry[AIS_LSB +: 2],
+            entry[SPARE_LSB +: 4], entry[WAIT_LSB +: 2], entry[AIS_LSB +: 2],
             entry[NDF_LSB +: 3], entry[INVALID_LSB +: 3], entry[CANDIDATE_COUNT_LSB +: 2], received};
   endfunction
 
@@ -218,7 +218,7 @@ module interp_lane (
   // evaluates it only in the cycles the hold register shifts.
   logic [31:0] stage0;
   logic [9:0]  offset;
-  logic [1:0]  normal_run;
+  logic [1:0]  adjustment_wait;
   logic [1:0]  ais_count;
   logic [2:0]  ndf_count;
   logic [2:0]  invalid_count;
@@ -236,25 +236,24 @@ module interp_lane (
   assign invalid_count = stage0[INVALID_LSB +: 3];
   assign ndf_count = stage0[NDF_LSB +: 3];
   assign ais_count = stage0[AIS_LSB +: 2];
-  assign normal_run = stage0[NORMAL_RUN_LSB +: 2];
+  assign adjustment_wait = stage0[WAIT_LSB +: 2];
   assign {is_new, is_dec, is_inc, is_norm, is_ndf, is_ais} = stage0[FLAGS_LSB +: 6];
 
   logic accept;
   logic take_inc;
   logic take_dec;
-  logic take_ndf;
   logic take_new;
   logic invalid_like;
   logic to_ais;
   logic to_lop;
 
-  // An increment, decrement or NDF that comes too soon counts as invalid, and a new candidate does not.
-  assign accept = (normal_run == 2'd3);
+  // An NDF is taken in any frame outside LOP, which the classification has checked already. An
+  // increment or decrement that comes too soon counts as invalid, and a new candidate does not.
+  assign accept = (adjustment_wait == 2'd0);
   assign take_inc = is_inc & accept;
   assign take_dec = is_dec & accept;
-  assign take_ndf = is_ndf & ((stage0_state == AIS) | ((stage0_state == NORM) & accept));
   assign take_new = is_new & stage0_equal_candidate & (candidate_count == 2'd2);
-  assign invalid_like = !(is_ais | take_ndf | is_norm | take_inc | take_dec | is_new);
+  assign invalid_like = !(is_ais | is_ndf | is_norm | take_inc | take_dec | is_new);
   assign to_ais = is_ais & (ais_count == 2'd2) & (stage0_state != AIS);
   assign to_lop = (invalid_like & (invalid_count == 3'd7) & (stage0_state != LOP))
                 | (is_ndf & (ndf_count == 3'd7) & (stage0_state == NORM));
@@ -272,7 +271,7 @@ module interp_lane (
 
   always_comb begin
     next_pointer = stage0_pointer;
-    if (take_new || take_ndf) begin
+    if (take_new || is_ndf) begin
       next_pointer = offset;
     end else if (take_inc) begin
       next_pointer = pointer_up;
@@ -281,14 +280,15 @@ module interp_lane (
     end
   end
 
+  // The eighth NDF in a row is taken as well, but leaves the channel in LOP
   always_comb begin
     next_state = stage0_state;
-    if (take_new || take_ndf) begin
+    if (to_lop) begin
+      next_state = LOP;
+    end else if (take_new || is_ndf) begin
       next_state = NORM;
     end else if (to_ais) begin
       next_state = AIS;
-    end else if (to_lop) begin
-      next_state = LOP;
     end
   end
 
@@ -296,21 +296,22 @@ module interp_lane (
   assign state_change = (next_state != stage0_state);
   assign restart_counts = state_change | take_new;
 
-  // Consecutive counters restart on a change of state or a new pointer. The accepted candidate
-  // is the first normal pointer at its offset, and every NDF counts toward the eight that give LOP.
-  logic [1:0] next_normal_run;
+  // Consecutive counters restart on a change of state or a new pointer, and every NDF counts
+  // toward the eight that give LOP. The wait runs down over the three frames after each NDF,
+  // increment or decrement that is taken.
+  logic [1:0] next_adjustment_wait;
   logic [1:0] next_ais_count;
   logic [2:0] next_ndf_count;
   logic [2:0] next_invalid_count;
   logic [1:0] next_candidate_count;
 
   always_comb begin
-    if (take_new) begin
-      next_normal_run = 2'd1;
-    end else if (is_norm) begin
-      next_normal_run = (normal_run == 2'd3) ? 2'd3 : normal_run + 2'd1;
+    if (is_ndf || take_inc || take_dec) begin
+      next_adjustment_wait = 2'd3;
+    end else if (adjustment_wait != 2'd0) begin
+      next_adjustment_wait = adjustment_wait - 2'd1;
     end else begin
-      next_normal_run = 2'd0;
+      next_adjustment_wait = 2'd0;
     end
   end
 
@@ -322,8 +323,8 @@ module interp_lane (
 
   logic [31:0] updated_entry;
 
-  assign updated_entry = {3'd0, take_ndf, take_dec, take_inc, stage0[SPARE_LSB +: 4],
-                          next_normal_run, next_ais_count, next_ndf_count, next_invalid_count,
+  assign updated_entry = {3'd0, is_ndf, take_dec, take_inc, stage0[SPARE_LSB +: 4],
+                          next_adjustment_wait, next_ais_count, next_ndf_count, next_invalid_count,
                           next_candidate_count, offset};
 
   // Shift. The summary and the classification sit inside the gated block, so simulation evaluates

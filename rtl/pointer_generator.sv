@@ -76,70 +76,38 @@ module pointer_generator (
          ^ word[31:24] ^ word[23:16] ^ word[15:8] ^ word[7:0];
   endfunction
 
-  // Lock to the write stream. After the resync we go on free-running until the first written word,
-  // so that no word of the AMP's demand is lost between the two and the word buffer keeps its fill.
-  logic        locked;
-  logic        locking;
-  logic        follow_valid;
-  logic [3:0]  follow_row;
-  logic [13:0] follow_word;
+  // Read-side place of each written word, STORE_DELAY words behind it
+  logic        write_wrap;
+  logic [3:0]  behind_row;
+  logic [13:0] behind_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      locked <= 1'b0;
-      locking <= 1'b0;
-      follow_valid <= 1'b0;
-    end else begin
-      follow_valid <= write_valid;
-      if (write_resync) begin
-        locking <= 1'b1;
-      end else if (write_valid || !in_frame) begin
-        locking <= 1'b0;
-      end
-      if ((write_resync || locking) && write_valid) begin
-        locked <= 1'b1;
-      end else if (!in_frame) begin
-        locked <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    follow_row <= write_row;
-    follow_word <= write_word;
-  end
-
-  // Read-side counter
-  logic        s0_valid;
-  logic [3:0]  s0_row;
-  logic [13:0] s0_word;
-  logic        make;
-  logic        follow_wrap;
-  logic [3:0]  follow_next_row;
-  logic [13:0] follow_next_word;
-  logic [3:0]  free_next_row;
-  logic [13:0] free_next_word;
-  logic [3:0]  next_row;
-  logic [13:0] next_word;
-
-  // At the loss of frame the words already on their way from the write stream are still made,
-  // beside the AMP's demand, which starts a few cycles later. A word asked for by both in one
-  // cycle is made in the next, so the word buffer keeps its fill across the change.
-  logic make_owed;
-
-  assign make = locked ? follow_valid : (free_run_demand | follow_valid | make_owed);
-  assign follow_wrap = (follow_word < STORE_DELAY);
+  assign write_wrap = (write_word < STORE_DELAY);
 
   always_comb begin
-    follow_next_word = follow_wrap ? follow_word + (ROW_WORDS - STORE_DELAY) : follow_word - STORE_DELAY;
-    if (!follow_wrap) begin
-      follow_next_row = follow_row;
-    end else if (follow_row == 4'd0) begin
-      follow_next_row = 4'd8;
+    behind_word = write_wrap ? write_word + (ROW_WORDS - STORE_DELAY) : write_word - STORE_DELAY;
+    if (!write_wrap) begin
+      behind_row = write_row;
+    end else if (write_row == 4'd0) begin
+      behind_row = 4'd8;
     end else begin
-      follow_next_row = follow_row - 4'd1;
+      behind_row = write_row - 4'd1;
     end
   end
+
+  logic        follow_valid;
+  logic [3:0]  follow_next_row;
+  logic [13:0] follow_next_word;
+
+  always_ff @(posedge clk) begin
+    follow_next_row <= behind_row;
+    follow_next_word <= behind_word;
+  end
+
+  // Free-running place of the next word
+  logic [3:0]  s0_row;
+  logic [13:0] s0_word;
+  logic [3:0]  free_next_row;
+  logic [13:0] free_next_word;
 
   always_comb begin
     free_next_word = (s0_word == LAST_WORD) ? 14'd0 : s0_word + 14'd1;
@@ -152,24 +120,76 @@ module pointer_generator (
     end
   end
 
-  assign next_row = locked ? follow_next_row : free_next_row;
-  assign next_word = locked ? follow_next_word : free_next_word;
+  // Lock to the write stream. After the resync we go on free-running until a written word lands
+  // where the free-running counter goes next, so that a lock at the frame's unchanged place neither
+  // moves the outgoing frame nor changes the word buffer's fill. The two counters make their words
+  // at different times, so they can stand a word apart for a few cycles even then. Once 32 written
+  // words have passed without that, the read side locks anyway and the frame moves.
+  // The write stream trails in_frame by the interpreter's four stages, so at the loss of frame we stay
+  // locked until the words already on their way have been made. The AMP's demand takes over in the
+  // next cycle, so no word is made twice.
+  localparam logic [4:0] LOCK_WAIT_LAST = 5'd31;
 
-  // The outgoing frame moves when the read side locks to a frame at another place. A lock that
-  // lands on the free-running frame's own place keeps the frame and its B1 and B2 going.
+  logic       locked;
+  logic       locking;
+  logic [4:0] locking_words;
+  logic [3:0] stream_in_frame;
+  logic       follow_here;
+  logic       lock_now;
+  logic       taking;
+
+  assign follow_here = (follow_next_row == free_next_row) & (follow_next_word == free_next_word);
+  assign lock_now = locking & follow_valid & (follow_here | (locking_words == LOCK_WAIT_LAST));
+  assign taking = locked | lock_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      locking <= 1'b0;
+      locking_words <= 5'd0;
+      stream_in_frame <= 4'd0;
+      follow_valid <= 1'b0;
+    end else begin
+      stream_in_frame <= {stream_in_frame[2:0], in_frame};
+      follow_valid <= write_valid;
+      if (write_resync) begin
+        locking <= 1'b1;
+        locking_words <= 5'd0;
+      end else if (lock_now || !in_frame) begin
+        locking <= 1'b0;
+      end else if (locking && follow_valid) begin
+        locking_words <= locking_words + 5'd1;
+      end
+      if (lock_now) begin
+        locked <= 1'b1;
+      end else if (!stream_in_frame[3]) begin
+        locked <= 1'b0;
+      end
+    end
+  end
+
+  // Read-side counter
+  logic        s0_valid;
+  logic        make;
+  logic [3:0]  next_row;
+  logic [13:0] next_word;
+
+  assign make = taking ? follow_valid : free_run_demand;
+  assign next_row = taking ? follow_next_row : free_next_row;
+  assign next_word = taking ? follow_next_word : free_next_word;
+
+  // The outgoing frame moves when the read side locks to a frame at another place
   logic read_moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
-      make_owed <= 1'b0;
       s0_row <= 4'd8;
       s0_word <= LAST_WORD;
       read_moved <= 1'b0;
     end else begin
       s0_valid <= make;
-      make_owed <= !locked & ((free_run_demand & follow_valid) | (make_owed & (free_run_demand | follow_valid)));
-      read_moved <= make & locked & ((follow_next_row != free_next_row) | (follow_next_word != free_next_word));
+      read_moved <= make & taking & !follow_here;
       if (make) begin
         s0_row <= next_row;
         s0_word <= next_word;

@@ -61,7 +61,9 @@ module ring_segment (
   logic status_request;
   logic query_ack;
 
-  sync_2ff #(.WIDTH(4)) core_to_ring_sync (
+  // The acknowledge resets to 1, so after a ring reset no transfer starts before the core is seen
+  // to drop an acknowledge that it may still hold from before the reset.
+  sync_2ff #(.WIDTH(4), .RESET_VALUE(4'b1000)) core_to_ring_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .data_in  ({config_ack, status_request, query_ack, config_loaded}),

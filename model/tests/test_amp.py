@@ -34,5 +34,13 @@ def test_jc_from_fill_and_majority():
     assert amp.jc_decode([0b01, 0b01, 0b11]) == 0b01
 
 
+def test_buffer_slots_hold_the_bands():
+    # 5 words of swing with an even client, twice the client band, and a word either side for the
+    # framer's one request and for the change of source at the lock
+    for depth, band in ((8, 1), (16, 4)):
+        assert 5 + 2 * band + 2 + 2 <= amp.buffer_slots(depth)
+    assert amp.buffer_slots(8) == 12
+
+
 def test_free_run_makes_1888_words_per_frame():
     assert sum(amp.free_run_demand(index) for index in range(amp.WORDS_PER_FRAME)) == amp.FREE_RUN_WORDS

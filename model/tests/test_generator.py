@@ -129,3 +129,44 @@ def test_slip_is_recentred_at_the_next_write_back(kind, sign):
     assert [fill[1] for fill in generator.fills[9:12]] == [6 - 3 * sign, 6 - 6 * sign, 6]
     assert [number for number, channel, code in generator.records if channel == 1 and code & EVENT_NDF] == [10]
     assert check_payload(outgoing, [1], range(10, 12)) == {}
+
+
+NDF_OFFSETS = (781, 782, 0, 391, 600)
+
+
+@pytest.mark.parametrize("spacing", [4, 8])
+def test_spacing_counts_from_the_outgoing_ndf(spacing):
+    # The NDF of frame 6 goes out in frame 7, the upstream adjustment of frame 10 is due in frame 11,
+    # and it waits for the spacing counted from frame 7. A J1 at 781 or 782 leaves the store after
+    # the write-back of frame 7. Channels 1 to 5 take an increment, 11 to 15 a decrement.
+    cases = [(index + (1 if sign > 0 else 11), offset, sign)
+             for sign in (1, -1) for index, offset in enumerate(NDF_OFFSETS)]
+    actions = {6: {channel: ("ndf", offset) for channel, offset, _ in cases},
+               10: {channel: ("increment",) if sign > 0 else ("decrement",) for channel, _, sign in cases}}
+    due = max(11, 7 + spacing)
+    generator, outgoing, incoming = run(actions, due + 2, spacing=spacing)
+    for channel, offset, sign in cases:
+        mask = 0b1010101010 if sign > 0 else 0b0101010101
+        words = [pointer_word(outgoing[number], channel) for number in range(6, due + 2)]
+        expected = [0x6800 | POINTERS[channel], 0x9800 | offset] + [0x6800 | offset] * (due - 8)
+        expected += [0x6800 | (offset ^ mask), 0x6800 | ((offset + sign) % 783)]
+        assert words == expected, (channel, offset)
+    assert check_payload(outgoing, [channel for channel, _, _ in cases], range(7, due + 1)) == {}
+
+
+def test_ndf_two_frames_after_an_adjustment_goes_out_at_once():
+    generator, outgoing, incoming = run({5: {1: ("increment",)}, 7: {1: ("ndf", 500)}}, 10)
+    increment = 0x6800 | (37 ^ 0b1010101010)
+    assert [pointer_word(outgoing[number], 1) for number in range(5, 10)] == \
+        [0x6800 | 37, increment, 0x6800 | 38, 0x9800 | 500, 0x6800 | 500]
+    assert check_payload(outgoing, [1], range(8, 9)) == {}
+
+
+def test_j1_move_after_the_write_back_cancels_its_decision():
+    # At a spacing of 8 the upstream increment of frame 5 is due in frame 10. The NDF of frame 9 to
+    # 782 moves the J1 after the write-back of frame 10, so frame 10 carries the NDF alone, at 781
+    # because the store is 3 bytes short, and the spacing starts again there.
+    generator, outgoing, incoming = run({5: {1: ("increment",)}, 9: {1: ("ndf", 782)}}, 13, spacing=8)
+    assert [pointer_word(outgoing[number], 1) for number in range(9, 13)] == \
+        [0x6800 | 37, 0x9800 | 781, 0x6800 | 781, 0x6800 | 781]
+    assert check_payload(outgoing, [1], range(10, 12)) == {}

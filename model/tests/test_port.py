@@ -16,9 +16,11 @@ POINTERS = [(channel * 37) % 783 for channel in range(256)]
 MFAS = [254] + [255, 0, 1, 2] * 200
 
 
-def client(frames, offset=5):
+def client(frames, offset=5, broken=()):
     source = Source(POINTERS)
     plain = [source.frame({5: ("increment",)} if number == 6 else {}) for number in range(frames)]
+    for number in broken:
+        plain[number][0, 760:768] = 0
     return words_of(np.concatenate([np.zeros(offset, dtype=np.uint8), scramble(plain)]))
 
 
@@ -51,6 +53,14 @@ def stopped():
     data = np.concatenate([first_data, second_data])
     line = requests(len(valid), LINE_RATE, mfas_sequence=MFAS, phase=0.5)
     return Port().run(valid, data, *line), line, int(np.flatnonzero(first)[-1])
+
+
+@pytest.fixture(scope="module")
+def framing_lost():
+    # the framing pattern is missing from frames 3 to 6 while the client keeps its rate
+    valid, data = paced(client(11, broken=range(3, 7)), CLIENT_RATE)
+    line = requests(len(valid), LINE_RATE, mfas_sequence=MFAS, phase=0.5)
+    return Port().run(valid, data, *line), line
 
 
 def test_opu3_frames_carry_the_outgoing_stream_in_order(steady):
@@ -109,11 +119,14 @@ def test_outgoing_pointers_and_payload(steady):
 
 
 def test_jc_keeps_the_word_buffer_centred(steady):
+    # the centre lies in the middle of the buffer's 12 slots at depth 8, not of its 8 words
     result, _ = steady
     fills = [fill for _, _, _, fill, _ in result.opu]
     jcs = {jc for _, _, jc, _, _ in result.opu}
+    centre = amp.buffer_slots(8) // 2
     assert jcs <= {0b00, 0b01, 0b11}
-    assert all(3 <= fill <= 5 for fill in fills[50:])
+    assert centre == 6
+    assert all(centre - 1 <= fill <= centre + 1 for fill in fills[50:])
 
 
 def test_client_stop_gives_free_run_with_au_ais(stopped):
@@ -141,6 +154,43 @@ def test_client_stop_gives_free_run_with_au_ais(stopped):
         assert (plain[3, 0:256] == 0xFF).all() and (plain[3, 768:1024] == 0xFF).all()
         assert (plain[4:, 2304:] == 0xFF).all()
         assert plain[0, 0] == 0xF6 and plain[0, 1536] == 0x01
+
+
+def test_framing_loss_adds_no_word(framing_lost):
+    # The words of the write stream still on their way at the loss of frame count toward the
+    # free-running demand: one word a cycle at most, the fill held at the centre, and the outgoing
+    # frame going on in its place until the return to frame
+    result, line = framing_lost
+    request_cycles, request_sof, _ = line
+    first, second = result.locks
+    assert first.reason == "framing"
+    made = np.sort(result.stm_cycles)
+    near = made[(made > first.end_cycle - 2000) & (made < first.end_cycle + 2000)]
+    assert len(near) > 2000 and np.all(np.diff(near) >= 1)
+    centre = amp.buffer_slots(8) // 2
+    fills = [fill for start, _, _, fill, _ in result.opu if first.start_cycle + 300000 < request_cycles[start] < second.start_cycle]
+    assert len(fills) >= 20 and all(centre - 1 <= fill <= centre + 1 for fill in fills)
+    frames = outgoing_frames(result)
+    cycles = result.stm_cycles
+    kept = [start for start in sorted(frames) if first.start_cycle < cycles[start // 8] < second.start_cycle]
+    assert cycles[kept[0] // 8] < first.end_cycle < cycles[kept[-1] // 8]
+    assert np.all(np.diff(kept) == FRAME_BYTES)
+
+
+def test_return_at_the_old_place_keeps_the_outgoing_frame(framing_lost):
+    # The incoming frame comes back where the free-running frame stands, so the read side locks
+    # without moving the outgoing frame, and B1 and B2 hold across the loss and the return
+    result, _ = framing_lost
+    first, second = result.locks
+    frames = outgoing_frames(result)
+    cycles = result.stm_cycles
+    starts = [start for start in sorted(frames) if cycles[start // 8] > first.start_cycle]
+    assert cycles[starts[0] // 8] < first.end_cycle and cycles[starts[-1] // 8] > second.start_cycle
+    assert np.all(np.diff(starts) == FRAME_BYTES)
+    for previous, start in zip(starts, starts[1:]):
+        plain = overhead.descramble(frames[start])
+        assert plain[ROW_BYTES] == overhead.b1(frames[previous])
+        assert np.array_equal(plain[4 * ROW_BYTES:4 * ROW_BYTES + 768], overhead.b2(overhead.descramble(frames[previous])))
 
 
 def test_frame_regained_restarts_every_channel_with_ndf(stopped):
