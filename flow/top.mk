@@ -51,6 +51,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/mapper_port.lef $(TOP_VIEW_LIBS)
 TOP_VIEW_STAMP := $(call top_stamp,views,$(PORT_VIEW_SOURCE) constraints/mapper_port.sdc flow/top_views.tcl flow/derated_model.tcl flow/top_setup.tcl flow/mesh.tcl)
 views-top: $(TOP_VIEWS)/written
 # Each corner in a session of its own, side by side, into a scratch folder.
+# Only a routed partition gives parasitics (SPEF).
 # A view replaces the old one only where its content changed, so that a new
 # timing model alone leaves the floorplan, which reads the abstract, standing:
 # the models then redo the timing ECO after detailed routing and the final
@@ -64,8 +65,12 @@ $(TOP_VIEWS)/written: $(TOP_VIEW_STAMP) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_L
 	  $(TOP_OPENROAD) -log $(TOP_OUT)/logs/views_$$corner.log flow/top_views.tcl > /dev/null & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
-	for file in $(notdir $(TOP_VIEW_FILES)) $(foreach corner,SS FF TT,mapper_port_$(corner).spef); do \
+	for file in $(notdir $(TOP_VIEW_FILES)); do \
 	  cmp -s $(TOP_VIEWS)/new/$$file $(TOP_VIEWS)/$$file || mv $(TOP_VIEWS)/new/$$file $(TOP_VIEWS)/$$file; \
+	done
+	for file in $(foreach corner,SS FF TT,mapper_port_$(corner).spef); do \
+	  if [ ! -f $(TOP_VIEWS)/new/$$file ]; then rm -f $(TOP_VIEWS)/$$file; \
+	  elif ! cmp -s $(TOP_VIEWS)/new/$$file $(TOP_VIEWS)/$$file; then mv $(TOP_VIEWS)/new/$$file $(TOP_VIEWS)/$$file; fi; \
 	done
 	rm -rf $(TOP_VIEWS)/new
 	touch $@
