@@ -121,7 +121,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
 --- a/tb/mapper_tb.sv
 +++ b/tb/mapper_tb.sv
-@@ -1180,7 +1180,7 @@
+@@ -1239,7 +1239,7 @@
      expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
      for (int hop = 1; hop <= 4; hop++) begin
        expect_write(hop, GEN_CTRL, 32'hFFFF_FFFF, STATUS_OK);
@@ -130,7 +130,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1560,6 +1560,289 @@
+@@ -1618,6 +1618,289 @@
      end
    endtask
  
@@ -420,7 +420,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1733,6 +2016,8 @@
+@@ -1791,6 +2074,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
@@ -431,7 +431,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -129,12 +129,61 @@
+@@ -132,12 +132,61 @@
      return 0;
    endfunction
  
@@ -494,16 +494,16 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS) && !slip_run;
    endfunction
  
-   // outgoing adjustments expected up to frame f: the generator follows one frame late
-@@ -146,13 +195,13 @@
+   // frames of the NDF to offset 781 or 782 and of the adjustment after it
+@@ -158,13 +207,13 @@
      case (scenario_of(c))
        INCREMENTS: begin
-         if (increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+         if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
 -        else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
 +        else if (increment) count = int'(relative >= adjust_frame(1)) + int'(relative >= adjust_frame(2));
        end
        DECREMENTS: begin
-         if (!increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+         if (!increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
 -        else if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(!close_events(c) && relative >= SECOND_EVENT + 1);
 +        else if (!increment) count = int'(relative >= adjust_frame(1)) + int'(!close_events(c) && relative >= adjust_frame(2));
        end
@@ -512,24 +512,24 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        default: ;
      endcase
      return count;
-@@ -184,13 +233,13 @@
+@@ -196,13 +245,13 @@
      case (scenario_of(c))
        INCREMENTS: begin
-         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
 -        if (close_events(c)) return $sformatf("increments in frames %0d and %0d, offset above 782 in frame %0d", first, base_frame + SECOND_EVENT, base_frame + CLOSE_BAD_OFFSET);
 -        return $sformatf("increments in frames %0d and %0d", first, base_frame + SECOND_EVENT);
 +        if (close_events(c)) return $sformatf("increments in frames %0d and %0d, offset above 782 in frame %0d", first, base_frame + second_event, base_frame + CLOSE_BAD_OFFSET);
 +        return $sformatf("increments in frames %0d and %0d", first, base_frame + second_event);
        end
        DECREMENTS: begin
-         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, decrement in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, decrement in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
          if (close_events(c)) return $sformatf("decrement in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_DECREMENT);
 -        return $sformatf("decrements in frames %0d and %0d", first, base_frame + SECOND_EVENT);
 +        return $sformatf("decrements in frames %0d and %0d", first, base_frame + second_event);
        end
        NEW_DATA_FLAG: begin
          if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
-@@ -198,7 +247,7 @@
+@@ -210,7 +259,7 @@
        end
        OPPOSITE: begin
          if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
@@ -538,16 +538,16 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        default: return "no event";
      endcase
-@@ -294,7 +343,7 @@
-             if (relative == FIRST_EVENT) action[c] = SEND_NDF;
-             else if (relative == end_adjust) action[c] = SEND_INCREMENT;
+@@ -306,7 +355,7 @@
+             if (relative == end_ndf_frame()) action[c] = SEND_NDF;
+             else if (relative == end_adjust_frame()) action[c] = SEND_INCREMENT;
            end else begin
 -            if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
 +            if (upstream_adjusts(relative)) action[c] = SEND_INCREMENT;
              else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
            end
          end
-@@ -306,7 +355,7 @@
+@@ -318,7 +367,7 @@
              if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
              else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
            end else begin
@@ -556,7 +556,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
            end
          end
          NEW_DATA_FLAG: begin
-@@ -322,7 +371,7 @@
+@@ -334,7 +383,7 @@
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
            else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;

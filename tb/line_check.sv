@@ -496,13 +496,16 @@ module line_check #(
   end
 
   // Out of frame every channel sends AU-AIS, and it restarts with an NDF-enabled pointer, whether or
-  // not the outgoing frame moves when the port is in frame again.
+  // not the outgoing frame moves when the port is in frame again. The AU-AIS starts within the frame
+  // that is going out as the frame is lost, so the VC-4 bytes after that frame's NDF-enabled pointers
+  // are not held to them.
   logic free_run_seen = 0;
   always @(posedge clk) begin
     if (free_run && !free_run_seen) begin
       for (int c = 0; c < 256; c++) begin
         need_ndf[c] = 1;
         ndf_count[c] = 0;
+        after_ndf[c] = 0;
       end
     end
     free_run_seen <= free_run;

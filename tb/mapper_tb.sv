@@ -65,6 +65,7 @@ module mapper_tb;
   logic stop [4] = '{1, 1, 1, 1};
   logic corrupt [4] = '{0, 0, 0, 0};
   int base_frame [4] = '{-1, -1, -1, -1};
+  int end_advance [4] = '{0, 0, 0, 0};
   logic states_checked [4] = '{1, 1, 1, 1};
   logic relock_allowed [4] = '{1, 1, 1, 1};
   logic free_run [4] = '{0, 0, 0, 0};
@@ -129,6 +130,7 @@ module mapper_tb;
       .deviation(deviation),
       .worst_period(worst_period[p]),
       .base_frame(base_frame[p]),
+      .end_advance(end_advance[p]),
       .cycle(cycle),
       .data(client_data[p]),
       .expect_ais(expect_ais),
@@ -570,13 +572,18 @@ module mapper_tb;
   longint stop_start = -1;
   longint stop_end = -1;
 
-  // framing loss of the stopped port, and the incoming frame that brings it back in frame
+  // framing loss of the framing port, and the incoming frame that brings it back in frame
   longint framing_lost = -1;
   int return_frame = -1;
 
-  // Port 1 has its client stopped and its framing lost in the workload run. Counter sample sets 0
-  // and 1 are ports 0 and 2, which stay in frame, and set 2 is port 1.
+  // In the workload run port 1 has its client stopped and port 3 its framing lost. Counter sample
+  // sets 0 and 1 are ports 0 and 2, which stay in frame, and set 2 is port 1.
   localparam int STOPPED_PORT = 1;
+  localparam int FRAMING_PORT = 3;
+
+  // the workload's checks of the stopped port, and its framing loss, have ended
+  bit stopped_done = 0;
+  bit framing_done = 0;
 
   function automatic int sample_port(int set);
     case (set)
@@ -833,52 +840,59 @@ module mapper_tb;
       $display("port %0d: %0d channels in AIS or LOP after the write-back of frame %0d", p, expected, frame);
   endtask
 
-  // Outgoing NDF-enabled pointers and adjustments of the channels with upstream adjustments or NDFs
-  // (kinds 1, 2, 3 and 6), after the pointers of every frame from the restart, two frames after the
-  // first written one, to the given one, on every port but the skipped one. A frame's pointers have
-  // left when the next incoming frame starts. This catches an upstream NDF or adjustment that the
-  // interpreter refuses, and an outgoing one a frame late.
-  task automatic check_event_frames(int last, int skipped);
-    bit failed [4][256];
-    int channels [4];
-    for (int p = 0; p < 4; p++) begin
-      channels[p] = 0;
-      for (int c = 0; c < 256; c++) failed[p][c] = 0;
-    end
+  // last frame, counted from the first written one, whose pointers check_port_events checks on each
+  // port
+  int events_until [4] = '{1000, 1000, 1000, 1000};
+
+  // Outgoing NDF-enabled pointers and adjustments of one port's channels with upstream adjustments or
+  // NDFs (kinds 1, 2, 3 and 6), after the pointers of every frame from the restart, two frames after
+  // the first written one, to the given one or the port's events_until. A frame's pointers have left
+  // RECORD_WINDOW cycles after its incoming H3 bytes, well before the next frame starts. This catches
+  // an upstream NDF or adjustment that the interpreter refuses, and an outgoing one a frame late.
+  task automatic check_port_events(int p, int last);
+    bit failed [256];
+    int channels;
+    if (events_until[p] < last) last = events_until[p];
+    for (int c = 0; c < 256; c++) failed[c] = 0;
     for (int relative = 2; relative <= last; relative++) begin
-      for (int p = 0; p < 4; p++) begin
-        if (p != skipped) wait_frame(p, base_frame[p] + relative + 1);
-      end
-      for (int p = 0; p < 4; p++) begin
-        if (p == skipped || frame_moves(p) > 0) continue;
-        for (int c = 0; c < 256; c++) begin
-          int increments;
-          int decrements;
-          int ndfs;
-          int want_increments;
-          int want_decrements;
-          int want_ndfs;
-          if (!(scenario_of(p, c) inside {1, 2, 3, 6}) || failed[p][c]) continue;
-          increments = adjusts_seen(p, c, 1);
-          decrements = adjusts_seen(p, c, 0);
-          ndfs = ndfs_seen(p, c);
-          want_increments = adjusts_expected(p, c, base_frame[p] + relative, 1);
-          want_decrements = adjusts_expected(p, c, base_frame[p] + relative, 0);
-          want_ndfs = ndfs_expected(p, c, base_frame[p] + relative);
-          if (increments != want_increments || decrements != want_decrements || ndfs != want_ndfs) begin
-            failed[p][c] = 1;
-            fail($sformatf("port %0d channel %0d: %0d increments, %0d decrements and %0d NDF-enabled pointers sent up to frame %0d, %0d, %0d and %0d expected after the upstream %s",
-                           p, c, increments, decrements, ndfs, base_frame[p] + relative, want_increments, want_decrements, want_ndfs, events_of(p, c)));
-          end
+      while (h3_cycle(p, base_frame[p] + relative) == 0 || cycle < h3_cycle(p, base_frame[p] + relative) + RECORD_WINDOW)
+        core_cycles(500);
+      if (frame_moves(p) > 0) continue;
+      for (int c = 0; c < 256; c++) begin
+        int increments;
+        int decrements;
+        int ndfs;
+        int want_increments;
+        int want_decrements;
+        int want_ndfs;
+        if (!(scenario_of(p, c) inside {1, 2, 3, 6}) || failed[c]) continue;
+        increments = adjusts_seen(p, c, 1);
+        decrements = adjusts_seen(p, c, 0);
+        ndfs = ndfs_seen(p, c);
+        want_increments = adjusts_expected(p, c, base_frame[p] + relative, 1);
+        want_decrements = adjusts_expected(p, c, base_frame[p] + relative, 0);
+        want_ndfs = ndfs_expected(p, c, base_frame[p] + relative);
+        if (increments != want_increments || decrements != want_decrements || ndfs != want_ndfs) begin
+          failed[c] = 1;
+          fail($sformatf("port %0d channel %0d: %0d increments, %0d decrements and %0d NDF-enabled pointers sent up to frame %0d, %0d, %0d and %0d expected after the upstream %s",
+                         p, c, increments, decrements, ndfs, base_frame[p] + relative, want_increments, want_decrements, want_ndfs, events_of(p, c)));
         end
       end
     end
-    for (int p = 0; p < 4; p++) begin
-      if (p == skipped) continue;
-      for (int c = 0; c < 256; c++) channels[p] += int'(scenario_of(p, c) inside {1, 2, 3, 6} && !failed[p][c]);
-      $display("port %0d: outgoing NDFs and adjustments in their frames up to frame %0d on %0d of 128 channels with upstream events",
-               p, base_frame[p] + last, channels[p]);
-    end
+    channels = 0;
+    for (int c = 0; c < 256; c++) channels += int'(scenario_of(p, c) inside {1, 2, 3, 6} && !failed[c]);
+    $display("port %0d: outgoing NDFs and adjustments in their frames up to frame %0d on %0d of 128 channels with upstream events",
+             p, base_frame[p] + last, channels);
+  endtask
+
+  // every port but the skipped one, each at its own pace
+  task automatic check_event_frames(int last, int skipped);
+    fork
+      if (skipped != 0) check_port_events(0, last);
+      if (skipped != 1) check_port_events(1, last);
+      if (skipped != 2) check_port_events(2, last);
+      if (skipped != 3) check_port_events(3, last);
+    join
   endtask
 
   // port status at a known frame: the path AIS channels are in AIS
@@ -962,11 +976,8 @@ module mapper_tb;
     if (check_locks(p) == locks_before) fail($sformatf("port %0d: no outgoing frame found within 5,000 cycles of the return to frame", p));
   endtask
 
-  // forced AU-AIS, then framing lost for four frames and found again
-  task automatic framing_loss(int p);
-    int first;
-    first = source_frame(p);
-    states_checked[p] = 0;
+  // forced AU-AIS, then framing lost for four frames from frame `broken` on and found again
+  task automatic framing_loss(int p, int broken);
     expect_write(p + 1, GEN_CTRL, 32'h0000_0100, STATUS_OK);
     core_cycles(200);
     force_ais[p] = 1;
@@ -974,24 +985,27 @@ module mapper_tb;
     core_cycles(90000);
     force_ais[p] = 0;
     expect_write(p + 1, GEN_CTRL, 32'h0, STATUS_OK);
-    wait_frame(p, first + 1);
+    wait_frame(p, broken);
+    states_checked[p] = 0;
     corrupt[p] = 1;
-    wait_frame(p, first + 4);
-    core_cycles(5000);
+    // The fourth broken pattern takes the port out of frame just after frame broken + 3 starts, so
+    // the checker expects AU-AIS from that start on.
+    wait_frame(p, broken + 3);
     free_run[p] = 1;
+    core_cycles(5000);
     framing_lost = cycle;
-    $display("port %0d: out of frame after the broken framing patterns of frames %0d to %0d, by cycle %0d", p, first + 1, first + 4, cycle);
-    wait_frame(p, first + 5);
+    $display("port %0d: out of frame after the broken framing patterns of frames %0d to %0d, by cycle %0d", p, broken, broken + 3, cycle);
+    wait_frame(p, broken + 4);
     corrupt[p] = 0;
     core_cycles(60000);
 
-    // In frame at the confirming pattern, which opens frame first + 6. The client kept its rate while
-    // the framing was lost, so the read side locks again on its free-running frame's own position.
-    // The outgoing frame must not move, neither as the port goes out of frame nor as it locks again,
-    // and B1 and B2 are checked all the way through.
-    wait_frame(p, first + 6);
+    // In frame at the confirming pattern, which opens frame broken + 5. The client kept its rate
+    // while the framing was lost, so the read side locks again on its free-running frame's own
+    // position. The outgoing frame must not move, neither as the port goes out of frame nor as it
+    // locks again, and B1 and B2 are checked all the way through.
+    wait_frame(p, broken + 5);
     free_run[p] = 0;
-    return_frame = first + 6;
+    return_frame = broken + 5;
     $display("port %0d: framing pattern back at its place, in frame from cycle %0d", p, cycle);
     fork
       core_cycles(5000);
@@ -1016,6 +1030,8 @@ module mapper_tb;
     longint first_words [4];
     longint first_line [4];
     int frames;
+    bit whole_run;
+    int framing_break;
     pick_samples();
     expect_write(0, TICK_PERIOD, TICK_CYCLES, STATUS_OK);
     for (int p = 0; p < 4; p++) begin
@@ -1032,31 +1048,70 @@ module mapper_tb;
     wait_locked();
     for (int p = 0; p < 4; p++) relock_allowed[p] = 0;
 
-    // The last rules (LOP and the second adjustments) show in the pointers of frame base + 10. One
-    // frame more lets the stopped port, in frame again after its framing loss, leave LOP with an NDF.
-    // Pointers leave about 42,300 cycles after a frame starts.
+    // The last rules (LOP and the second adjustments) show in the pointers of frame base + 10, and
+    // pointers leave about 42,300 cycles after a frame starts.
     frames = 11;
     void'($value$plusargs("frames=%d", frames));
+    whole_run = frames >= 11;
+
+    // Port 3 gets forced AU-AIS three frames before its framing patterns break, and is checked up to
+    // two frames after they break, the last before it goes out of frame. In a whole run they break
+    // from base + 6 on, so its forced AU-AIS falls between its restart NDF and its first generated
+    // adjustment, and its channels with an NDF to offset 781 or 782 take the NDF two frames early, in
+    // base + 3, so that the adjustment one spacing after the outgoing NDF goes out in base + 8. A
+    // shorter run breaks them from base + 4 on, so that it can end with port 3 out of frame.
+    framing_break = whole_run ? 6 : 4;
+    end_advance[FRAMING_PORT] = 2;
+    events_until[FRAMING_PORT] = framing_break + 2;
 
     fork
       check_fill(3);
-      begin
-        client_stop(STOPPED_PORT);
-        framing_loss(STOPPED_PORT);
-      end
       check_channels();
       check_event_frames(frames - 1, STOPPED_PORT);
-      // defect counts on the ports that stay in frame: none, path AIS, then LOP
+
+      // Port 1's channels restart in LOP as it comes back in frame after its client stopped, so its
+      // scenario starts again from the first frame written after that, two frames after the others'.
+      // A whole run checks it up to its own base + 10 and a shorter one up to the others' last frame.
+      begin
+        int old_base;
+        old_base = base_frame[STOPPED_PORT];
+        client_stop(STOPPED_PORT);
+        base_frame[STOPPED_PORT] = source_frame(STOPPED_PORT);
+        states_checked[STOPPED_PORT] = 1;
+        $display("port %0d: scenario again from frame %0d, the first written after the return to frame", STOPPED_PORT, base_frame[STOPPED_PORT]);
+        events_until[STOPPED_PORT] = whole_run ? frames - 1 : frames - 1 - (base_frame[STOPPED_PORT] - old_base);
+        fork
+          check_port_events(STOPPED_PORT, frames - 1);
+          begin
+            int count_frames [3] = '{2, 5, 10};
+            foreach (count_frames[i]) begin
+              if (count_frames[i] <= events_until[STOPPED_PORT]) check_defect_count(STOPPED_PORT, base_frame[STOPPED_PORT] + count_frames[i]);
+            end
+          end
+        join
+        stopped_done = 1;
+      end
+
+      begin
+        wait_frame(FRAMING_PORT, base_frame[FRAMING_PORT] + framing_break - 3);
+        framing_loss(FRAMING_PORT, base_frame[FRAMING_PORT] + framing_break);
+        // until the NDF-enabled pointers after the return to frame have gone out
+        while (h3_cycle(FRAMING_PORT, return_frame + 2) == 0) core_cycles(500);
+        core_cycles(RECORD_WINDOW);
+        framing_done = 1;
+      end
+
+      // defect counts on the other ports: none, path AIS, then LOP
       begin
         int count_frames [3] = '{2, 5, 10};
         foreach (count_frames[i]) begin
           if (count_frames[i] >= frames) continue;
           for (int p = 0; p < 4; p++) begin
-            if (p != STOPPED_PORT) check_defect_count(p, base_frame[p] + count_frames[i]);
+            if (p != STOPPED_PORT && count_frames[i] <= events_until[p]) check_defect_count(p, base_frame[p] + count_frames[i]);
           end
         end
       end
-      // throughput over two frames after the stopped client has returned
+      // throughput over two frames
       begin
         wait_frame(0, base_frame[0] + 2);
         start_cycle = cycle;
@@ -1089,6 +1144,9 @@ module mapper_tb;
     wait_frame(0, base_frame[0] + frames);
     wait_frame(2, base_frame[2] + frames);
     core_cycles(42300 + RECORD_WINDOW);
+    // A whole run also waits for the framing port's NDF-enabled pointers after its return to frame.
+    wait (stopped_done);
+    if (whole_run) wait (framing_done);
     counting = 0;
     wait (counting_done);
 
@@ -1113,10 +1171,10 @@ module mapper_tb;
     for (int i = 0; i < sample_count[2]; i++) begin
       if (defect_seconds[2][i] == 0) fail($sformatf("port %0d channel %0d: no defect second while the client stopped", STOPPED_PORT, sampled[2][i]));
     end
-    // Generated adjustments on the ports that stay in frame. A port whose outgoing frame moved has
-    // failed already and restarted its pointer checks.
+    // Generated adjustments on the ports checked up to the last frame. A port whose outgoing frame
+    // moved has failed already and restarted its pointer checks.
     for (int p = 0; p < 4; p++) begin
-      if (p == STOPPED_PORT || frame_moves(p) > 0) continue;
+      if (frames - 1 > events_until[p] || frame_moves(p) > 0) continue;
       for (int c = 0; c < 256; c++) begin
         int increments;
         int decrements;
@@ -1128,8 +1186,9 @@ module mapper_tb;
       end
     end
     if (g_port[STOPPED_PORT].u_check.free_run_frames == 0) fail($sformatf("port %0d: no OPU3 frame checked out of frame", STOPPED_PORT));
+    if (framing_lost >= 0 && g_port[FRAMING_PORT].u_check.free_run_frames == 0) fail($sformatf("port %0d: no OPU3 frame checked out of frame", FRAMING_PORT));
 
-    // After the framing loss the stopped port's channels restart in LOP at the return to frame. They
+    // After the framing loss the framing port's channels restart in LOP at the return to frame. They
     // leave it on the third equal normal pointer, in the second frame after the confirming pattern,
     // with an NDF-enabled pointer. A run that ends before that pointer has left the port out of frame
     // or its channels in LOP, so its steady channels must still be sending AU-AIS.
@@ -1137,21 +1196,21 @@ module mapper_tb;
       longint ndf_h3;
       bit ais_due;
       bit ndf_due;
-      ndf_h3 = (return_frame >= 0) ? h3_cycle(STOPPED_PORT, return_frame + 2) : 0;
+      ndf_h3 = (return_frame >= 0) ? h3_cycle(FRAMING_PORT, return_frame + 2) : 0;
       ais_due = framing_lost >= 0 && ndf_h3 == 0;
       ndf_due = framing_lost < 0 || (ndf_h3 > 0 && cycle > ndf_h3 + RECORD_WINDOW);
       if (ais_due)
         $display("port %0d: out of frame from cycle %0d, and the run ends before the NDF-enabled pointers after the return to frame, so AU-AIS is checked",
-                 STOPPED_PORT, framing_lost);
+                 FRAMING_PORT, framing_lost);
       for (int c = 0; c < 256; c++) begin
         bit sent_ais;
         bit sent_ndf;
-        if (scenario_of(STOPPED_PORT, c) != 0) continue;
-        sent_ais = g_port[STOPPED_PORT].u_check.need_ndf[c] && g_port[STOPPED_PORT].u_check.out_ais[c];
-        sent_ndf = !g_port[STOPPED_PORT].u_check.need_ndf[c] && g_port[STOPPED_PORT].u_check.out_pointer[c] >= 0;
-        if (ais_due && !sent_ais) fail($sformatf("port %0d channel %0d: no AU-AIS at the end of the run, after the framing loss", STOPPED_PORT, c));
-        else if (ndf_due && !sent_ndf) fail($sformatf("port %0d channel %0d: no NDF-enabled pointer after the return to frame", STOPPED_PORT, c));
-        else if (!sent_ais && !sent_ndf) fail($sformatf("port %0d channel %0d: neither AU-AIS nor an NDF-enabled pointer as the NDF falls due", STOPPED_PORT, c));
+        if (scenario_of(FRAMING_PORT, c) != 0) continue;
+        sent_ais = g_port[FRAMING_PORT].u_check.need_ndf[c] && g_port[FRAMING_PORT].u_check.out_ais[c];
+        sent_ndf = !g_port[FRAMING_PORT].u_check.need_ndf[c] && g_port[FRAMING_PORT].u_check.out_pointer[c] >= 0;
+        if (ais_due && !sent_ais) fail($sformatf("port %0d channel %0d: no AU-AIS at the end of the run, after the framing loss", FRAMING_PORT, c));
+        else if (ndf_due && !sent_ndf) fail($sformatf("port %0d channel %0d: no NDF-enabled pointer after the return to frame", FRAMING_PORT, c));
+        else if (!sent_ais && !sent_ndf) fail($sformatf("port %0d channel %0d: neither AU-AIS nor an NDF-enabled pointer as the NDF falls due", FRAMING_PORT, c));
       end
     end
   endtask
@@ -1538,14 +1597,13 @@ module mapper_tb;
     wait_psi(1);
   endtask
 
-  // Store fill of one steady channel per lane on every port that stays in frame, read after the
-  // write-back of the given frame. The outgoing frame is the incoming one delayed by a fixed number
-  // of words, so channels without adjustments have the same fill.
+  // Store fill of one steady channel per lane on every port, read after the write-back of the given
+  // frame. The outgoing frame is the incoming one delayed by a fixed number of words, so channels
+  // without adjustments have the same fill.
   task automatic check_fill(int frame);
     logic [31:0] value;
     int first_fill;
     for (int p = 0; p < 4; p++) begin
-      if (p == STOPPED_PORT) continue;
       while (h3_cycle(p, base_frame[p] + frame) == 0) core_cycles(500);
       core_cycles(2000);
       for (int lane = 0; lane < 8; lane++) begin

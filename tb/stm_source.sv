@@ -11,6 +11,7 @@ module stm_source #(
   input  int          deviation,
   input  int          worst_period,
   input  int          base_frame,
+  input  int          end_advance,
   input  longint      cycle,
   output logic [63:0] data,
   output logic [255:0] expect_ais,
@@ -48,7 +49,9 @@ module stm_source #(
   // just after an offset above 782. Channels 192 to 255 of the increment and decrement kinds take an
   // NDF to offset 781 or 782 in place of their first adjustment, and adjust four frames later, as
   // soon as G.707 allows, so that the outgoing adjustment is due exactly one spacing after the
-  // outgoing NDF.
+  // outgoing NDF. The bench can move both of them end_advance frames earlier on one port, at the
+  // earliest to the frame after the channels leave LOP, so that the adjustment goes out before that
+  // port loses its frame.
   localparam int CLOSE_FIRST = 128;
   localparam int END_FIRST = 192;
   localparam int CLOSE_NDF_AFTER_INCREMENT = FIRST_EVENT + 2;
@@ -137,6 +140,15 @@ module stm_source #(
     return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS);
   endfunction
 
+  // frames of the NDF to offset 781 or 782 and of the adjustment after it
+  function automatic int end_ndf_frame();
+    return FIRST_EVENT - end_advance;
+  endfunction
+
+  function automatic int end_adjust_frame();
+    return end_adjust - end_advance;
+  endfunction
+
   // outgoing adjustments expected up to frame f: the generator follows one frame late
   function automatic int expected_out_adjust(int c, int f, bit increment);
     int relative;
@@ -145,11 +157,11 @@ module stm_source #(
     count = 0;
     case (scenario_of(c))
       INCREMENTS: begin
-        if (increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+        if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
         else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
       end
       DECREMENTS: begin
-        if (!increment && end_offset(c)) count = int'(relative >= end_adjust + 1);
+        if (!increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
         else if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(!close_events(c) && relative >= SECOND_EVENT + 1);
       end
       OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(!close_events(c) && relative >= SECOND_EVENT + 1);
@@ -165,9 +177,9 @@ module stm_source #(
     relative = f - base_frame;
     count = int'(relative >= NORM_FRAME);
     case (scenario_of(c))
-      INCREMENTS: if (end_offset(c)) count += int'(relative >= FIRST_EVENT + 1);
+      INCREMENTS: if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
       DECREMENTS: begin
-        if (end_offset(c)) count += int'(relative >= FIRST_EVENT + 1);
+        if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
         else if (close_events(c)) count += int'(relative >= CLOSE_NDF_AFTER_DECREMENT + 1);
       end
       NEW_DATA_FLAG: count += int'(relative >= FIRST_EVENT + 1) + int'(close_events(c) && relative >= CLOSE_SECOND_NDF + 1);
@@ -183,12 +195,12 @@ module stm_source #(
     first = base_frame + FIRST_EVENT;
     case (scenario_of(c))
       INCREMENTS: begin
-        if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+        if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
         if (close_events(c)) return $sformatf("increments in frames %0d and %0d, offset above 782 in frame %0d", first, base_frame + SECOND_EVENT, base_frame + CLOSE_BAD_OFFSET);
         return $sformatf("increments in frames %0d and %0d", first, base_frame + SECOND_EVENT);
       end
       DECREMENTS: begin
-        if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, decrement in frame %0d", 781 + (c / 8) % 2, first, base_frame + end_adjust);
+        if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, decrement in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
         if (close_events(c)) return $sformatf("decrement in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_DECREMENT);
         return $sformatf("decrements in frames %0d and %0d", first, base_frame + SECOND_EVENT);
       end
@@ -291,8 +303,8 @@ module stm_source #(
       case (scenario_of(c))
         INCREMENTS: begin
           if (end_offset(c)) begin
-            if (relative == FIRST_EVENT) action[c] = SEND_NDF;
-            else if (relative == end_adjust) action[c] = SEND_INCREMENT;
+            if (relative == end_ndf_frame()) action[c] = SEND_NDF;
+            else if (relative == end_adjust_frame()) action[c] = SEND_INCREMENT;
           end else begin
             if (relative == FIRST_EVENT || relative == SECOND_EVENT) action[c] = SEND_INCREMENT;
             else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
@@ -300,8 +312,8 @@ module stm_source #(
         end
         DECREMENTS: begin
           if (end_offset(c)) begin
-            if (relative == FIRST_EVENT) action[c] = SEND_NDF;
-            else if (relative == end_adjust) action[c] = SEND_DECREMENT;
+            if (relative == end_ndf_frame()) action[c] = SEND_NDF;
+            else if (relative == end_adjust_frame()) action[c] = SEND_DECREMENT;
           end else if (close_events(c)) begin
             if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
             else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
