@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL is frozen; three changes since freeze are listed with their reasons in the plan's RTL freeze section, the last one giving each partition its own set of ODU3 pin registers. Both levels are built by `make` from committed files to a routed database and GDS at full size (76 macros); the partition's rebuild from an empty build folder took 2 h 28 min to its views (run route-7). `mapper_port` is signed off: its whole run signoff-10 on route-7 ends in SIGNOFF PASS with 28 checks passed, as signoff-8 did on route-6, from which the rebuild differs by a few picoseconds from the global route on. The top rebuilt on route-7 (run route-top-8) is routed with 0 violations, and a timing ECO after the detailed route (`make route-eco-top`) repairs what extraction leaves before a second detailed route. The partition's timing models now carry the constraints' derates, which OpenSTA's write_timing_model sets aside: the top had read paths into a partition about 23 ps better than flat timing (run route-top-9, checked on a small block by `make check-derated-model`). On those models the top's route ECO was redone on route-top-8's routes (run route-top-9), and its final database meets setup (+9.9 ps at SS) and hold (+9.1 ps at FF) by the flow's extraction. Its whole sign-off run signoff-13 passed 28 checks, drc's own items on the split via stacks and ir (1.300% against 1.5%) included, and failed only on the pending row for drc, which the run showed to be stale and which is now gone; `mapper_top` has therefore not yet had a whole run that ends in SIGNOFF PASS. Flat timing across both levels still misses setup at SS in the func mode on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9). The spacing ECO is routed on route-7 with 70 instances added and 2 cells moved (run eco-route-2); in sign-off its partition revision is equivalent to the patched RTL and passes its bench, and its whole run has not ended yet (run signoff-eco-1). Every miss stands in `signoff/pending`. The figures below come from the runs named, whose records are in `runs/`.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL: the partition (run route-8) meets setup and hold at global route with the same figures as route-7 (+20.4 ps at SS, +12.1 ps hold at FF), and its detailed route has not completed yet (the first attempt was stopped by the out-of-memory killer). The top is placed and routed globally on the partition's clock-tree views (run route-top-10). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,9 +44,9 @@ Open points that are not sign-off checks:
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-5's final database it finds 263 core and 99 ring port registers, the farthest 32.0 ps from the mean at SS.
-* The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). The NDF-enabled pointer after the first return to frame, after the client stops, is accepted but not demanded by the bench.
+* The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). Since commit 2c5b750 the scenario of port 1, whose client stops early in the workload run, starts again at its return to frame and is checked frame by frame like ports 0 and 2, and port 3 takes the framing loss. So port 3 is not checked in frames 9 to 11 of a whole run, which ports 0 to 2 cover.
 * Mutants: in the partition's whole runs (signoff-2 and signoff-4; signoff-5 passes its bars too) 28 of 30 and 18 of 20 in control logic; at commit 3e35f49 (two jobs) the top gave 27 of 30 and 20 of 20 (bars 26 and 14). The A1 compare bit and the lane-2 read-pointer reset of earlier draws are now caught. Survivors at the partition in run signoff-2 (the clock gates' scan enable of the earlier draw is now set aside by sign-off's rule for scan mode): an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), which moves the word buffer's fill by a byte without a visible change on the OPU3 stream, the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The top's draw on the RTL with one set of ODU3 pin registers per partition left a new survivor, a lane's state bit held at 1 in port 1's count of channels in AIS or LOP; the bench now checks that count on every port in the jitter run (256, then 0) and on the ports in frame in the workload run, and a hand-mutated copy of the RTL fails the jitter run. Sign-off's mutation run has not judged the new check yet.
-* The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a core-reset restart are checked only on port 1 in the workload run.
+* The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a restart are checked on port 1 after its client returns and on port 3 after its framing loss, in the workload run.
 * The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table now names; its other checks were not reached. the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
 
 ## Tools
