@@ -16,8 +16,8 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-7 after the final stage's threshold swaps; `mapper_top` +9.3 ps at FF by sign-off on route-top-9 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-10, signoff-13 |
 | skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port` or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
-| partition cells | planned 344,000 (the specification's corrected figure) | 164,735 at synthesis, 150,919 without buffers and ties | signoff-10 |
-| partition utilization at RTL freeze | 52% | 51.0% at the floorplan of the frozen outline, 58.4% routed (`make check-targets`) | route-7 |
+| partition cells | planned 344,000 (the specification's corrected figure) | 165,435 at synthesis, 151,430 without buffers and ties (164,735 before 27fafda) | route-8, signoff-10 |
+| partition utilization at RTL freeze | 52% | 51.2% at the floorplan of the frozen outline on the mended RTL (51.0% before it, 58.4% routed by `make check-targets` on route-7) | route-8, route-7 |
 | partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-10 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-8 |
@@ -30,7 +30,7 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-10 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
-| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 49 cells added by synthesis; 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
+| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 31 cells added by synthesis on the mended RTL (`make eco-count` at 27fafda; 49 before it); on the RTL before 27fafda 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
 
 The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
@@ -59,7 +59,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, two bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 36 min 23 s at commit 6ea50a5 (11 steps passed), beside the top's route ECO on 8 threads and the ECO revision's views (28 min 40 s at 7e6346b, beside the partition's rebuild); later commits change only records, README, docs and pending rows. The mutants of both levels take most of it (1,478 s and 1,647 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, three bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, the jitter run with the framer on a random walk within its one request, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 38 min 58 s at commit 27fafda (12 steps passed), beside the partition's placement and clock trees. The mutants of both levels take most of it (1,891 s and 1,954 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
 
 ## Building
 
