@@ -34,7 +34,9 @@ frozen one.
    * - detailed route
      - 1 h 9 min, 29.1 GB, 0 violations
      - first attempt stopped by the out-of-memory killer after 59 min (29.3 GB, third optimization pass,
-       7,208 violations left at 10% of it); second attempt running at the time of writing
+       7,208 violations left at 10% of it); the second attempt repeats it pass for pass (57,720 violations
+       after pass 0, 9,489 after pass 1, 7,208 after pass 2) and had 1 violation left in its 26th pass
+       after 1 h 16 min, when this record was written
 
 The route stage first repairs hold on placement estimates with a margin of 20 ps (26,658 hold buffers, +6.8% of
 cell area; the margin is the one set in route-6), and then once more on global-route parasitics with 12 ps. At
@@ -51,5 +53,5 @@ Yosys session took 9.3 GB::
     make: *** [flow/port.mk:129: build/mapper_port/routed.odb] Error 137
     Out of memory: Killed process 32075 (openroad.bin) total-vm:29123876kB, anon-rss:28503572kB
 
-The second attempt runs with the top stopped before its own detailed route. What was not run on route-8: the
-final stage, the views, the partition's sign-off and `make check-own`.
+The second attempt runs with the top stopped before its own detailed route. Its end, the final stage, the views,
+the partition's sign-off and `make check-own` on route-8 were not reached when this record was written.

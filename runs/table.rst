@@ -489,3 +489,23 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - pass
      - \-
+   * - `route-8 <route-8.rst>`_
+     - mapper_port
+     - 27fafda
+     - global route; detailed route at 1 violation in its 26th pass (the first attempt stopped for memory)
+     - +0.020
+     - 0
+     - +0.012 (FF, global route)
+     - 0
+     - \-
+     - 21,291 (synthesis)
+   * - `route-top-10 <route-top-10.rst>`_
+     - mapper_top
+     - 27fafda
+     - global route, on the partition's clock-tree views; stopped before detailed route
+     - -0.044
+     - -0.103
+     - -0.016 (global route)
+     - 0
+     - \-
+     - \-

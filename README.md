@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-6), with the filler and decap 
 
 ## Status
 
-The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL: the partition (run route-8) meets setup and hold at global route with the same figures as route-7 (+20.4 ps at SS, +12.1 ps hold at FF), and its detailed route has not completed yet (the first attempt was stopped by the out-of-memory killer). The top is placed and routed globally on the partition's clock-tree views (run route-top-10). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL: the partition (run route-8) meets setup and hold at global route with the same figures as route-7 (+20.4 ps at SS, +12.1 ps hold at FF), and its detailed route had not completed when this was written (the first attempt was stopped by the out-of-memory killer, and the second had 1 violation left after 1 h 16 min). The top is placed and routed globally on the partition's clock-tree views (run route-top-10). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
