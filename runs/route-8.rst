@@ -33,10 +33,10 @@ frozen one.
      - +20.4 / +12.1 ps; 34 hold buffers; overflow 0; 34 min 30 s, 6.2 GB
    * - detailed route
      - 1 h 9 min, 29.1 GB, 0 violations
-     - first attempt stopped by the out-of-memory killer after 59 min (29.3 GB, third optimization pass,
-       7,208 violations left at 10% of it); the second attempt repeats it pass for pass (57,720 violations
-       after pass 0, 9,489 after pass 1, 7,208 after pass 2) and had 1 violation left in its 26th pass
-       after 1 h 16 min, when this record was written
+     - 1 h 15 min, 29.4 GB, 0 violations (third attempt, beside the top's detailed route)
+   * - final, extracted: SS setup / FF hold
+     - +37.6 / +1.3 ps, 15 flops swapped to RVT
+     - +31.6 / +2.9 ps, 1 flop swapped to RVT; no slew, capacitance or fanout violator
 
 The route stage first repairs hold on placement estimates with a margin of 20 ps (26,658 hold buffers, +6.8% of
 cell area; the margin is the one set in route-6), and then once more on global-route parasitics with 12 ps. At
@@ -53,5 +53,26 @@ Yosys session took 9.3 GB::
     make: *** [flow/port.mk:129: build/mapper_port/routed.odb] Error 137
     Out of memory: Killed process 32075 (openroad.bin) total-vm:29123876kB, anon-rss:28503572kB
 
-The second attempt runs with the top stopped before its own detailed route. Its end, the final stage, the views,
-the partition's sign-off and `make check-own` on route-8 were not reached when this record was written.
+The second attempt ended its last pass with 0 violations, but the working session ended while it wrote its
+database, so no routed database was left. The third attempt (`make route-port final-port views-port`, with
+nothing else above 11 GB beside it) repeated the passes of the first two (57,720 violations after pass 0, 7,208
+after pass 2) and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:58:52, elapsed time = 01:02:06, memory = 27156.91 (MB), peak = 28681.44 (MB)
+
+The final stage (9 min 38 s, 6.9 GB) extracts the routed database and repairs hold at FF by threshold swaps
+alone. Its worst setup path at SS runs from the generator's read_early_index[0] to lane 7's s1_pointer[3]
+(+31.6 ps), and its worst hold at FF from interpreter lane 6's head[6] to its writeback_counters[6] (+2.9 ps).
+Cell area is 30,553 um2 (59% of the core with the macros), 423,076 instances with 208,587 filler and decap
+cells (report final_cells)::
+
+    ss   setup wns_ps     31.6  tns_ps        0.0
+    ss   hold  wns_ps     24.7  tns_ps        0.0
+    ff   setup wns_ps    319.3  tns_ps        0.0
+    ff   hold  wns_ps      2.9  tns_ps        0.0
+
+The picture shows the final database without filler and decap cells: the channel-state banks in the west
+column, the elastic-store banks and the B2 bank in the east, placement blockages in red.
+
+.. image:: route-8-mapper_port.png

@@ -492,13 +492,13 @@ stage that gives the figure. Each run has a record beside this table.
    * - `route-8 <route-8.rst>`_
      - mapper_port
      - 27fafda
-     - global route; detailed route at 1 violation in its 26th pass (the first attempt stopped for memory)
-     - +0.020
+     - final database, GDS and views, from an empty build folder (third detailed route; the first stopped for memory)
+     - +0.032
      - 0
-     - +0.012 (FF, global route)
+     - +0.003 (FF)
      - 0
-     - \-
-     - 21,291 (synthesis)
+     - 0 (router)
+     - 27,855
    * - `route-top-10 <route-top-10.rst>`_
      - mapper_top
      - 27fafda
