@@ -53,10 +53,12 @@ views-top: $(TOP_VIEWS)/written
 # Each corner in a session of its own, side by side, into a scratch folder.
 # Only a routed partition gives parasitics (SPEF).
 # A view replaces the old one only where its content changed, so that a new
-# timing model alone leaves the floorplan, which reads the abstract, standing:
-# the models then redo the timing ECO after detailed routing and the final
-# stage, while placement, trees and routes stand. A new abstract redoes
-# every stage from the floorplan.
+# timing model alone leaves the floorplan, which reads the abstract, and the
+# placement standing. The models redo the trees and every stage after them,
+# since the tree balances the top's flops against the partitions' clock
+# latency in the models (route-top-10: trees built on the clock-tree views
+# missed setup into the partitions by 38.9 ps on the final views). A new
+# abstract redoes every stage from the floorplan.
 $(TOP_VIEWS)/written: $(TOP_VIEW_STAMP) $(TOP_SS_LIBS) $(TOP_FF_LIBS) $(TOP_TT_LIBS)
 	rm -rf $(TOP_VIEWS)/new
 	@mkdir -p $(TOP_VIEWS)/new $(TOP_OUT)/logs $(TOP_OUT)/reports
@@ -104,7 +106,7 @@ sources-top: ir-top
 # Clock trees, routing and the final database, repaired and timed at SS and FF
 TOP_CTS_STAMP := $(call top_stamp,cts,flow/top_cts.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
 cts-top: $(TOP_OUT)/cts.odb
-$(TOP_OUT)/cts.odb: $(TOP_CTS_STAMP) $(TOP_OUT)/placed.odb
+$(TOP_OUT)/cts.odb: $(TOP_CTS_STAMP) $(TOP_OUT)/placed.odb $(TOP_VIEW_LIBS)
 	TOP_CORNERS="SS FF" $(TOP_OPENROAD) -log $(TOP_OUT)/logs/cts.log flow/top_cts.tcl
 
 TOP_GROUTE_STAMP := $(call top_stamp,groute,flow/top_groute.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
