@@ -502,10 +502,10 @@ stage that gives the figure. Each run has a record beside this table.
    * - `route-top-10 <route-top-10.rst>`_
      - mapper_top
      - 27fafda
-     - global route, on the partition's clock-tree views; stopped before detailed route
-     - -0.044
-     - -0.103
-     - -0.016 (global route)
+     - detailed route on the partition's clock-tree views (0 violations); route ECO on the final views stopped at -0.0095 after its repair
+     - -0.039
+     - -1.598
+     - +0.006 (FF, routed)
      - 0
-     - \-
+     - 0 (router)
      - \-
