@@ -509,3 +509,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - \-
+   * - `eco-layout-2 <eco-layout-2.rst>`_
+     - mapper_port (ECO)
+     - 27fafda (route-8's final database)
+     - ECO netlist edits, placement and incremental global route (ECO FIGURES PASS: 75 added, 1 moved)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

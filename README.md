@@ -2,13 +2,13 @@
 
 sentosa-map is the client-side mapper of a 160G OTN transport framer, in ASAP7 at 1.0 GHz. It takes four STM-256 streams, interprets and regenerates the pointer of each of their 256 AU-4s, regenerates the section overhead, and maps each STM-256 into an OPU3 with AMP for the line-side OTU3 framer. One port's mapper, `mapper_port`, is hardened once and placed four times in `mapper_top`, which adds the shared ODU3 frame timing, bus staging, the performance counters and the register-ring controller.
 
-![mapper_port routed](runs/route-6-mapper_port.png)
+![mapper_port routed](runs/route-8-mapper_port.png)
 
-The picture shows `mapper_port` routed (run route-6), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
+The picture shows `mapper_port` routed (run route-8), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
 
 ## Status
 
-The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL: the partition (run route-8) meets setup and hold at global route with the same figures as route-7 (+20.4 ps at SS, +12.1 ps hold at FF), and its detailed route had not completed when this was written (the first attempt was stopped by the out-of-memory killer, and the second had 1 violation left after 1 h 16 min). The top is placed and routed globally on the partition's clock-tree views (run route-top-10). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL. The partition (run route-8) is routed with 0 violations and its final stage meets +31.6 ps setup at SS and +2.9 ps hold at FF. The top's trees were first built on the partition's clock-tree views (run route-top-10); on the final views its scan inputs into the partitions then missed setup by up to 38.9 ps, so new timing models now redo the top's trees, and the top is being built again from its placement (run route-top-11). The spacing ECO on route-8 passes its figures at global route (run eco-layout-2). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -17,22 +17,22 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port` or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 165,435 at synthesis, 151,430 without buffers and ties (164,735 before 27fafda) | route-8, signoff-10 |
-| partition utilization at RTL freeze | 52% | 51.2% at the floorplan of the frozen outline on the mended RTL (51.0% before it, 58.4% routed by `make check-targets` on route-7) | route-8, route-7 |
+| partition utilization at RTL freeze | 52% | 51.2% at the floorplan of the frozen outline on the mended RTL (51.0% before it), 58.7% routed, by `make check-targets` on route-8 | route-8 |
 | partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-10 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-8 |
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (802,465 signal shapes checked) | route-top-8 |
-| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 602; top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all, by `make check-targets` | route-7, route-top-8 |
-| SLVT share of cells | at most 35% | 21.1% in `mapper_port` (route-7) and 11.6% in `mapper_top` (route-top-8), routed, by `make check-targets` | route-7, route-top-8 |
-| global-route overflow | none | 0 in both levels | route-6, route-top-7 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 9 min, 29.1 GB, route-7), in `mapper_top` (1 h 14 min on 8 threads, 10.9 GB, route-top-8) and in the ECO revision (1 h 24 min, 29.2 GB) | route-7, route-top-8, eco-route-2 |
+| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 607 (route-8); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-10's placement), by `make check-targets` | route-8, route-top-10 |
+| SLVT share of cells | at most 35% | 17.3% in `mapper_port` routed (route-8) and 13.3% in `mapper_top` placed (route-top-10; 11.6% routed on route-top-8), by `make check-targets` | route-8, route-top-10, route-top-8 |
+| global-route overflow | none | 0 in both levels | route-8, route-top-10 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 15 min on 8 threads, 29.4 GB, route-8) and in `mapper_top` (1 h 11 min on 8 threads, 11.2 GB, route-top-10, on the partition's clock-tree views); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-8, route-top-10, eco-route-2 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-10); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-10, signoff-13, signoff-3 |
 | static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-10 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
-| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 31 cells added by synthesis on the mended RTL (`make eco-count` at 27fafda; 49 before it); on the RTL before 27fafda 70 instances added and 45 removed, 2 placed cells moved, and 2 ring-clock flops on ring chain 0 in the routed revision (ECO FIGURES PASS) | eco-route-2 |
+| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 31 cells added by synthesis on the mended RTL (`make eco-count` at 27fafda); on route-8 at global route 75 instances added and 125 removed, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 (ECO FIGURES PASS, detailed route not run); 70 added and 2 moved in the routed revision of the RTL before 27fafda | eco-layout-2, eco-route-2 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The top's outline, channel, keep-out, chain and SLVT figures come from `make check-targets` on route-top-8, and the partition's from the same script on route-7's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-8's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-10's placement (its keep-out wires on route-top-8). On the mended RTL the four-state check passes (commit 3869320), the layout targets pass at both levels, and the partition's scan shift passes on route-8 (every one of 56 chains, 33,567 flops, longest 607); flat timing and the top's scan shift wait for the top's final database. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
