@@ -63,7 +63,7 @@ It runs the reference model's unit tests, `signoff run --only lock,design,bench,
 
 ## Building
 
-`make` builds both levels through placement. The later stages of the partition are `make cts-port`, `route-port` (global and detailed route), `route-eco-port` (one timing repair round on extracted parasitics, with the incremental route of what it touched; its detailed route costs a full route, see run route-eco-2, and it is not a prerequisite of the next stage), `final-port` (final database from the routed one, GDS and picture) and `views-port` (LEF, Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC). The top follows with `views-top`, `cts-top`, `groute-top`, `route-top`, `route-eco-top` (the timing ECO after the detailed route, with a second detailed route on 8 threads), `final-top`, `gds-top` and `image-top`; `make TOP_PORT_STAGE=cts ...` builds it on the partition's clock-tree database while the partition routes. The views' stamp follows the partition stage that the command line names, so every `make` call during such a build needs the same `TOP_PORT_STAGE`, or the next one rebuilds the top from its views. `make ir-port` and `make ir-top` give the IR estimates, and `make sources-port` and `make sources-top` also write their feed points into the sign-off configurations.
+`make` builds both levels through placement. The later stages of the partition are `make cts-port`, `route-port` (global and detailed route), `route-eco-port` (one timing repair round on extracted parasitics, with the incremental route of what it touched; its detailed route costs a full route, see run route-eco-2, and it is not a prerequisite of the next stage), `final-port` (final database from the routed one, GDS and picture) and `views-port` (LEF, Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC). The top follows with `views-top`, `cts-top`, `groute-top`, `route-top`, `route-eco-top` (the timing ECO after the detailed route, with a second detailed route on 8 threads), `final-top`, `gds-top` and `image-top`; `make TOP_PORT_STAGE=cts ...` builds it on the partition's clock-tree database while the partition routes. The views' stamp follows the partition stage that the command line names, so every `make` call during such a build needs the same `TOP_PORT_STAGE`, or the next one writes the views again. New timing models redo the top's trees and every stage after them, since the trees balance the top's flops against the partitions' latency in the models, and a new abstract redoes the top from its floorplan. `make ir-port` and `make ir-top` give the IR estimates, and `make sources-port` and `make sources-top` also write their feed points into the sign-off configurations.
 
 `make handoff` collects the hand-off views into `build/handoff/mapper_port/` and `build/handoff/mapper_top/` (and `mapper_port-eco/` once the ECO's final database exists): `NAME.gds` (SRAM cells empty), `NAME.lef`, `NAME.v`, `NAME_{SS,TT,FF}.lib` (func mode), `NAME_{SS,TT,FF}.spef` and `NAME_{func,shift}_{SS,TT,FF}.sdc` (ps and fF), with each session's log. It ran in 19 minutes on route-5 and route-top-5. The integration notes are in `doc/integration.rst`.
 
