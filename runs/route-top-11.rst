@@ -20,4 +20,32 @@ routed partition's latency.
      - 645.3 ps, 285.7 to 289.3 ps
      - 630.6 ps, 279.3 to 283.3 ps
 
+   * - global route and repair, SS setup (TNS) / hold, by the flow
+     - -43.9 ps (-103.4 ps) / -15.8 ps
+     - -39.6 ps (-1,668.7 ps) / -17.0 ps; 2,775 hold buffers; overflow 0
+
+The setup repair at global route took the worst slack from -68.0 to -24.6 ps (`scan_out[232]`), and the hold
+repair that follows it (2,775 buffers, from -28.3 ps at `u_pm_counters.g_port[1].u_banks/record_channel[7]`)
+left -39.6 ps. A session on groute.odb with global-route parasitics at SS (scratch, `report_checks -format
+end`) finds 186 endpoints below zero, 180 of them scan inputs of the partitions (`u_port3/scan_in[45]` -40.6 ps)::
+
+    Startpoint: scan_in[213] (input port clocked by core_clk)
+    Endpoint: u_port3 (rising edge-triggered flip-flop clocked by core_clk)
+                          715.3  715.3   clock network delay (propagated)
+                          500.0 1215.3 v input external delay
+         1   18.7   21.3   41.0 1335.4 v wire15182/Y (BUFx16f_ASAP7_75t_R)
+                    57.0   17.3 1352.7 v u_port3/scan_in[45] (mapper_port)
+                          262.9 1262.9   clock network delay (propagated)
+                           79.2 1312.1   library setup time
+                                 -40.6   slack (VIOLATED)
+
+The same input in the partition alone (route-8's netlist and SS extraction, `sta`, the partition's constraints)
+reaches the chain head u_generator/hold[69][49] through six BUFx2 hold buffers (222 ps), which the FF corner
+needs, and meets setup by +172.0 ps. So the miss is in the budgets, not in either level's repair: the top gives
+a scan input half a period after its own mean clock arrival, and the partition again half a period after its own,
+so at the top a scan input must cross the top's wire (130 ps here) and the partition's hold buffers in the half
+period that is left. The scan ports only carry data in the shift mode, where the chains run at 100 MHz. Budgets
+for the scan ports in the func mode that leave the partition its share are the fix, and they change both
+levels' constraints, so they were not made in this run.
+
 The later stages were still running when this record was written.
