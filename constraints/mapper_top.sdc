@@ -89,7 +89,14 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $ring_delay $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Scan ports, half a period of their chain's clock
+# Scan ports
+# In shift mode a scan port gets half a period of its chain's clock. In func
+# mode the ports carry no data, but they stay timed, and each of their paths
+# runs on through a partition whose own constraints already give it half a
+# period at its pin. The top therefore keeps a quarter period for the tester's
+# side in func mode, which leaves the other quarter to the wire between the
+# die edge and the partition (route-top-11: half a period here missed setup
+# by 40 ps on scan inputs into the partitions).
 # Chains 56 p to 56 p + 55 run through partition u_port<p>, whose first chain
 # holds its ring clock's flops. Chain 224 is the top's own ring chain, and
 # chains 225 to 233 the top's core chains.
@@ -108,13 +115,15 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set group ${domain}_scan_[expr {$direction eq "in" ? "inputs" : "outputs"}]
   lappend $group $port
 }
-set_input_delay {*}$ring_outside -max $ring_half $ring_scan_inputs
+set ring_scan_delay [expr {$mode eq "func" ? $ring_period / 4.0 : $ring_half}]
+set core_scan_delay [expr {$mode eq "func" ? $core_period / 4.0 : $core_half}]
+set_input_delay {*}$ring_outside -max $ring_scan_delay $ring_scan_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
-set_output_delay {*}$ring_outside -max $ring_half $ring_scan_outputs
+set_output_delay {*}$ring_outside -max $ring_scan_delay $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
-set_input_delay {*}$core_outside -max $core_half $core_scan_inputs
+set_input_delay {*}$core_outside -max $core_scan_delay $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max $core_half $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_scan_delay $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # Asynchronous resets

@@ -370,7 +370,8 @@ from = ["u_ring_controller.reply_hold"]
 reason = "counter reply, held while query_ack is up and copied on the ring side on the synchronized acknowledge"
 
 # Budgets of the ports and modes that the specification's limits leave open: half the shift period in
-# shift, and scan ports in func at half a period of their chain's clock (core chains the tighter).
+# shift, and scan ports in func at a quarter period of their chain's clock (core chains the tighter), since
+# each of their paths also crosses a partition that takes half a period at its pin.
 [[timing.port]]
 name = "client*"
 modes = ["shift"]
@@ -395,9 +396,9 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.25]
