@@ -1,28 +1,37 @@
 route-top-11: mapper_top with its trees built on the partition's final views
 ============================================================================
 
-The top of route-top-10 kept its floorplan and placement, and its clock trees and every later stage were built
-again on the timing models of route-8's final database (`make cts-top groute-top route-top route-eco-top
-final-top gds-top image-top`, commit 3869320, 8 threads for the detailed routes). The tree builder takes each
-partition as a sink with the insertion delay of its model, so the trees now balance the top's flops against the
-routed partition's latency.
+The top of route-top-10 kept its floorplan, and its clock trees and every later stage were built again on the
+timing models of route-8's final database (`make cts-top groute-top route-top route-eco-top final-top gds-top
+image-top`, commit 3869320, 8 threads for the detailed routes). The tree builder takes each partition as a sink
+with the insertion delay of its model, so the trees now balance the top's flops against the routed partition's
+latency. That first attempt reached global route, where it missed setup on the partitions' scan inputs, traced
+below to the scan ports' budgets. With the top's func-mode scan budgets at a quarter period (commit b1148f0),
+the second attempt started again from placement (`make place-top cts-top ... image-top`).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - route-top-10 (partition clock-tree views)
-     - route-top-11 (partition final views)
+     - first attempt (final views)
+     - second attempt (final views, quarter-period scan budgets in func)
+   * - placement, SS setup / hold
+     - -9.4 / +11.7 ps
+     - (route-top-10's placement)
+     - +29.6 / +11.7 ps
    * - clock trees and repair, SS setup (TNS) / FF hold
      - -15.9 ps (-125.3 ps) / +1.5 ps
      - -3.3 ps (-99.0 ps) / +1.5 ps
+     - running
    * - mean clock arrival at the top's registers, at the partitions' clock pins (SS)
      - 645.3 ps, 285.7 to 289.3 ps
      - 630.6 ps, 279.3 to 283.3 ps
-
+     - running
    * - global route and repair, SS setup (TNS) / hold, by the flow
      - -43.9 ps (-103.4 ps) / -15.8 ps
      - -39.6 ps (-1,668.7 ps) / -17.0 ps; 2,775 hold buffers; overflow 0
+     - running
 
 The setup repair at global route took the worst slack from -68.0 to -24.6 ps (`scan_out[232]`), and the hold
 repair that follows it (2,775 buffers, from -28.3 ps at `u_pm_counters.g_port[1].u_banks/record_channel[7]`)
@@ -44,8 +53,8 @@ reaches the chain head u_generator/hold[69][49] through six BUFx2 hold buffers (
 needs, and meets setup by +172.0 ps. So the miss is in the budgets, not in either level's repair: the top gives
 a scan input half a period after its own mean clock arrival, and the partition again half a period after its own,
 so at the top a scan input must cross the top's wire (130 ps here) and the partition's hold buffers in the half
-period that is left. The scan ports only carry data in the shift mode, where the chains run at 100 MHz. Budgets
-for the scan ports in the func mode that leave the partition its share are the fix, and they change both
-levels' constraints, so they were not made in this run.
+period that is left. The scan ports only carry data in the shift mode, where the chains run at 100 MHz. The top's
+constraints now give the scan ports a quarter period in the func mode (the shift mode keeps half of its 10 ns),
+which leaves the partition its half, and the second attempt runs with them.
 
 The later stages were still running when this record was written.
