@@ -23,15 +23,15 @@ the second attempt started again from placement (`make place-top cts-top ... ima
    * - clock trees and repair, SS setup (TNS) / FF hold
      - -15.9 ps (-125.3 ps) / +1.5 ps
      - -3.3 ps (-99.0 ps) / +1.5 ps
-     - running
+     - -0.2 ps (-0.2 ps) / +2.2 ps
    * - mean clock arrival at the top's registers, at the partitions' clock pins (SS)
      - 645.3 ps, 285.7 to 289.3 ps
      - 630.6 ps, 279.3 to 283.3 ps
-     - running
+     - 630.7 ps, 279.3 to 283.3 ps
    * - global route and repair, SS setup (TNS) / hold, by the flow
      - -43.9 ps (-103.4 ps) / -15.8 ps
      - -39.6 ps (-1,668.7 ps) / -17.0 ps; 2,775 hold buffers; overflow 0
-     - running
+     - -4.3 ps (-16.3 ps) / +4.9 ps; 1,596 hold buffers; overflow 0
 
 The setup repair at global route took the worst slack from -68.0 to -24.6 ps (`scan_out[232]`), and the hold
 repair that follows it (2,775 buffers, from -28.3 ps at `u_pm_counters.g_port[1].u_banks/record_channel[7]`)
@@ -57,4 +57,7 @@ period that is left. The scan ports only carry data in the shift mode, where the
 constraints now give the scan ports a quarter period in the func mode (the shift mode keeps half of its 10 ns),
 which leaves the partition its half, and the second attempt runs with them.
 
-The later stages were still running when this record was written.
+With the new budgets the global route's setup repair found a single endpoint inside its margin (+1.3 ps at
+`u_client_stage1.data_stage[0][16]`), and the hold repair, which inserted 1,596 buffers against 2,775 in the
+first attempt, left -4.3 ps. The detailed route, the route ECO on extracted parasitics, the final stage and the
+top's sign-off were still to run when this record was written.
