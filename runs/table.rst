@@ -519,3 +519,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `route-top-11 <route-top-11.rst>`_
+     - mapper_top
+     - b1148f0 (route-8's final views)
+     - global route, trees on the final views and quarter-period scan budgets in func; detailed route running
+     - -0.004
+     - -0.016
+     - +0.005 (global route)
+     - 0
+     - \-
+     - \-
