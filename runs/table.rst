@@ -529,3 +529,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - \-
      - \-
+   * - `signoff-14 <signoff-14.rst>`_
+     - mapper_port
+     - 9ea70bf (route-8)
+     - whole sign-off: 26 checks pass; FAIL on rtl (174 unmatched registers) and ir (feed points off the grid), both in the configuration
+     - +0.032
+     - 0
+     - +0.003 (FF)
+     - \-
+     - pass
+     - 27,623
