@@ -8,17 +8,17 @@ The picture shows `mapper_port` routed (run route-8), with the filler and decap 
 
 ## Status
 
-The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL. The partition (run route-8) is routed with 0 violations and its final stage meets +31.6 ps setup at SS and +2.9 ps hold at FF. The top's trees were first built on the partition's clock-tree views (run route-top-10); on the final views its scan inputs into the partitions then missed setup by up to 38.9 ps, so new timing models now redo the top's trees, and the top is being built again from its placement (run route-top-11). The spacing ECO on route-8 passes its figures at global route (run eco-layout-2). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL. The partition (run route-8) is routed with 0 violations and meets +31.6 ps setup at SS and +2.9 ps hold at FF. Its whole sign-off run (signoff-14) passed 26 checks, mutants, drc and lvs among them, and failed rtl and ir on the sign-off configuration: the RTL registers that synthesis folds or merges now stand under `[[retimed]]`, with which rtl passes alone, and the IR feed points were written again for the partition's moved straps. A second whole run had not ended when this was written. The top's trees were first built on the partition's clock-tree views (run route-top-10); on the final views its scan inputs into the partitions then missed setup by up to 38.9 ps, so new timing models now redo the top's trees. With its trees on the final views and the scan ports' func-mode budgets at a quarter period, which leaves the partition its own half, the top reaches -4.3 ps setup and +4.9 ps hold at global route (run route-top-11), and its detailed route, route ECO and final stage were running when this was written. The spacing ECO on route-8 passes its figures at global route (run eco-layout-2). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +37.6 ps routed and extracted, by sign-off on route-7 (+39.1 ps on route-6); `mapper_top` +9.9 ps by sign-off on route-top-9, on the partition's derated models, after its route ECO | signoff-10, signoff-13 |
-| hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-7 after the final stage's threshold swaps; `mapper_top` +9.3 ps at FF by sign-off on route-top-9 after its route ECO (-9.9 ps before it, scan_in[228] into a counter bank flop) | signoff-10, signoff-13 |
-| skew at port registers | within 50 ps of the mean arrival | 28.3 ps in `mapper_port` and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
-| slew | 320 ps (Liberty) | no pin over in `mapper_port` or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-10, signoff-11, signoff-13, signoff-3 |
-| partition cells | planned 344,000 (the specification's corrected figure) | 165,435 at synthesis, 151,430 without buffers and ties (164,735 before 27fafda) | route-8, signoff-10 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +31.6 ps routed and extracted, by sign-off on route-8; `mapper_top` -4.3 ps at global route on route-8's views (route-top-11), and +9.9 ps by sign-off on route-top-9 of the RTL before 27fafda | signoff-14, route-top-11, signoff-13 |
+| hold | uncertainty 8 ps | `mapper_port` +2.9 ps at FF by sign-off on route-8 after the final stage's one threshold swap; `mapper_top` +4.9 ps at global route (route-top-11), and +9.3 ps at FF by sign-off on route-top-9 of the RTL before 27fafda | signoff-14, route-top-11, signoff-13 |
+| skew at port registers | within 50 ps of the mean arrival | 27.8 ps in `mapper_port` of route-8 (28.3 ps on route-7) and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-14, signoff-11, signoff-13, signoff-3 |
+| slew | 320 ps (Liberty) | no pin over in `mapper_port` of route-8 or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-14, signoff-11, signoff-13, signoff-3 |
+| partition cells | planned 344,000 (the specification's corrected figure) | 165,435 at synthesis, 151,430 without buffers and ties (164,735 before 27fafda) | route-8, signoff-14 |
 | partition utilization at RTL freeze | 52% | 51.2% at the floorplan of the frozen outline on the mended RTL (51.0% before it), 58.7% routed, by `make check-targets` on route-8 | route-8 |
-| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-10 |
+| partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-14 |
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-8 |
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (802,465 signal shapes checked) | route-top-8 |
@@ -26,10 +26,10 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | SLVT share of cells | at most 35% | 17.3% in `mapper_port` routed (route-8) and 13.3% in `mapper_top` placed (route-top-10; 11.6% routed on route-top-8), by `make check-targets` | route-8, route-top-10, route-top-8 |
 | global-route overflow | none | 0 in both levels | route-8, route-top-10 |
 | detailed-route violations | none | 0 in `mapper_port` (1 h 15 min on 8 threads, 29.4 GB, route-8) and in `mapper_top` (1 h 11 min on 8 threads, 11.2 GB, route-top-10, on the partition's clock-tree views); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-8, route-top-10, eco-route-2 |
-| DRC and LVS | no class of error beyond a stock block's | `mapper_port` passes both (signoff-10); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-10, signoff-13, signoff-3 |
-| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off, fed at the top's via-stack sites; `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-13, signoff-3 |
-| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s | signoff-10 |
-| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,173 Mb/s | signoff-10 |
+| DRC and LVS | no class of error beyond a stock block's | `mapper_port` of route-8 passes both (signoff-14, the deck on 114 of 570 windows); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-14, signoff-13, signoff-3 |
+| static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off on route-7, fed at the top's via-stack sites (not measured on route-8: signoff-14 found its feed points off the moved straps, and they were written again); `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-14, signoff-13, signoff-3 |
+| sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s on the mended RTL | signoff-14 |
+| sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,172 Mb/s on the mended RTL | signoff-14 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 31 cells added by synthesis on the mended RTL (`make eco-count` at 27fafda); on route-8 at global route 75 instances added and 125 removed, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 (ECO FIGURES PASS, detailed route not run); 70 added and 2 moved in the routed revision of the RTL before 27fafda | eco-layout-2, eco-route-2 |
 
 The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-8's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-10's placement (its keep-out wires on route-top-8). On the mended RTL the four-state check passes (commit 3869320), the layout targets pass at both levels, and the partition's scan shift passes on route-8 (every one of 56 chains, 33,567 flops, longest 607); flat timing and the top's scan shift wait for the top's final database. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
