@@ -32,7 +32,7 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,172 Mb/s on the mended RTL | signoff-14 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 31 cells added by synthesis on the mended RTL (`make eco-count` at 27fafda); on route-8 at global route 75 instances added and 125 removed, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 (ECO FIGURES PASS, detailed route not run); 70 added and 2 moved in the routed revision of the RTL before 27fafda | eco-layout-2, eco-route-2 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-8's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-10's placement (its keep-out wires on route-top-8). On the mended RTL the four-state check passes (commit 3869320), the layout targets pass at both levels, and the partition's scan shift passes on route-8 (every one of 56 chains, 33,567 flops, longest 607); flat timing and the top's scan shift wait for the top's final database. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-8's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-10's placement (its keep-out wires on route-top-8). On the mended RTL the four-state check passes (commit 3869320), the layout targets pass at both levels, and the partition's scan shift passes on route-8 (every one of 56 chains, 33,567 flops, longest 607); flat timing and the top's scan shift wait for the top's final database. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; flat timing has not yet run with them. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
