@@ -124,12 +124,13 @@ Port budgets count from the mean clock arrival at the top's registers, not from 
      - 2.25 ns
    * - `scan_in`, `scan_out` of ring chains (0, 56, 112, 168, 224)
      - `ring_clk`
-     - 2.5 ns
+     - 1.25 ns
    * - other `scan_in`, `scan_out`
      - `core_clk`
-     - 500 ps
+     - 250 ps
 
-In shift every port budget is 5 ns. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with 5 fF of load. A line word answers `line_req` 8 cycles after the top samples it.
+In shift every port budget is 5 ns. The scan ports carry data only in shift, and in func they get a quarter
+period, because the partition behind most of them takes half a period at its own pin. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with 5 fF of load. A line word answers `line_req` 8 cycles after the top samples it.
 
 Resets
 ------
