@@ -47,7 +47,7 @@ Open points that are not sign-off checks:
 * The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). Since commit 2c5b750 the scenario of port 1, whose client stops early in the workload run, starts again at its return to frame and is checked frame by frame like ports 0 and 2, and port 3 takes the framing loss. So port 3 is not checked in frames 9 to 11 of a whole run, which ports 0 to 2 cover.
 * Mutants: at commit 2c5b750 (three jobs each, in a clean clone) the partition's draw gave 28 of 30 and 18 of 20 in control logic, and the top's 27 of 30 with every control mutant caught; both pass their bars. Survivors at the partition: an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The fill correction moves the word buffer's mean fill by about half a byte while the port free-runs, which the ports show only in the JC values after the relock, and the specification leaves those open. The draw on commit 27fafda left a survivor in port 1's spacing count after an NDF to offset 781 or 782, which the workload run did not check on port 1; commit 2c5b750 checks port 1 there, and a hand-mutated copy of the RTL now fails the workload run.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a restart are checked on port 1 after its client returns and on port 3 after its framing loss, in the workload run.
-* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table now names; its other checks were not reached. the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
+* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran up to its incremental global route on route-8 (run eco-layout-2, ECO FIGURES PASS) and its detailed route has not run there. On the RTL before 27fafda it ran whole on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table now names; its other checks were not reached. the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
 
 ## Tools
 
