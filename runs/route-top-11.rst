@@ -59,5 +59,11 @@ which leaves the partition its half, and the second attempt runs with them.
 
 With the new budgets the global route's setup repair found a single endpoint inside its margin (+1.3 ps at
 `u_client_stage1.data_stage[0][16]`), and the hold repair, which inserted 1,596 buffers against 2,775 in the
-first attempt, left -4.3 ps. The detailed route, the route ECO on extracted parasitics, the final stage and the
-top's sign-off were still to run when this record was written.
+first attempt, left -4.3 ps. The detailed route ended clean in 1 h 14 min on 8 threads (11.0 GB), beside the
+partition's sign-off run::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:54:13, elapsed time = 01:10:39, memory = 8390.77 (MB), peak = 10706.99 (MB)
+
+The route ECO on extracted parasitics, the final stage and the top's sign-off were still to run when this record
+was written.

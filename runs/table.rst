@@ -522,12 +522,12 @@ stage that gives the figure. Each run has a record beside this table.
    * - `route-top-11 <route-top-11.rst>`_
      - mapper_top
      - b1148f0 (route-8's final views)
-     - global route, trees on the final views and quarter-period scan budgets in func; detailed route running
+     - detailed route (0 violations), trees on the final views and quarter-period scan budgets in func; route ECO running
      - -0.004
      - -0.016
      - +0.005 (global route)
      - 0
-     - \-
+     - 0 (router)
      - \-
    * - `signoff-14 <signoff-14.rst>`_
      - mapper_port
