@@ -25,7 +25,7 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 607 (route-8); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-10's placement), by `make check-targets` | route-8, route-top-10 |
 | SLVT share of cells | at most 35% | 17.3% in `mapper_port` routed (route-8) and 13.3% in `mapper_top` placed (route-top-10; 11.6% routed on route-top-8), by `make check-targets` | route-8, route-top-10, route-top-8 |
 | global-route overflow | none | 0 in both levels | route-8, route-top-10 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 15 min on 8 threads, 29.4 GB, route-8) and in `mapper_top` (1 h 11 min on 8 threads, 11.2 GB, route-top-10, on the partition's clock-tree views); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-8, route-top-10, eco-route-2 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 15 min on 8 threads, 29.4 GB, route-8) and in `mapper_top` (1 h 14 min on 8 threads, 11.0 GB, route-top-11; 1 h 11 min in route-top-10); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-8, route-top-11, route-top-10, eco-route-2 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` of route-8 passes both (signoff-14, the deck on 114 of 570 windows); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-14, signoff-13, signoff-3 |
 | static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off on route-7, fed at the top's via-stack sites (not measured on route-8: signoff-14 found its feed points off the moved straps, and they were written again); `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-14, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s on the mended RTL | signoff-14 |
