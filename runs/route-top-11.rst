@@ -65,5 +65,16 @@ partition's sign-off run::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 07:54:13, elapsed time = 01:10:39, memory = 8390.77 (MB), peak = 10706.99 (MB)
 
-The route ECO on extracted parasitics, the final stage and the top's sign-off were still to run when this record
-was written.
+The route ECO extracted the routed top and timed it on the final views before its repair (report
+route_eco_before)::
+
+    SS  setup_wns_ps    -12.2
+    SS  setup_tns_ps    -124.4
+    SS  hold_wns_ps     18.7
+    FF  hold_wns_ps     -1.1
+
+The worst setup path is now a client input (`client3_data[40]` into `u_client_stage3.data_stage[0][40]`, 550 ps
+after the mean arrival of 633.3 ps, captured at 532.4 ps with the early derate), and no scan input is among the
+worst; the worst hold is a counter bank's input in port 1 (-1.1 ps at FF). Route-top-10's route ECO took
+-38.9 ps to -9.5 ps by resizing alone. The repair, its second detailed route, the final stage and the top's
+sign-off were still running or to run when this record was written.

@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-8), with the filler and decap 
 
 ## Status
 
-The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL. The partition (run route-8) is routed with 0 violations and meets +31.6 ps setup at SS and +2.9 ps hold at FF. Its whole sign-off run (signoff-14) passed 26 checks, mutants, drc and lvs among them, and failed rtl and ir on the sign-off configuration: the RTL registers that synthesis folds or merges now stand under `[[retimed]]`, with which rtl passes alone, and the IR feed points were written again for the partition's moved straps. A second whole run had not ended when this was written. The top's trees were first built on the partition's clock-tree views (run route-top-10); on the final views its scan inputs into the partitions then missed setup by up to 38.9 ps, so new timing models now redo the top's trees. With its trees on the final views and the scan ports' func-mode budgets at a quarter period, which leaves the partition its own half, the top reaches -4.3 ps setup and +4.9 ps hold at global route (run route-top-11), and its detailed route is clean (0 violations); its route ECO and final stage were running when this was written. The spacing ECO on route-8 passes its figures at global route (run eco-layout-2). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL. The partition (run route-8) is routed with 0 violations and meets +31.6 ps setup at SS and +2.9 ps hold at FF. Its whole sign-off run (signoff-14) passed 26 checks, mutants, drc and lvs among them, and failed rtl and ir on the sign-off configuration: the RTL registers that synthesis folds or merges now stand under `[[retimed]]`, with which rtl passes alone, and the IR feed points were written again for the partition's moved straps. A second whole run had not ended when this was written. The top's trees were first built on the partition's clock-tree views (run route-top-10); on the final views its scan inputs into the partitions then missed setup by up to 38.9 ps, so new timing models now redo the top's trees. With its trees on the final views and the scan ports' func-mode budgets at a quarter period, which leaves the partition its own half, the top reaches -4.3 ps setup and +4.9 ps hold at global route (run route-top-11), and its detailed route is clean (0 violations), and extracted it reads -12.2 ps setup at SS (a client input) and -1.1 ps hold at FF before the route ECO, which with the final stage was running when this was written. The spacing ECO on route-8 passes its figures at global route (run eco-layout-2). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
