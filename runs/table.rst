@@ -523,9 +523,9 @@ stage that gives the figure. Each run has a record beside this table.
      - mapper_top
      - b1148f0 (route-8's final views)
      - detailed route (0 violations), trees on the final views and quarter-period scan budgets in func; route ECO running
-     - -0.004
-     - -0.016
-     - +0.005 (global route)
+     - -0.012 (routed, extracted)
+     - -0.124
+     - -0.001 (FF, routed)
      - 0
      - 0 (router)
      - \-
