@@ -53,7 +53,7 @@ Yosys session took 9.3 GB::
     make: *** [flow/port.mk:129: build/mapper_port/routed.odb] Error 137
     Out of memory: Killed process 32075 (openroad.bin) total-vm:29123876kB, anon-rss:28503572kB
 
-The second attempt ended its last pass with 0 violations, but the machine's jobs were stopped while it wrote its
+The second attempt ended its last pass with 0 violations, but every job on the machine was stopped while it wrote its
 database, so no routed database was left. The third attempt (`make route-port final-port views-port`, with
 nothing else above 11 GB beside it) repeated the passes of the first two (57,720 violations after pass 0, 7,208
 after pass 2) and ended clean::
