@@ -199,7 +199,7 @@ The top gives every `client<p>_*` path the same number of flop stages and every 
 Client side
 -----------
 
-The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. The number of valid words received up to any cycle `t` stays within a band of `b` words below an even schedule `r t + c`, where `r` is the long-term rate, at most 0.65, and `c` is a fixed phase. The tolerated band depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 4 words at depth 16. It must hold at every phase of the client and while `line_req` keeps within its own bound (see Line side), also when the read side locks to the written stream, because the client can then cross its whole band before the JC decisions have moved the fill. For example, a client that alternates every thousand cycles between an even schedule and one word behind it keeps within `b = 1`. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
+The client stream is an STM-256 frame of 9 rows of 69,120 bytes (8,640 words), 77,760 words in all, scrambled per G.707 with the frame-synchronous scrambler (1 + x^6 + x^7, reset to all ones at the first byte after the first row of section overhead). `client_valid` is asserted for about 62.2% of cycles. The PCS spreads valid words evenly. The number of valid words received up to any cycle `t` stays within a band of `b` words below an even schedule `r t + c`, where `r` is the long-term rate, at most 0.65, and `c` is a fixed phase. The tolerated band depends on the word buffer's depth `BUFFER_DEPTH`: 1 word at depth 8 (the default) and 4 words at depth 16. The word buffer holds `BUFFER_DEPTH` + 4 words (12 at the default and 20 at depth 16), where the requirements plan 8 words, because 8 words cannot hold the band of 1 word with the framer's one-request deviation at the lock. It must hold at every phase of the client and while `line_req` keeps within its own bound (see Line side), also when the read side locks to the written stream, because the client can then cross its whole band before the JC decisions have moved the fill. For example, a client that alternates every thousand cycles between an even schedule and one word behind it keeps within `b = 1`. Depths below 8 are not supported (see the plan's word buffer section). The port does not depend on `client_sof`.
 
 The aligner searches for the 768 A1 (0xF6) and 768 A2 (0x28) bytes at all eight byte offsets of the word. It declares in-frame after two consecutive frames with the framing pattern at the expected place, and out-of-frame after four consecutive frames without it. The framing pattern checked is the last 8 A1 bytes followed by the first 8 A2 bytes. Out-of-frame is also declared when `client_valid` stays low for 64 consecutive cycles, which is far beyond the spread bound above, because otherwise a client that stops would freeze the read side (see Loss of frame).
 

@@ -36,7 +36,7 @@ The IR and power figures rest on the SRAM powers of the specification, so they a
 
 Open points that are not sign-off checks:
 
-* The requirements accept a word buffer depth (`BUFFER_DEPTH`) of 4 to 16. Depths 4 and 6 do not work with this word-granular buffer (see the plan's word buffer section), so the supported depths are 8 (the default) and 16.
+* The requirements plan a word buffer of 8 words and accept a depth (`BUFFER_DEPTH`) of 4 to 16. This is a miss: the word buffer holds `BUFFER_DEPTH` + 4 words, 12 at the default and 20 at depth 16, because 8 words cannot hold the interface specification's client band of 1 word with the framer's one-request deviation at the lock (see the plan's word buffer section, whose margin table shows 11 words leaving no margin). Depths 4 and 6 do not work with this word-granular buffer, so the supported depths are 8 (the default) and 16.
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
 * A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench case is the ECO revision's slip run at 16 frames (`make eco-bench`), which passes on the patched RTL and fails on the base, as it must. The RTL and the reference model find a slip at the channel's next write-back, from the fill sampled there, and the frame after that write-back carries the NDF, as the specification states (model test `test_slip_is_recentred_at_the_next_write_back`, which failed on the earlier model that recentred at the slip itself and sent the NDF one frame early after an underflow).
 * The top's last whole sign-off run (run signoff-13, on route-top-9, 2 h 38 min) ended SIGNOFF FAIL with 28 checks passed, lvs, drc's own items on the split via stacks and ir (1.300%) among them; it failed only on its stale drc pending row, now removed, and no whole run has followed. Run signoff-12 on route-top-8 was stopped for memory. The partition's timing models hold a scan input's setup and hold as scalars taken at an ideal transition at the pin, so a slow edge from a long top wire into a small first cell is left out of the top's own timing (route-top-9); flat timing sees it.
