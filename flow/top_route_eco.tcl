@@ -57,7 +57,9 @@ set before [cell_snapshot $block]
 # derated_model.tcl); before they did, flat timing read the paths into and
 # out of a partition about 23 ps worse than the top did (route-top-8).
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+# Buffer removal is skipped: on route-top-11 its move crashed the resizer
+# (signal 11 in UnbufferMove, estimating slews after a removal).
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_pin_swap
 
 # Legalization of new and resized cells, and their nets
