@@ -252,6 +252,8 @@ The generator samples the fill at the channel's write-back (row 4, slot 6), befo
 
 The outgoing H1 to H3 of a channel pass the read side 6 slots after the write-back, so a decision goes out in the same outgoing frame, and its 3-byte step is complete before the next write-back. An upstream adjustment in frame `n` is seen at the write-back of frame `n + 1` and followed there. G.707 takes an upstream adjustment only when the last adjustment or NDF is more than three frames back, and the generator keeps four frames between its own adjustments and NDFs, so at the base spacing the generator can follow every upstream adjustment one frame late. At a spacing of `s` frames it follows an upstream adjustment in each direction only if upstream adjustments of one sign come at least `s` frames apart. At spacings of 6, 8 and 16 frames the tolerated upstream rate is one adjustment in 6, 8 and 16 frames, and faster sequences end in the recentring that the interface specification defines.
 
+Each J1 that leaves the store is checked against the generated pointer, except from a write-back that decided an adjustment up to that adjustment's last H3 or stuff byte, so the adjustment goes out in full and the channel's next J1 meets the adjusted pointer.
+
 Out of frame, the read side free-runs and writes stop, so the store contents are not used (every channel carries AU-AIS). At the return to frame every channel's store restarts at a fill of 12 bytes behind the first written byte, which sets the NDF pointer.
 
 Word buffer
@@ -491,3 +493,5 @@ Changes to rtl/ after freeze:
      - The workload run's channels 128 to 191, with an NDF one to three frames after an adjustment, two NDFs two frames apart, and an increment after an invalid pointer: each was refused.
    * - After a J1 move to offset 781 or 782 the spacing count is loaded one step on when the NDF's frame has already gone out.
      - The workload run's channels 192 to 255: after an outgoing NDF to 781 or 782 the next adjustment went out one frame late.
+   * - The J1 check skips a channel from a write-back that decided an adjustment up to that adjustment's last H3 or stuff byte, and a J1 move no longer clears the decision.
+     - A case at the base spacing with an NDF to 782 one frame after an upstream decrement: the J1 left in the first H3 byte of the frame whose write-back had decided the decrement, the decision was cleared after that byte, and the J1 stayed two bytes into a pointer unit. In a second case the J1 of an NDF to offset 0 cancelled an increment, which then waited four frames until the next upstream increment underflowed the store.

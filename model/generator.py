@@ -286,15 +286,19 @@ class PortGenerator:
         data = np.where(reading, values, 0)
         out[row, columns] = np.where(self.ais_sent, 0xFF, data)
 
-        # J1 check against the pointer sent in this period
+        # J1 check against the pointer sent in this period. A decided adjustment goes out in full, so
+        # no J1 is compared from its write-back to its last H3 or stuff byte. The three bytes after H3
+        # of a decrement are compared with the decremented pointer.
         if tags.any():
             place = period_position(row, slot)
-            for channel in np.flatnonzero(tags & ~self.ais_sent & (self.pointer >= 0)):
+            compare = tags & ~self.ais_sent & (self.pointer >= 0)
+            if not (row == POINTER_ROW and 9 <= slot < 12):
+                compare &= self.decision == 0
+            for channel in np.flatnonzero(compare):
                 offset = (place // 3) % POINTERS
                 if place % 3 or offset != self.pointer[channel]:
                     self.pointer[channel] = offset
                     self.ndf[channel] = True
-                    self.decision[channel] = 0
                     self.last_adjust[channel] = number + (row >= POINTER_ROW)
 
     def run(self, frames, write_end):

@@ -221,7 +221,7 @@ module generator_lane (
     s1_ndf <= ndf[s0_index];
     s1_ais <= ais[s0_index] | fresh[s0_index];
     s1_ais_sent <= ais_sent[s0_index];
-    s1_check <= !ndf[s0_index] & !fresh[s0_index];
+    s1_check <= !ndf[s0_index] & !fresh[s0_index] & ((select_decision == ADJUST_NONE) | s0_first_three);
   end
 
   // Stage 1: pointer bytes and the window update
@@ -300,7 +300,11 @@ module generator_lane (
     end
   end
 
-  // J1 check
+  // J1 check. A decided adjustment goes out in full, so we compare no J1 from the write-back to the
+  // adjustment's last H3 or stuff byte, and the channel's next J1 meets the adjusted pointer. The
+  // decision stays set through the third byte after H3, which a decrement reads under the new
+  // pointer, so those three bytes are compared. Stage 0 is 16 channels away from the write-back, so
+  // the decision it sees is the one in force for its byte.
   logic j1_moved;
 
   assign j1_moved = read_j1 & s3_check & ((s3_phase != 2'd0) | (s3_unit != s3_pointer));
@@ -340,7 +344,6 @@ module generator_lane (
       ais_sent <= '1;
     end else begin
       if (j1_moved) begin
-        decision[s3_index] <= ADJUST_NONE;
         count_valid[s3_index] <= 1'b0;
         ndf[s3_index] <= 1'b1;
       end

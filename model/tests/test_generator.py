@@ -162,11 +162,44 @@ def test_ndf_two_frames_after_an_adjustment_goes_out_at_once():
     assert check_payload(outgoing, [1], range(8, 9)) == {}
 
 
-def test_j1_move_after_the_write_back_cancels_its_decision():
-    # At a spacing of 8 the upstream increment of frame 5 is due in frame 10. The NDF of frame 9 to
-    # 782 moves the J1 after the write-back of frame 10, so frame 10 carries the NDF alone, at 781
-    # because the store is 3 bytes short, and the spacing starts again there.
-    generator, outgoing, incoming = run({5: {1: ("increment",)}, 9: {1: ("ndf", 782)}}, 13, spacing=8)
-    assert [pointer_word(outgoing[number], 1) for number in range(9, 13)] == \
-        [0x6800 | 37, 0x9800 | 781, 0x6800 | 781, 0x6800 | 781]
-    assert check_payload(outgoing, [1], range(10, 12)) == {}
+def test_j1_move_after_the_write_back_waits_for_the_adjustment():
+    # At a spacing of 8 the upstream increment of frame 5 is due in frame 10. The J1 of the NDF of
+    # frame 9 to 782 leaves at 781, after the write-back of frame 10, because the store is 3 bytes
+    # short. The increment goes out in full, and the next J1 gives the NDF in frame 11.
+    generator, outgoing, incoming = run({5: {1: ("increment",)}, 9: {1: ("ndf", 782)}}, 14, spacing=8)
+    increment = 0x6800 | (37 ^ 0b1010101010)
+    assert [pointer_word(outgoing[number], 1) for number in range(9, 14)] == \
+        [0x6800 | 37, increment, 0x9800 | 782, 0x6800 | 782, 0x6800 | 782]
+    assert [fill[1] for fill in generator.fills[10:]] == [3, 6, 6, 6]
+    assert generator.slips == []
+    assert check_payload(outgoing, [1], range(11, 13)) == {}
+
+
+def test_decrement_goes_out_in_full_when_the_j1_leaves_in_h3():
+    # The NDF of frame 5 to 782 writes its J1 in row 3 of frame 6, and the store, 3 bytes long since
+    # the upstream decrement of frame 4, sends it in the first H3 byte of frame 6. The write-back of
+    # frame 6 has decided a decrement, so all three H3 bytes carry data, that J1 is not compared, and
+    # the J1 of frame 6 gives the NDF in frame 7.
+    generator, outgoing, incoming = run({4: {1: ("decrement",)}, 5: {1: ("ndf", 782)}}, 11)
+    decrement = 0x6800 | (37 ^ 0b0101010101)
+    assert [pointer_word(outgoing[number], 1) for number in range(5, 11)] == \
+        [0x6800 | 37, decrement, 0x9800 | 782, 0x6800 | 782, 0x6800 | 782, 0x6800 | 782]
+    h3_data = incoming[6][2].reshape(270, 256)[267:270, 1]
+    assert outgoing[6][3].reshape(270, 256)[6:9, 1].tolist() == h3_data.tolist()
+    assert [fill[1] for fill in generator.fills[5:]] == [9, 9, 6, 6, 6, 6]
+    assert check_payload(outgoing, [1], range(7, 10)) == {}
+
+
+def test_increment_goes_out_in_full_when_the_j1_leaves_before_its_pointer():
+    # The store is 3 bytes short from frame 4. The J1 of the NDF of frame 6 to offset 0 leaves at
+    # unit 782 of frame 6, after the write-back that decided the increment. The increment goes out,
+    # the NDF follows in frame 8, and the upstream increment of frame 10 waits for frame 12 without
+    # a slip.
+    actions = {3: {1: ("increment",)}, 6: {1: ("ndf", 0)}, 10: {1: ("increment",)}}
+    generator, outgoing, incoming = run(actions, 14)
+    assert [pointer_word(outgoing[number], 1) for number in range(6, 14)] == \
+        [0x6800 | (37 ^ 0b1010101010), 0x6800 | 38, 0x9800, 0x6800, 0x6800, 0x6800, 0x6800 | 0b1010101010, 0x6801]
+    assert generator.slips == []
+    assert generator.recentrings == []
+    assert check_payload(outgoing, [1], range(8, 13)) == {}
+
