@@ -22,7 +22,7 @@ A port moves eight bytes per cycle. After the aligner, byte lane `k` carries cha
      - state banks (`sram_sp_32x46`), 32-stage hold register per lane, G.707 interpretation, store write enables and J1 marks, per-channel received pointer and state in flops
    * - Elastic store
      - `elastic_store`, eight `elastic_lane`
-     - store banks (`sram_1r1w_64x64`), per-channel write and read pointers and J1 tag in flops, the one-cycle read address
+     - store banks (`sram_1r1w_64x64`), per-channel write and read pointers, J1 tag and slip mark in flops, the one-cycle read address
    * - Pointer generator
      - `pointer_generator`, eight `generator_lane`
      - read-side frame counter, adjustment decision at write-back, per-channel generated pointer and spacing count, overhead insertion, B1, B2 (`sram_1r1w_128x64` and the 96-word hold register), scrambler
@@ -252,7 +252,7 @@ The generator samples the fill at the channel's write-back (row 4, slot 6), befo
 
 The outgoing H1 to H3 of a channel pass the read side 6 slots after the write-back, so a decision goes out in the same outgoing frame, and its 3-byte step is complete before the next write-back. An upstream adjustment in frame `n` is seen at the write-back of frame `n + 1` and followed there. G.707 takes an upstream adjustment only when the last adjustment or NDF is more than three frames back, and the generator keeps four frames between its own adjustments and NDFs, so at the base spacing the generator can follow every upstream adjustment one frame late. At a spacing of `s` frames it follows an upstream adjustment in each direction only if upstream adjustments of one sign come at least `s` frames apart. At spacings of 6, 8 and 16 frames the tolerated upstream rate is one adjustment in 6, 8 and 16 frames, and faster sequences end in the recentring that the interface specification defines.
 
-Each J1 that leaves the store is checked against the generated pointer, except from a write-back that decided an adjustment up to that adjustment's last H3 or stuff byte, so the adjustment goes out in full and the channel's next J1 meets the adjusted pointer.
+Each J1 that leaves the store is checked against the generated pointer, except from a write-back that decided an adjustment up to that adjustment's last H3 or stuff byte, so the adjustment goes out in full and the channel's next J1 meets the adjusted pointer. The store lane marks a channel as slipped when a read in the last 12 columns of a row finds its write and read pointers equal, because there the fill never rises, so every underflow and overflow shows as equal pointers while the full store that an upstream decrement legally leaves does not. The next write-back recentres a marked channel even when an adjustment has brought the fill back into range.
 
 Out of frame, the read side free-runs and writes stop, so the store contents are not used (every channel carries AU-AIS). At the return to frame every channel's store restarts at a fill of 12 bytes behind the first written byte, which sets the NDF pointer.
 
@@ -495,3 +495,5 @@ Changes to rtl/ after freeze:
      - The workload run's channels 192 to 255: after an outgoing NDF to 781 or 782 the next adjustment went out one frame late.
    * - The J1 check skips a channel from a write-back that decided an adjustment up to that adjustment's last H3 or stuff byte, and a J1 move no longer clears the decision.
      - A case at the base spacing with an NDF to 782 one frame after an upstream decrement: the J1 left in the first H3 byte of the frame whose write-back had decided the decrement, the decision was cleared after that byte, and the J1 stayed two bytes into a pointer unit. In a second case the J1 of an NDF to offset 0 cancelled an increment, which then waited four frames until the next upstream increment underflowed the store.
+   * - Each store lane marks a channel whose read in the last 12 columns of a row finds the write and read pointers equal, and the channel's next write-back recentres it with NDF and the recentring event, also with the fill in range. This adds 272 flops per port, 32 marks and two more flops per lane.
+     - The ECO's spacing of 6 frames with upstream increments in frames 4 and 9: the second upstream increment underflowed the store just before the generator's increment, the fill was 3 again at the next write-back, and no recentring followed.

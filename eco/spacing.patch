@@ -33,7 +33,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
    logic [7:0]  payload_type;
    logic [31:0] port_status;
    logic        channel_query_valid;
-@@ -200,6 +197,7 @@
+@@ -204,6 +201,7 @@
      .scan_en               (scan_en),
      .in_frame              (in_frame),
      .force_au_ais          (force_au_ais),
@@ -51,7 +51,7 @@ Apply with patch -p1 to a copy of rtl/ and doc/interface.rst, as make eco-rtl do
    input  logic        free_run_demand,
  
    input  logic        write_valid,
-@@ -369,10 +370,18 @@
+@@ -372,10 +373,18 @@
      query_lane <= query_select[2:0];
    end
  

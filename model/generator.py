@@ -144,6 +144,7 @@ class PortGenerator:
         self.records = []
         self.states = []
         self.slipped = np.zeros(count, dtype=bool)
+        self.slip_kind = {}
         self.slips = []
         self.recentrings = []
         self.time = 0
@@ -171,7 +172,9 @@ class PortGenerator:
                 self.j1_time[channel] = -1
             received = state.pointer if state.state == NORM else -1
 
+            # A slip since the last write-back recentres even when the fill is back in range
             out_of_range = fill[channel] < RECENTRE_BELOW or fill[channel] > RECENTRE_ABOVE
+            out_of_range = out_of_range or self.slipped[channel]
             if out_of_range:
                 self.recentre(channel, int(fill[channel]), frame_number)
                 codes[channel] |= EVENT_NDF
@@ -204,7 +207,11 @@ class PortGenerator:
         """Move the read pointer by whole 3-byte steps to the fill nearest the nominal one."""
         steps = round((fill - WRITEBACK_FILL) / 3)
         self.read[channel] += 3 * steps
-        kind = "underflow" if fill < RECENTRE_BELOW else "overflow"
+        kind = self.slip_kind.get(channel)
+        if fill < RECENTRE_BELOW:
+            kind = "underflow"
+        elif fill > RECENTRE_ABOVE:
+            kind = "overflow"
         self.recentrings.append((frame_number, int(channel), kind))
         self.slipped[channel] = False
 
@@ -214,6 +221,7 @@ class PortGenerator:
             return
         for channel in channels[~self.slipped[channels]]:
             self.slips.append((self.time, int(channel), kind))
+            self.slip_kind[int(channel)] = kind
         self.slipped[channels] = True
 
     def write(self, frame_number, frame, row, slot, write_end):

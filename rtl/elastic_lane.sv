@@ -1,10 +1,11 @@
 // Elastic store of one byte lane: 16 bytes for each of its 32 channels, two 64-bit words per channel
 // in one register file, with the write pointer, read pointer and J1 tag of every channel in flops.
 // A stored byte goes in through the write mask, and the read address takes one cycle from the read
-// index to the bank. The fill of the channel on the write-back bus is sampled for the generator, and
-// a recentring from the generator after an overflow or underflow moves that channel's read pointer by
-// the multiple of three bytes that brings the fill nearest the nominal fill, so the J1 stays where a
-// pointer can reach it. A recentring at a restart or at the end of AIS sets the nominal fill exactly.
+// index to the bank. A channel whose store underflows or overflows is marked as slipped. The fill
+// and the mark of the channel on the write-back bus are sampled for the generator, and a recentring
+// from the generator with the fill out of range moves that channel's read pointer by the multiple of
+// three bytes that brings the fill nearest the nominal fill, so the J1 stays where a pointer can
+// reach it. A recentring with the fill in range sets the nominal fill exactly.
 // The lane keeps its own copy of the write stream, write-back and read index registers and of the
 // core reset, so that no single flop of the partition drives all eight lanes.
 module elastic_lane (
@@ -20,9 +21,11 @@ module elastic_lane (
   input  logic       writeback_early_valid,
   input  logic [4:0] writeback_early_index,
   output logic [3:0] sample_fill,
+  output logic       sample_slip,
   input  logic       recentre,
 
   input  logic [4:0] read_early_index,
+  input  logic       read_early_row_end,
   input  logic       read_enable,
   output logic [7:0] read_byte,
   output logic       read_j1
@@ -31,8 +34,9 @@ module elastic_lane (
   localparam logic [3:0] NOMINAL_FILL = 4'd6;
   localparam logic [4:0] NEAREST_FILL_BASE = 5'd5;
 
-  // The generator's range of a working store. It recentres a channel inside it only at a restart or
-  // at the end of AIS, when the J1 position is new anyway.
+  // The generator's range of a working store. A store that slipped and is back inside it stands a
+  // whole number of pointer units off the nominal fill, and at a restart or the end of AIS the J1
+  // position is new anyway, so inside the range we set the nominal fill exactly.
   localparam logic [3:0] RANGE_LOW = 4'd3;
   localparam logic [3:0] RANGE_HIGH = 4'd9;
 
@@ -52,6 +56,7 @@ module elastic_lane (
   logic       sample_valid;
   logic [4:0] sample_index;
   logic [4:0] read_index;
+  logic       read_row_end;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,13 +77,15 @@ module elastic_lane (
     write_byte <= stream_byte;
     sample_index <= writeback_early_index;
     read_index <= read_early_index;
+    read_row_end <= read_early_row_end;
   end
 
-  // Per-channel pointers and tags
+  // Per-channel pointers, tags and slip marks
   logic [3:0]  write_pointers [32];
   logic [3:0]  read_pointers [32];
   logic [3:0]  tag_positions [32];
   logic [31:0] tag_valid;
+  logic [31:0] slip;
 
   // Write side
   logic [3:0]  write_slot;
@@ -96,6 +103,21 @@ module elastic_lane (
   assign read_slot = read_pointers[read_index];
   assign read_tag_hit = read_enable & tag_valid[read_index] & (tag_positions[read_index] == read_slot);
 
+  // Slip check. Equal pointers mean an empty store or a full one. A full store is legal after an
+  // upstream decrement, but only from the end of the read side's overhead to the start of the write
+  // side's, and the read side sees the write side's overhead in the last 12 columns of a row. There
+  // the fill never rises, and every underflow, and every overflow since the stretch before, leaves
+  // the pointers equal at some read, so we check those reads only.
+  // The check borrows the fill sample's write pointer select and skips the reads in sample cycles.
+  // Each of those comes within 16 words of its own channel's write-back, in overhead where the
+  // channel gains at most one H3 byte, so a store that slips there shows its fill out of range at
+  // that write-back anyway.
+  logic [3:0] selected_write;
+  logic       read_slip;
+
+  assign selected_write = write_pointers[sample_valid ? sample_index : read_index];
+  assign read_slip = read_enable & read_row_end & !sample_valid & (selected_write == read_slot);
+
   // Bank
   logic [63:0] bank_read;
 
@@ -111,7 +133,6 @@ module elastic_lane (
   );
 
   // Fill sample and recentring target
-  logic [3:0] sample_write;
   logic [3:0] sample_read;
   logic [3:0] fill;
   logic       fill_in_range;
@@ -122,9 +143,8 @@ module elastic_lane (
   logic [3:0] target_1;
   logic [3:0] target_2;
 
-  assign sample_write = write_pointers[sample_index];
   assign sample_read = read_pointers[sample_index];
-  assign fill = sample_write - sample_read;
+  assign fill = selected_write - sample_read;
 
   // A fill out of range maps onto 5, 6 or 7 by a whole number of three-byte steps
   assign fill_in_range = (fill >= RANGE_LOW) & (fill <= RANGE_HIGH);
@@ -133,7 +153,8 @@ module elastic_lane (
 
   always_ff @(posedge clk) begin
     sample_fill <= fill;
-    target_1 <= sample_write - nearest_fill;
+    sample_slip <= slip[sample_index];
+    target_1 <= selected_write - nearest_fill;
     sample_index_1 <= sample_index;
     target_2 <= target_1;
     sample_index_2 <= sample_index_1;
@@ -175,6 +196,21 @@ module elastic_lane (
       end
       if (recentre && recentre_allowed) begin
         read_pointers[sample_index_2] <= target_2;
+      end
+    end
+  end
+
+  // Slip marks. The generator recentres every channel whose mark it gets, so the recentring clears
+  // the mark. The write-back is 16 channels away from the read, so the two never meet on one channel.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slip <= '0;
+    end else begin
+      if (recentre && recentre_allowed) begin
+        slip[sample_index_2] <= 1'b0;
+      end
+      if (read_slip) begin
+        slip[read_index] <= 1'b1;
       end
     end
   end

@@ -13,9 +13,11 @@ module elastic_store (
   input  logic        writeback_early_valid,
   input  logic [4:0]  writeback_early_index,
   output logic [31:0] store_fill,
+  output logic [7:0]  store_slip,
   input  logic [7:0]  store_recentre,
 
   input  logic [4:0]  read_early_index,
+  input  logic        read_early_row_end,
   input  logic [7:0]  read_enable,
   output logic [63:0] read_byte,
   output logic [7:0]  read_j1
@@ -38,8 +40,10 @@ module elastic_store (
       .writeback_early_valid (writeback_early_valid),
       .writeback_early_index (writeback_early_index),
       .sample_fill           (store_fill[4 * lane +: 4]),
+      .sample_slip           (store_slip[lane]),
       .recentre              (store_recentre[lane]),
       .read_early_index      (read_early_index),
+      .read_early_row_end    (read_early_row_end),
       .read_enable           (read_enable[lane]),
       .read_byte             (read_byte[8 * lane +: 8]),
       .read_j1               (read_j1[lane])

@@ -1,11 +1,11 @@
 // Pointer generator for the 32 channels of one byte lane.
 // At each channel's write-back we compare the store fill with the thresholds and decide an increment,
 // a decrement or nothing for the outgoing pointer window that follows, or recentre the store with NDF
-// when the fill shows an overflow or underflow, a restart or the end of AIS. The spare bits of the
-// channel's state word count the write-backs still to wait before the next adjustment. On the read
-// side we select the channel's state for every outgoing byte, tell the store whether to read, build
-// H1 to H3 and the stuff bytes, and check that each J1 leaves the store at the offset of the
-// generated pointer.
+// after a restart, at the end of AIS, or when the store has slipped since the last write-back or the
+// fill is out of range. The spare bits of the channel's state word count the write-backs still to
+// wait before the next adjustment. On the read side we select the channel's state for every outgoing
+// byte, tell the store whether to read, build H1 to H3 and the stuff bytes, and check that each J1
+// leaves the store at the offset of the generated pointer.
 module generator_lane (
   input  logic       clk,
   input  logic       rst_n,
@@ -18,6 +18,7 @@ module generator_lane (
   input  logic [3:0] writeback_spare,
   input  logic [3:0] spacing_load,
   input  logic [3:0] store_fill,
+  input  logic       store_slip,
   output logic [3:0] writeback_spare_next,
   output logic       store_recentre,
   output logic       event_recentre,
@@ -148,6 +149,7 @@ module generator_lane (
   // Write-back decision
   logic       new_ais;
   logic       out_of_range;
+  logic       slipped;
   logic       recentre;
   logic       spacing_done;
   logic       adjust_allowed;
@@ -156,7 +158,8 @@ module generator_lane (
 
   assign new_ais = (wb1_state != 2'd0);
   assign out_of_range = (store_fill < FILL_MIN) | (store_fill > FILL_MAX);
-  assign recentre = wb1_fresh | (wb1_ais & !new_ais) | out_of_range;
+  assign slipped = out_of_range | store_slip;
+  assign recentre = wb1_fresh | (wb1_ais & !new_ais) | slipped;
   assign adjust_allowed = !recentre & !wb1_ndf & spacing_done;
 
   always_comb begin
@@ -184,7 +187,7 @@ module generator_lane (
       event_recentre <= 1'b0;
     end else begin
       store_recentre <= wb1_valid & recentre;
-      event_recentre <= wb1_valid & out_of_range & !wb1_fresh;
+      event_recentre <= wb1_valid & slipped & !wb1_fresh;
     end
   end
 

@@ -158,8 +158,10 @@ module mapper_port #(
 
   // Elastic store and read side
   logic [31:0] store_fill;
+  logic [7:0]  store_slip;
   logic [7:0]  store_recentre;
   logic [4:0]  read_early_index;
+  logic        read_early_row_end;
   logic [7:0]  read_enable;
   logic [63:0] read_byte;
   logic [7:0]  read_j1;
@@ -176,8 +178,10 @@ module mapper_port #(
     .writeback_early_valid (writeback_early_valid),
     .writeback_early_index (writeback_early_index),
     .store_fill            (store_fill),
+    .store_slip            (store_slip),
     .store_recentre        (store_recentre),
     .read_early_index      (read_early_index),
+    .read_early_row_end    (read_early_row_end),
     .read_enable           (read_enable),
     .read_byte             (read_byte),
     .read_j1               (read_j1)
@@ -213,8 +217,10 @@ module mapper_port #(
     .writeback_spare       (writeback_spare),
     .writeback_spare_next  (writeback_spare_next),
     .store_fill            (store_fill),
+    .store_slip            (store_slip),
     .store_recentre        (store_recentre),
     .read_early_index      (read_early_index),
+    .read_early_row_end    (read_early_row_end),
     .read_enable           (read_enable),
     .read_byte             (read_byte),
     .read_j1               (read_j1),

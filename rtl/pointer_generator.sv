@@ -27,8 +27,10 @@ module pointer_generator (
   output logic [31:0] writeback_spare_next,
 
   input  logic [31:0] store_fill,
+  input  logic [7:0]  store_slip,
   output logic [7:0]  store_recentre,
   output logic [4:0]  read_early_index,
+  output logic        read_early_row_end,
   output logic [7:0]  read_enable,
   input  logic [63:0] read_byte,
   input  logic [7:0]  read_j1,
@@ -254,8 +256,9 @@ module pointer_generator (
     s1_free_run <= !locked;
   end
 
-  // The store lanes register their own copy of the read index
+  // The store lanes register their own copy of the read index and of the last 12 columns of a row
   assign read_early_index = s0_word[4:0];
+  assign read_early_row_end = (s0_column >= 9'd258);
 
   // Stage 2: offset of the word in pointer units, and the overhead byte kinds
   logic        s2_valid;
@@ -391,6 +394,7 @@ module pointer_generator (
       .writeback_spare       (writeback_spare[4 * lane +: 4]),
       .spacing_load          (spacing_load),
       .store_fill            (store_fill[4 * lane +: 4]),
+      .store_slip            (store_slip[lane]),
       .writeback_spare_next  (writeback_spare_next[4 * lane +: 4]),
       .store_recentre        (store_recentre[lane]),
       .event_recentre        (generator_event_valid[lane]),

@@ -203,3 +203,16 @@ def test_increment_goes_out_in_full_when_the_j1_leaves_before_its_pointer():
     assert generator.recentrings == []
     assert check_payload(outgoing, [1], range(8, 13)) == {}
 
+
+def test_slip_undone_by_the_same_frames_increment_is_recentred():
+    # At a spacing of 6 the increment of frame 3 is followed in frame 8, where the second upstream
+    # increment takes 3 bytes before the generator's. The store underflows, and the fill is 3 again
+    # at the next write-back, which recentres with NDF and reports the event.
+    generator, outgoing, incoming = run({3: {1: ("increment",)}, 8: {1: ("increment",)}}, 12, spacing=6)
+    assert [(channel, kind) for _, channel, kind in generator.slips] == [(1, "underflow")]
+    assert generator.recentrings == [(9, 1, "underflow")]
+    assert [fill[1] for fill in generator.fills[8:]] == [3, 3, 6, 6]
+    assert [pointer_word(outgoing[number], 1) for number in range(8, 12)] == \
+        [0x6800 | (37 ^ 0b1010101010), 0x9800 | 39, 0x6800 | 39, 0x6800 | 39]
+    assert [number for number, channel, code in generator.records if channel == 1 and code & EVENT_NDF] == [9]
+    assert check_payload(outgoing, [1], range(9, 11)) == {}
