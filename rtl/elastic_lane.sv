@@ -108,15 +108,9 @@ module elastic_lane (
   // side's, and the read side sees the write side's overhead in the last 12 columns of a row. There
   // the fill never rises, and every underflow, and every overflow since the stretch before, leaves
   // the pointers equal at some read, so we check those reads only.
-  // The check borrows the fill sample's write pointer select and skips the reads in sample cycles.
-  // Each of those comes within 16 words of its own channel's write-back, in overhead where the
-  // channel gains at most one H3 byte, so a store that slips there shows its fill out of range at
-  // that write-back anyway.
-  logic [3:0] selected_write;
-  logic       read_slip;
+  logic read_slip;
 
-  assign selected_write = write_pointers[sample_valid ? sample_index : read_index];
-  assign read_slip = read_enable & read_row_end & !sample_valid & (selected_write == read_slot);
+  assign read_slip = read_enable & read_row_end & (write_pointers[read_index] == read_slot);
 
   // Bank
   logic [63:0] bank_read;
@@ -133,6 +127,7 @@ module elastic_lane (
   );
 
   // Fill sample and recentring target
+  logic [3:0] sample_write;
   logic [3:0] sample_read;
   logic [3:0] fill;
   logic       fill_in_range;
@@ -143,8 +138,9 @@ module elastic_lane (
   logic [3:0] target_1;
   logic [3:0] target_2;
 
+  assign sample_write = write_pointers[sample_index];
   assign sample_read = read_pointers[sample_index];
-  assign fill = selected_write - sample_read;
+  assign fill = sample_write - sample_read;
 
   // A fill out of range maps onto 5, 6 or 7 by a whole number of three-byte steps
   assign fill_in_range = (fill >= RANGE_LOW) & (fill <= RANGE_HIGH);
@@ -154,7 +150,7 @@ module elastic_lane (
   always_ff @(posedge clk) begin
     sample_fill <= fill;
     sample_slip <= slip[sample_index];
-    target_1 <= selected_write - nearest_fill;
+    target_1 <= sample_write - nearest_fill;
     sample_index_1 <= sample_index;
     target_2 <= target_1;
     sample_index_2 <= sample_index_1;
