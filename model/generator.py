@@ -144,6 +144,7 @@ class PortGenerator:
         self.records = []
         self.states = []
         self.slipped = np.zeros(count, dtype=bool)
+        self.slip_kind = {}
         self.slips = []
         self.recentrings = []
         self.time = 0
@@ -171,7 +172,9 @@ class PortGenerator:
                 self.j1_time[channel] = -1
             received = state.pointer if state.state == NORM else -1
 
+            # A slip since the last write-back recentres even when the fill is back in range
             out_of_range = fill[channel] < RECENTRE_BELOW or fill[channel] > RECENTRE_ABOVE
+            out_of_range = out_of_range or self.slipped[channel]
             if out_of_range:
                 self.recentre(channel, int(fill[channel]), frame_number)
                 codes[channel] |= EVENT_NDF
@@ -204,7 +207,11 @@ class PortGenerator:
         """Move the read pointer by whole 3-byte steps to the fill nearest the nominal one."""
         steps = round((fill - WRITEBACK_FILL) / 3)
         self.read[channel] += 3 * steps
-        kind = "underflow" if fill < RECENTRE_BELOW else "overflow"
+        kind = self.slip_kind.get(channel)
+        if fill < RECENTRE_BELOW:
+            kind = "underflow"
+        elif fill > RECENTRE_ABOVE:
+            kind = "overflow"
         self.recentrings.append((frame_number, int(channel), kind))
         self.slipped[channel] = False
 
@@ -214,6 +221,7 @@ class PortGenerator:
             return
         for channel in channels[~self.slipped[channels]]:
             self.slips.append((self.time, int(channel), kind))
+            self.slip_kind[int(channel)] = kind
         self.slipped[channels] = True
 
     def write(self, frame_number, frame, row, slot, write_end):
@@ -286,15 +294,19 @@ class PortGenerator:
         data = np.where(reading, values, 0)
         out[row, columns] = np.where(self.ais_sent, 0xFF, data)
 
-        # J1 check against the pointer sent in this period
+        # J1 check against the pointer sent in this period. A decided adjustment goes out in full, so
+        # no J1 is compared from its write-back to its last H3 or stuff byte. The three bytes after H3
+        # of a decrement are compared with the decremented pointer.
         if tags.any():
             place = period_position(row, slot)
-            for channel in np.flatnonzero(tags & ~self.ais_sent & (self.pointer >= 0)):
+            compare = tags & ~self.ais_sent & (self.pointer >= 0)
+            if not (row == POINTER_ROW and 9 <= slot < 12):
+                compare &= self.decision == 0
+            for channel in np.flatnonzero(compare):
                 offset = (place // 3) % POINTERS
                 if place % 3 or offset != self.pointer[channel]:
                     self.pointer[channel] = offset
                     self.ndf[channel] = True
-                    self.decision[channel] = 0
                     self.last_adjust[channel] = number + (row >= POINTER_ROW)
 
     def run(self, frames, write_end):
