@@ -2,7 +2,7 @@ Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the dir
 Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 --- a/tb/line_check.sv
 +++ b/tb/line_check.sv
-@@ -26,6 +26,8 @@
+@@ -30,6 +30,8 @@
    localparam int ROW_BYTES = 69120;
    localparam int FRAME_BYTES = 9 * ROW_BYTES;
    localparam int RESET_SETTLE = 20;
@@ -11,7 +11,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    localparam int PATH_AIS = 4;
    localparam int POINTER_JUMP = 7;
    localparam int STEADY = 0;
-@@ -98,6 +100,25 @@
+@@ -102,6 +104,25 @@
    logic [7:0] h1_byte [256];
    logic [15:0] y_bytes [256];
  
@@ -34,10 +34,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +  int recentred_offset [256];
 +  longint recentred_frame [256];
 +
-   function automatic int scenario_of(int c);
-     return (c + c / 8 + PORT) % 8;
-   endfunction
-@@ -141,9 +162,30 @@
+   // VC-4 bytes that the source marks, {J1, value} in the order written, followed byte by byte on
+   // the line from the J1 that the restart NDF points at. A J1 at window position 2343 or later
+   // leaves after the write-back of the next frame, so it waits for that frame's pointer.
+@@ -155,6 +176,12 @@
        need_ndf[c] = 1;
        after_ndf[c] = 0;
        ndf_count[c] = 0;
@@ -47,6 +47,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +      restart_offset[c] = -1;
 +      recentred_offset[c] = -1;
 +      recentred_frame[c] = -1;
+       follow_due[c] = 0;
+       followed[c] = 0;
+       j1_late[c] = -1;
+@@ -162,6 +189,21 @@
      end
    endfunction
  
@@ -65,10 +69,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    decrements = decrement_count[c];
 +  endfunction
 +
-   initial begin
-     restart_channels();
-     for (int c = 0; c < 256; c++) begin
-@@ -163,6 +205,14 @@
+   function automatic int followed_channels();
+     int count;
+     count = 0;
+@@ -233,6 +275,14 @@
      out_adjust[c] = 0;
      after_ndf[c] = 0;
  
@@ -80,10 +84,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +      ndf_due[c] = 0;
 +    end
 +
-     // J1 moved: the NDF is due in the frame after the one in which the moved J1 leaves
-     if (mismatch_age[c] > 0 && !(flag == 4'b1001 || word == 16'hFFFF)) begin
-       mismatch_age[c]++;
-@@ -187,7 +237,8 @@
+     // A late J1 is compared unless this pointer is the adjustment that its write-back decided
+     if (followed[c]) begin
+       bit adjusts;
+@@ -272,7 +322,8 @@
  
      // increment and decrement, with the I or D bits inverted
      if (flag == 4'b0110 && out_pointer[c] >= 0 && !need_ndf[c] && (offset == (current ^ 10'h2AA) || offset == (current ^ 10'h155))) begin
@@ -93,10 +97,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        last_adjust[c] = stm_frames;
        if (offset == (current ^ 10'h2AA)) begin
          out_adjust[c] = 1;
-@@ -207,7 +258,14 @@
-       return;
+@@ -293,7 +344,14 @@
      end
      if (flag == 4'b1001) begin
+       if (ndf_count[c] == 0 && written[c].size() > 0) follow_due[c] = 1;
 +      if (ndf_count[c] == 0) begin
 +        restart_offset[c] = offset;
 +      end else begin
@@ -108,7 +112,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        ndf_count[c]++;
        need_ndf[c] = 0;
        after_ndf[c] = 1;
-@@ -254,6 +312,10 @@
+@@ -340,6 +398,10 @@
        after_ndf[c] = 0;
      end
      if (value != expected) begin
@@ -121,7 +125,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
 --- a/tb/mapper_tb.sv
 +++ b/tb/mapper_tb.sv
-@@ -1239,7 +1239,7 @@
+@@ -1263,7 +1263,7 @@
      expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
      for (int hop = 1; hop <= 4; hop++) begin
        expect_write(hop, GEN_CTRL, 32'hFFFF_FFFF, STATUS_OK);
@@ -130,7 +134,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1618,6 +1618,289 @@
+@@ -1642,6 +1642,289 @@
      end
    endtask
  
@@ -420,7 +424,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1791,6 +2074,8 @@
+@@ -1815,6 +2098,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
@@ -431,7 +435,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -132,12 +132,61 @@
+@@ -152,12 +152,61 @@
      return 0;
    endfunction
  
@@ -494,16 +498,17 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS) && !slip_run;
    endfunction
  
-   // frames of the NDF to offset 781 or 782 and of the adjustment after it
-@@ -158,13 +207,13 @@
-     case (scenario_of(c))
+   function automatic bit decided(int c);
+@@ -195,14 +244,14 @@
        INCREMENTS: begin
-         if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
+         if (decided(c)) count = increment ? int'(relative >= DECIDED_OUT_ADJUST) + int'(relative >= decided_second_frame(c)) : 0;
+         else if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
 -        else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
 +        else if (increment) count = int'(relative >= adjust_frame(1)) + int'(relative >= adjust_frame(2));
        end
        DECREMENTS: begin
-         if (!increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
+         if (decided(c)) count = increment ? 0 : int'(relative >= DECIDED_OUT_ADJUST);
+         else if (!increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
 -        else if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(!close_events(c) && relative >= SECOND_EVENT + 1);
 +        else if (!increment) count = int'(relative >= adjust_frame(1)) + int'(!close_events(c) && relative >= adjust_frame(2));
        end
@@ -512,7 +517,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        default: ;
      endcase
      return count;
-@@ -196,13 +245,13 @@
+@@ -239,13 +288,13 @@
      case (scenario_of(c))
        INCREMENTS: begin
          if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
@@ -529,7 +534,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        NEW_DATA_FLAG: begin
          if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
-@@ -210,7 +259,7 @@
+@@ -253,7 +302,7 @@
        end
        OPPOSITE: begin
          if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
@@ -538,7 +543,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        default: return "no event";
      endcase
-@@ -306,7 +355,7 @@
+@@ -356,7 +405,7 @@
              if (relative == end_ndf_frame()) action[c] = SEND_NDF;
              else if (relative == end_adjust_frame()) action[c] = SEND_INCREMENT;
            end else begin
@@ -547,7 +552,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
              else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
            end
          end
-@@ -318,7 +367,7 @@
+@@ -371,7 +420,7 @@
              if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
              else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
            end else begin
@@ -556,7 +561,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
            end
          end
          NEW_DATA_FLAG: begin
-@@ -334,7 +383,7 @@
+@@ -387,7 +436,7 @@
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
            else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;

@@ -20,6 +20,10 @@ module line_check #(
   input  logic [255:0] expect_ais,
   input  logic [7:0]   payload_type,
   input  logic [7:0]   payload_type_other,
+  input  logic         stream_valid,
+  input  logic [63:0]  stream_bytes,
+  input  logic [15:0]  stream_marks,
+  input  logic [7:0]   stream_channel,
   input  longint       cycle
 );
 
@@ -98,6 +102,16 @@ module line_check #(
   logic [7:0] h1_byte [256];
   logic [15:0] y_bytes [256];
 
+  // VC-4 bytes that the source marks, {J1, value} in the order written, followed byte by byte on
+  // the line from the J1 that the restart NDF points at. A J1 at window position 2343 or later
+  // leaves after the write-back of the next frame, so it waits for that frame's pointer.
+  localparam int WRITE_BACK_POSITION = 2343;
+  logic [8:0] written [256][$];
+  bit follow_due [256];
+  bit followed [256];
+  int j1_late [256];
+  int ndf_due_offset [256];
+
   function automatic int scenario_of(int c);
     return (c + c / 8 + PORT) % 8;
   endfunction
@@ -141,7 +155,63 @@ module line_check #(
       need_ndf[c] = 1;
       after_ndf[c] = 0;
       ndf_count[c] = 0;
+      follow_due[c] = 0;
+      followed[c] = 0;
+      j1_late[c] = -1;
+      ndf_due_offset[c] = -1;
     end
+  endfunction
+
+  function automatic int followed_channels();
+    int count;
+    count = 0;
+    for (int c = 0; c < 256; c++) count += int'(followed[c]);
+    return count;
+  endfunction
+
+  // A J1 that leaves at another offset than the generated pointer makes the next pointer an NDF to
+  // its offset
+  function automatic void compare_j1(int c, int byte_position, int pointer);
+    if (byte_position == 3 * pointer) return;
+    if (byte_position % 3 != 0) begin
+      frame_fail($sformatf("channel %0d: J1 leaves at position %0d of the window, which no pointer expresses", c, byte_position));
+      followed[c] = 0;
+    end else begin
+      ndf_due_offset[c] = byte_position / 3;
+    end
+  endfunction
+
+  // One VC-4 byte of a followed channel. A J1 in the H3 bytes of a decrement leaves between the
+  // write-back that decided it and its last H3 byte, so it is not compared.
+  function automatic void follow(int c, int byte_position, logic [7:0] value);
+    logic [8:0] entry;
+    if (follow_due[c] && byte_position == 3 * out_pointer[c]) begin
+      int newest;
+      newest = -1;
+      for (int i = written[c].size() - 1; i >= 0 && newest < 0; i--) if (written[c][i][8]) newest = i;
+      if (newest >= 0) begin
+        for (int i = 0; i < newest; i++) void'(written[c].pop_front());
+        follow_due[c] = 0;
+        followed[c] = 1;
+      end
+    end
+    if (!followed[c]) return;
+    if (written[c].size() == 0) begin
+      frame_fail($sformatf("channel %0d: VC-4 byte %h at position %0d of the window, sent before the source wrote the next VC-4 byte, so the store underflowed",
+                           c, value, byte_position));
+      followed[c] = 0;
+      return;
+    end
+    entry = written[c].pop_front();
+    if (entry[7:0] != value) begin
+      frame_fail($sformatf("channel %0d: VC-4 byte %h at position %0d of the window, %h written next, so bytes were lost, repeated or read before their write",
+                           c, value, byte_position, entry[7:0]));
+      followed[c] = 0;
+      return;
+    end
+    if (!entry[8] || byte_position < 0) return;
+    if (byte_position >= WRITE_BACK_POSITION) j1_late[c] = byte_position;
+    else compare_j1(c, byte_position, out_pointer[c]);
   endfunction
 
   initial begin
@@ -163,7 +233,22 @@ module line_check #(
     out_adjust[c] = 0;
     after_ndf[c] = 0;
 
-    // J1 moved: the NDF is due in the frame after the one in which the moved J1 leaves
+    // A late J1 is compared unless this pointer is the adjustment that its write-back decided
+    if (followed[c]) begin
+      bit adjusts;
+      adjusts = flag == 4'b0110 && out_pointer[c] >= 0 && (offset == (current ^ 10'h2AA) || offset == (current ^ 10'h155));
+      if (j1_late[c] >= 0 && !adjusts) compare_j1(c, j1_late[c], out_pointer[c]);
+      j1_late[c] = -1;
+      if (ndf_due_offset[c] >= 0 && !(flag == 4'b1001 && offset == 10'(ndf_due_offset[c])))
+        frame_fail($sformatf("channel %0d: J1 left at offset %0d in the previous window, pointer %h carries no NDF to it", c, ndf_due_offset[c], word));
+      else if (ndf_due_offset[c] < 0 && flag == 4'b1001)
+        frame_fail($sformatf("channel %0d: NDF-enabled pointer %h, and no J1 left at another offset", c, word));
+      ndf_due_offset[c] = -1;
+    end
+
+    // J1 moved: the NDF is due in the frame after the one in which the moved J1 leaves, or a frame
+    // later when that J1 leaves during a decided adjustment, so up to three pointers after the first
+    // byte out of place
     if (mismatch_age[c] > 0 && !(flag == 4'b1001 || word == 16'hFFFF)) begin
       mismatch_age[c]++;
       if (mismatch_age[c] > ((scenario_of(c) == POINTER_JUMP) ? 5 : 3)) begin
@@ -207,6 +292,7 @@ module line_check #(
       return;
     end
     if (flag == 4'b1001) begin
+      if (ndf_count[c] == 0 && written[c].size() > 0) follow_due[c] = 1;
       out_pointer[c] = offset;
       ndf_count[c]++;
       need_ndf[c] = 0;
@@ -371,7 +457,10 @@ module line_check #(
             4, 5: if (value != 8'hFF) frame_fail($sformatf("channel %0d: pointer all-ones byte %h", channel, value));
             default: begin
               if (out_ais[channel] && value != 8'hFF) frame_fail($sformatf("channel %0d: AU-AIS H3 %h", channel, value));
-              if (out_adjust[channel] == 2) check_payload(channel, slot - 9, value);
+              if (out_adjust[channel] == 2) begin
+                check_payload(channel, slot - 9, value);
+                if (!out_ais[channel]) follow(channel, slot - 9, value);
+              end
             end
           endcase
         end
@@ -390,6 +479,7 @@ module line_check #(
         if (value != 0) frame_fail($sformatf("channel %0d: increment stuff byte %h", channel, value));
       end else begin
         check_payload(channel, ((row + 6) % 9) * 261 + (slot - 9), value);
+        if (!out_ais[channel]) follow(channel, ((row + 6) % 9) * 261 + (slot - 9), value);
       end
     end
 
@@ -479,6 +569,20 @@ module line_check #(
   function automatic void finish();
     commit();
   endfunction
+
+  // VC-4 bytes as written
+  always @(posedge clk) begin
+    if (stream_valid) begin
+      for (int k = 0; k < 8; k++) begin
+        int c;
+        c = (int'(stream_channel) + k) % 256;
+        if (stream_marks[2 * k]) begin
+          written[c].push_back({stream_marks[2 * k + 1], stream_bytes[63 - 8 * k -: 8]});
+          if (!followed[c] && written[c].size() > 8000) void'(written[c].pop_front());
+        end
+      end
+    end
+  end
 
   // forced AU-AIS may end within a frame, so the payload after it is not checked until the next pointer
   logic force_ais_seen = 0;

@@ -66,6 +66,7 @@ module mapper_tb;
   logic corrupt [4] = '{0, 0, 0, 0};
   int base_frame [4] = '{-1, -1, -1, -1};
   int end_advance [4] = '{0, 0, 0, 0};
+  logic decided_events [4] = '{0, 0, 0, 0};
   logic states_checked [4] = '{1, 1, 1, 1};
   logic relock_allowed [4] = '{1, 1, 1, 1};
   logic free_run [4] = '{0, 0, 0, 0};
@@ -120,6 +121,9 @@ module mapper_tb;
   // sources and checkers per port
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic [255:0] expect_ais;
+    logic [63:0] stream_bytes;
+    logic [15:0] stream_marks;
+    logic [7:0] stream_channel;
 
     stm_source #(.PORT(p)) u_source (
       .clk(core_clk),
@@ -131,11 +135,15 @@ module mapper_tb;
       .worst_period(worst_period[p]),
       .base_frame(base_frame[p]),
       .end_advance(end_advance[p]),
+      .decided_events(decided_events[p]),
       .cycle(cycle),
       .data(client_data[p]),
       .expect_ais(expect_ais),
       .valid(client_valid[p]),
-      .sof(client_sof[p])
+      .sof(client_sof[p]),
+      .stream_bytes(stream_bytes),
+      .stream_marks(stream_marks),
+      .stream_channel(stream_channel)
     );
 
     line_check #(.PORT(p)) u_check (
@@ -156,6 +164,10 @@ module mapper_tb;
       .expect_ais(expect_ais),
       .payload_type(payload_type[p]),
       .payload_type_other(payload_type_other[p]),
+      .stream_valid(client_valid[p]),
+      .stream_bytes(stream_bytes),
+      .stream_marks(stream_marks),
+      .stream_channel(stream_channel),
       .cycle(cycle)
     );
   end
@@ -1033,6 +1045,8 @@ module mapper_tb;
     bit whole_run;
     int framing_break;
     pick_samples();
+    // The framing port's forced AU-AIS falls on the decided-event frames, so it keeps the plain sequences
+    decided_events = '{1, 1, 1, 0};
     expect_write(0, TICK_PERIOD, TICK_CYCLES, STATUS_OK);
     for (int p = 0; p < 4; p++) begin
       payload_type_other[p] = payload_type[p];
@@ -1172,18 +1186,28 @@ module mapper_tb;
       if (defect_seconds[2][i] == 0) fail($sformatf("port %0d channel %0d: no defect second while the client stopped", STOPPED_PORT, sampled[2][i]));
     end
     // Generated adjustments on the ports checked up to the last frame. A port whose outgoing frame
-    // moved has failed already and restarted its pointer checks.
+    // moved has failed already and restarted its pointer checks. The run waits for the stopped
+    // port's pointers only up to its own base + frames - 1.
     for (int p = 0; p < 4; p++) begin
+      int last;
       if (frames - 1 > events_until[p] || frame_moves(p) > 0) continue;
+      last = base_frame[p] + frames - int'(p == STOPPED_PORT);
       for (int c = 0; c < 256; c++) begin
         int increments;
         int decrements;
         increments = adjusts_seen(p, c, 1);
         decrements = adjusts_seen(p, c, 0);
-        if (increments != adjusts_expected(p, c, base_frame[p] + frames, 1) || decrements != adjusts_expected(p, c, base_frame[p] + frames, 0))
-          fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated, %0d and %0d expected", p, c, increments, decrements,
-                         adjusts_expected(p, c, base_frame[p] + frames, 1), adjusts_expected(p, c, base_frame[p] + frames, 0)));
+        if (increments != adjusts_expected(p, c, last, 1) || decrements != adjusts_expected(p, c, last, 0))
+          fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated up to frame %0d, %0d and %0d expected", p, c, increments, decrements,
+                         last, adjusts_expected(p, c, last, 1), adjusts_expected(p, c, last, 0)));
       end
+    end
+    $display("VC-4 bytes followed in order to the end of the run on %0d, %0d and %0d of the 8 decided-event channels of ports 0, 1 and 2",
+             g_port[0].u_check.followed_channels(), g_port[1].u_check.followed_channels(), g_port[2].u_check.followed_channels());
+    for (int p = 0; p < 3; p++) begin
+      int followed;
+      followed = (p == 0) ? g_port[0].u_check.followed_channels() : (p == 1) ? g_port[1].u_check.followed_channels() : g_port[2].u_check.followed_channels();
+      if (followed != 8) fail($sformatf("port %0d: VC-4 bytes followed on %0d of 8 decided-event channels", p, followed));
     end
     if (g_port[STOPPED_PORT].u_check.free_run_frames == 0) fail($sformatf("port %0d: no OPU3 frame checked out of frame", STOPPED_PORT));
     if (framing_lost >= 0 && g_port[FRAMING_PORT].u_check.free_run_frames == 0) fail($sformatf("port %0d: no OPU3 frame checked out of frame", FRAMING_PORT));

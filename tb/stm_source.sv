@@ -12,11 +12,15 @@ module stm_source #(
   input  int          worst_period,
   input  int          base_frame,
   input  int          end_advance,
+  input  logic        decided_events,
   input  longint      cycle,
   output logic [63:0] data,
   output logic [255:0] expect_ais,
   output logic        valid,
-  output logic        sof
+  output logic        sof,
+  output logic [63:0] stream_bytes,
+  output logic [15:0] stream_marks,
+  output logic [7:0]  stream_channel
 );
 
   localparam int ROW_BYTES = 69120;
@@ -59,6 +63,22 @@ module stm_source #(
   localparam int CLOSE_SECOND_NDF = FIRST_EVENT + 2;
   localparam int CLOSE_BAD_OFFSET = SECOND_EVENT - 1;
   int end_adjust = FIRST_EVENT + 4;
+
+  // With decided_events set, channels 96 to 127 of the increment and decrement kinds take upstream
+  // events that meet a generated adjustment. A decrement channel takes a decrement two frames after
+  // the restart NDF and an NDF to offset 782 in the next frame, so the J1 of that frame leaves the
+  // store in the H3 bytes of the generated decrement. An increment channel takes an increment one
+  // frame after the restart NDF, an NDF to offset 0 or 1 in the frame of the generated increment,
+  // and a second increment four frames after the NDF. At offset 0 the J1 leaves the store after the
+  // write-back that decides the increment and before its stuff bytes.
+  localparam int DECIDED_FIRST = 96;
+  localparam int DECIDED_LAST = 127;
+  localparam int DECIDED_INCREMENT = NORM_FRAME + 1;
+  localparam int DECIDED_DECREMENT = NORM_FRAME + 2;
+  localparam int DECIDED_LATE_NDF = NORM_FRAME + 3;
+  localparam int DECIDED_EARLY_NDF = NORM_FRAME + 4;
+  localparam int DECIDED_SECOND_INCREMENT = NORM_FRAME + 8;
+  localparam int DECIDED_OUT_ADJUST = NORM_FRAME + 4;
 
   // Action codes of one frame
   localparam int SEND_NORMAL = 0;
@@ -140,6 +160,22 @@ module stm_source #(
     return c >= END_FIRST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS);
   endfunction
 
+  function automatic bit decided(int c);
+    return decided_events && c >= DECIDED_FIRST && c <= DECIDED_LAST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS);
+  endfunction
+
+  // Outgoing NDF after the decided adjustment. The J1 at offset 0 leaves before the stuff bytes and
+  // is not compared, so the NDF comes a frame after the next J1. The one at offset 1 leaves after them.
+  function automatic int decided_ndf_frame(int c);
+    if (scenario_of(c) == DECREMENTS) return DECIDED_OUT_ADJUST + 1;
+    return DECIDED_OUT_ADJUST + 2 - (c / 8) % 2;
+  endfunction
+
+  // second generated increment, one spacing after that NDF at the earliest
+  function automatic int decided_second_frame(int c);
+    return (DECIDED_SECOND_INCREMENT + 1 > decided_ndf_frame(c) + 4) ? DECIDED_SECOND_INCREMENT + 1 : decided_ndf_frame(c) + 4;
+  endfunction
+
   // frames of the NDF to offset 781 or 782 and of the adjustment after it
   function automatic int end_ndf_frame();
     return FIRST_EVENT - end_advance;
@@ -157,11 +193,13 @@ module stm_source #(
     count = 0;
     case (scenario_of(c))
       INCREMENTS: begin
-        if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
+        if (decided(c)) count = increment ? int'(relative >= DECIDED_OUT_ADJUST) + int'(relative >= decided_second_frame(c)) : 0;
+        else if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
         else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
       end
       DECREMENTS: begin
-        if (!increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
+        if (decided(c)) count = increment ? 0 : int'(relative >= DECIDED_OUT_ADJUST);
+        else if (!increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
         else if (!increment) count = int'(relative >= FIRST_EVENT + 1) + int'(!close_events(c) && relative >= SECOND_EVENT + 1);
       end
       OPPOSITE: count = increment ? int'(relative >= FIRST_EVENT + 1) : int'(!close_events(c) && relative >= SECOND_EVENT + 1);
@@ -176,6 +214,7 @@ module stm_source #(
     int count;
     relative = f - base_frame;
     count = int'(relative >= NORM_FRAME);
+    if (decided(c)) return count + int'(relative >= decided_ndf_frame(c));
     case (scenario_of(c))
       INCREMENTS: if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
       DECREMENTS: begin
@@ -193,6 +232,10 @@ module stm_source #(
   function automatic string event_text(int c);
     int first;
     first = base_frame + FIRST_EVENT;
+    if (decided(c) && scenario_of(c) == INCREMENTS)
+      return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, increment in frame %0d", base_frame + DECIDED_INCREMENT,
+                       (c / 8) % 2, base_frame + DECIDED_EARLY_NDF, base_frame + DECIDED_SECOND_INCREMENT);
+    if (decided(c)) return $sformatf("decrement in frame %0d, NDF to offset 782 in frame %0d", base_frame + DECIDED_DECREMENT, base_frame + DECIDED_LATE_NDF);
     case (scenario_of(c))
       INCREMENTS: begin
         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
@@ -257,6 +300,10 @@ module stm_source #(
       // channel at offset 0, so the outgoing pointer wraps at both ends in every generator lane.
       if (c < 64 && scenario_of(c) == INCREMENTS) pointer[c] = 782;
       if (c < 64 && scenario_of(c) == DECREMENTS) pointer[c] = 0;
+      // The decided-event channels start clear of both ends, so the J1 moves that they make are
+      // never shorter than the store.
+      if (c >= DECIDED_FIRST && c <= DECIDED_LAST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS))
+        pointer[c] = 1 + (c * 37 + PORT * 11) % 700;
       action[c] = SEND_NORMAL;
       expected_increments[c] = 0;
       expected_decrements[c] = 0;
@@ -302,7 +349,10 @@ module stm_source #(
     if (base_frame >= 0 && relative >= 0) begin
       case (scenario_of(c))
         INCREMENTS: begin
-          if (end_offset(c)) begin
+          if (decided(c)) begin
+            if (relative == DECIDED_INCREMENT || relative == DECIDED_SECOND_INCREMENT) action[c] = SEND_INCREMENT;
+            else if (relative == DECIDED_EARLY_NDF) action[c] = SEND_NDF;
+          end else if (end_offset(c)) begin
             if (relative == end_ndf_frame()) action[c] = SEND_NDF;
             else if (relative == end_adjust_frame()) action[c] = SEND_INCREMENT;
           end else begin
@@ -311,7 +361,10 @@ module stm_source #(
           end
         end
         DECREMENTS: begin
-          if (end_offset(c)) begin
+          if (decided(c)) begin
+            if (relative == DECIDED_DECREMENT) action[c] = SEND_DECREMENT;
+            else if (relative == DECIDED_LATE_NDF) action[c] = SEND_NDF;
+          end else if (end_offset(c)) begin
             if (relative == end_ndf_frame()) action[c] = SEND_NDF;
             else if (relative == end_adjust_frame()) action[c] = SEND_DECREMENT;
           end else if (close_events(c)) begin
@@ -354,7 +407,8 @@ module stm_source #(
       end
       // The NDF flag is decoded with one bit in error, so the NDF scenario sends 1101 first.
       SEND_NDF: begin
-        pointer[c] = end_offset(c) ? 781 + (c / 8) % 2 : (pointer[c] + 391) % 783;
+        if (decided(c)) pointer[c] = (scenario_of(c) == DECREMENTS) ? 782 : (c / 8) % 2;
+        else pointer[c] = end_offset(c) ? 781 + (c / 8) % 2 : (pointer[c] + 391) % 783;
         pointer_word[c] = {(scenario_of(c) == NEW_DATA_FLAG && relative == FIRST_EVENT) ? 4'b1101 : 4'b1001, 2'b10, 10'(pointer[c])};
         expected_ndf[c]++;
       end
@@ -371,10 +425,18 @@ module stm_source #(
       // The last normal pointer before the first increment has the flag 0111, which still counts
       // as normal, or the increment is refused.
       default: begin
-        if (scenario_of(c) == INCREMENTS && relative == FIRST_EVENT - 1) pointer_word[c] = {4'b0111, 2'b10, 10'(pointer[c])};
+        if (scenario_of(c) == INCREMENTS && relative == FIRST_EVENT - 1 && !decided(c)) pointer_word[c] = {4'b0111, 2'b10, 10'(pointer[c])};
         else pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c])};
       end
     endcase
+  endfunction
+
+  // VC-4 byte of a decided-event channel, for the checker to follow: bit 0 a VC-4 byte, bit 1 its J1
+  logic [1:0] mark;
+  logic [7:0] plain;
+
+  function automatic void mark_byte(int c, int byte_number);
+    if (decided(c) && base_frame >= 0 && frame_number >= base_frame) mark = {byte_number == 0, 1'b1};
   endfunction
 
   function automatic logic [7:0] frame_byte();
@@ -404,7 +466,10 @@ module stm_source #(
         4, 5: return 8'hFF;
         default: begin
           if (action[channel] == SEND_AIS) return 8'hFF;
-          if (action[channel] == SEND_DECREMENT) return content(channel, wrap(slot - 9 - 3 * pointer[channel], 2349));
+          if (action[channel] == SEND_DECREMENT) begin
+            mark_byte(channel, wrap(slot - 9 - 3 * pointer[channel], 2349));
+            return content(channel, wrap(slot - 9 - 3 * pointer[channel], 2349));
+          end
           return 8'h00;
         end
       endcase
@@ -413,6 +478,7 @@ module stm_source #(
     // payload
     if (action[channel] == SEND_AIS) return 8'hFF;
     if (row == 3 && action[channel] == SEND_INCREMENT && slot < 12) return 8'h00;
+    mark_byte(channel, wrap(((row + 6) % 9) * 261 + slot - 9 - 3 * pointer[channel], 2349));
     return content(channel, wrap(((row + 6) % 9) * 261 + slot - 9 - 3 * pointer[channel], 2349));
   endfunction
 
@@ -427,10 +493,12 @@ module stm_source #(
 
   function automatic logic [7:0] next_byte();
     logic [7:0] value;
+    mark = 2'b00;
     if (frame_number < 0) begin
       value = 8'h00;
     end else begin
       value = frame_byte();
+      plain = value;
       if (byte_index == 2304) scrambler = 7'h7F;
       if (byte_index >= 2304) value = value ^ scramble_byte();
     end
@@ -515,7 +583,12 @@ module stm_source #(
     sof <= 0;
     if (send && !stop) begin
       word_start = (byte_index == 0) || (byte_index > FRAME_BYTES - 8);
-      for (int k = 0; k < 8; k++) data[63 - 8 * k -: 8] <= next_byte();
+      stream_channel <= 8'(channel);
+      for (int k = 0; k < 8; k++) begin
+        data[63 - 8 * k -: 8] <= next_byte();
+        stream_bytes[63 - 8 * k -: 8] <= plain;
+        stream_marks[2 * k +: 2] <= mark;
+      end
       valid <= 1;
       // The frame hint is held low on port 3 and marks the wrong word on port 2, because the port
       // must not depend on it.
