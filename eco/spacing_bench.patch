@@ -1,4 +1,4 @@
-Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event) with an adjustment one spacing after an NDF to offset 781 or 782, and the directed +test=slip run (store slips at +spacing=3).
+Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event) with an adjustment one spacing after an NDF to offset 781 or 782, the spacing-slip channels that take an upstream increment in the frame of the first generated one (+spacing=1 to 3), and the directed +test=slip run (store slips at +spacing=3).
 Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 --- a/tb/line_check.sv
 +++ b/tb/line_check.sv
@@ -134,7 +134,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1642,6 +1642,289 @@
+@@ -1642,6 +1642,336 @@
      end
    endtask
  
@@ -181,6 +181,53 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +                 g_port[0].u_source.spacing_frames, seen, base_frame[0] + due[i]);
 +      end
 +    join
++    if (g_port[0].u_source.spacing_frames > 4) spacing_slip_records();
++  endtask
++
++  // The spacing-slip channels: the store underflows before the generated increment's stuff bytes,
++  // and the write-back after that increment recentres it although its fill is back in range. The
++  // next frame carries one NDF at the restart offset moved by both upstream increments, and the
++  // NDF event is counted with the two received increments in the running second.
++  task automatic spacing_slip_records();
++    int spacing;
++    int increment_frame;
++    spacing = g_port[0].u_source.spacing_frames;
++    // first generated increment, one spacing after the restart NDF of frame 2
++    increment_frame = 2 + spacing;
++    for (int p = 0; p < 4; p++) begin
++      int good;
++      int channels;
++      good = 0;
++      channels = 0;
++      for (int c = 128; c < 192; c++) begin
++        logic [63:0] word;
++        int recentrings;
++        int restart;
++        int recentred;
++        longint slip_frame;
++        longint ndf_frame;
++        longint adjust_after;
++        int pointer;
++        int increments;
++        int decrements;
++        int errors_before;
++        if (scenario_of(p, c) != 1) continue;
++        channels++;
++        errors_before = errors;
++        channel_slips(p, c, recentrings, restart, recentred, slip_frame, ndf_frame, adjust_after, pointer, increments, decrements);
++        if (recentrings != 1 || ndf_frame != increment_frame + 1 || recentred != (restart + 2) % 783)
++          fail($sformatf("port %0d channel %0d: %0d store recentrings%s, one in frame %0d at offset %0d expected (restart offset %0d, underflow before the increment of frame %0d)",
++                         p, c, recentrings, (recentrings > 0) ? $sformatf(", the last in frame %0d at offset %0d", base_frame[p] + ndf_frame, recentred) : "",
++                         base_frame[p] + increment_frame + 1, (restart + 2) % 783, restart, base_frame[p] + increment_frame));
++        counter_word(p, c, 1, word);
++        if (int'(word[15:0]) != 2 || word[31:16] != 0 || word[47:32] != 1)
++          fail($sformatf("port %0d channel %0d: counted %0d increments, %0d decrements and %0d NDF, 2, 0 and 1 (the recentring) expected",
++                         p, c, word[15:0], word[31:16], word[47:32]));
++        if (errors == errors_before) good++;
++      end
++      $display("spacing %0d frames: port %0d: %0d of %0d channels recentred as expected after an upstream increment in the frame of the first generated one",
++               spacing, p, good, channels);
++    end
 +  endtask
 +
 +  // Store slips at a spacing of 16 frames (+test=slip +spacing=3). The increment and decrement
@@ -424,7 +471,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1815,6 +2098,8 @@
+@@ -1815,6 +2145,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
@@ -435,7 +482,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -152,12 +152,61 @@
+@@ -152,12 +152,73 @@
      return 0;
    endfunction
  
@@ -486,11 +533,23 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +  endfunction
 +
 +  // The channels with close events keep their plain sequences at spacings above 4 frames, where
-+  // an NDF would hold back an adjustment that waits for the spacing, and both sets keep them in the
-+  // slip run. The NDF to offset 781 or 782 comes one spacing before the adjustment.
++  // an NDF would hold back an adjustment that waits for the spacing, apart from the increment kind,
++  // which takes the spacing slip below. Both sets keep their plain sequences in the slip run. The NDF to offset 781 or 782 comes one spacing before the adjustment.
    function automatic bit close_events(int c);
 -    return c >= CLOSE_FIRST && c < END_FIRST;
 +    return c >= CLOSE_FIRST && c < END_FIRST && spacing_frames == 4 && !slip_run;
++  endfunction
++
++  // Above 4 frames, channels 128 to 191 of the increment kind take a second upstream increment in
++  // the frame of the first generated one, which the restart NDF holds back until then. The store
++  // underflows in the last bytes of the window before the generated increment's stuff bytes, and
++  // the write-back after that increment must recentre it.
++  function automatic bit spacing_slip(int c);
++    return c >= CLOSE_FIRST && c < END_FIRST && scenario_of(c) == INCREMENTS && spacing_frames > 4 && !slip_run;
++  endfunction
++
++  function automatic bit spacing_slip_adjusts(int relative);
++    return relative == NORM_FRAME + spacing_frames - 5 || relative == NORM_FRAME + spacing_frames;
    endfunction
  
    function automatic bit end_offset(int c);
@@ -499,9 +558,11 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
  
    function automatic bit decided(int c);
-@@ -195,14 +244,14 @@
+@@ -194,15 +255,16 @@
+     case (scenario_of(c))
        INCREMENTS: begin
          if (decided(c)) count = increment ? int'(relative >= DECIDED_OUT_ADJUST) + int'(relative >= decided_second_frame(c)) : 0;
++        else if (spacing_slip(c)) count = increment ? int'(relative >= NORM_FRAME + spacing_frames) : 0;
          else if (increment && end_offset(c)) count = int'(relative >= end_adjust_frame() + 1);
 -        else if (increment) count = int'(relative >= FIRST_EVENT + 1) + int'(relative >= SECOND_EVENT + 1);
 +        else if (increment) count = int'(relative >= adjust_frame(1)) + int'(relative >= adjust_frame(2));
@@ -517,7 +578,21 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        default: ;
      endcase
      return count;
-@@ -239,13 +288,13 @@
+@@ -215,6 +277,7 @@
+     relative = f - base_frame;
+     count = int'(relative >= NORM_FRAME);
+     if (decided(c)) return count + int'(relative >= decided_ndf_frame(c));
++    if (spacing_slip(c)) return count + int'(relative >= NORM_FRAME + spacing_frames + 1);
+     case (scenario_of(c))
+       INCREMENTS: if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
+       DECREMENTS: begin
+@@ -236,16 +299,19 @@
+       return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, increment in frame %0d", base_frame + DECIDED_INCREMENT,
+                        (c / 8) % 2, base_frame + DECIDED_EARLY_NDF, base_frame + DECIDED_SECOND_INCREMENT);
+     if (decided(c)) return $sformatf("decrement in frame %0d, NDF to offset 782 in frame %0d", base_frame + DECIDED_DECREMENT, base_frame + DECIDED_LATE_NDF);
++    if (spacing_slip(c))
++      return $sformatf("increments in frames %0d and %0d, the second in the frame of the first generated one", base_frame + NORM_FRAME + spacing_frames - 5,
++                       base_frame + NORM_FRAME + spacing_frames);
      case (scenario_of(c))
        INCREMENTS: begin
          if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
@@ -534,7 +609,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        NEW_DATA_FLAG: begin
          if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
-@@ -253,7 +302,7 @@
+@@ -253,7 +319,7 @@
        end
        OPPOSITE: begin
          if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
@@ -543,7 +618,13 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        default: return "no event";
      endcase
-@@ -356,7 +405,7 @@
+@@ -352,11 +418,13 @@
+           if (decided(c)) begin
+             if (relative == DECIDED_INCREMENT || relative == DECIDED_SECOND_INCREMENT) action[c] = SEND_INCREMENT;
+             else if (relative == DECIDED_EARLY_NDF) action[c] = SEND_NDF;
++          end else if (spacing_slip(c)) begin
++            if (spacing_slip_adjusts(relative)) action[c] = SEND_INCREMENT;
+           end else if (end_offset(c)) begin
              if (relative == end_ndf_frame()) action[c] = SEND_NDF;
              else if (relative == end_adjust_frame()) action[c] = SEND_INCREMENT;
            end else begin
@@ -552,7 +633,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
              else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
            end
          end
-@@ -371,7 +420,7 @@
+@@ -371,7 +439,7 @@
              if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
              else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
            end else begin
@@ -561,7 +642,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
            end
          end
          NEW_DATA_FLAG: begin
-@@ -387,7 +436,7 @@
+@@ -387,7 +455,7 @@
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
            else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;
@@ -570,3 +651,12 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
          end
          POINTER_JUMP: if (relative == FIRST_EVENT) action[c] = SEND_JUMP;
          default: ;
+@@ -425,7 +493,7 @@
+       // The last normal pointer before the first increment has the flag 0111, which still counts
+       // as normal, or the increment is refused.
+       default: begin
+-        if (scenario_of(c) == INCREMENTS && relative == FIRST_EVENT - 1 && !decided(c)) pointer_word[c] = {4'b0111, 2'b10, 10'(pointer[c])};
++        if (scenario_of(c) == INCREMENTS && relative == FIRST_EVENT - 1 && !decided(c) && !spacing_slip(c)) pointer_word[c] = {4'b0111, 2'b10, 10'(pointer[c])};
+         else pointer_word[c] = {4'b0110, 2'b10, 10'(pointer[c])};
+       end
+     endcase
