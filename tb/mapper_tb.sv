@@ -1190,14 +1190,23 @@ module mapper_tb;
     // port's pointers only up to its own base + frames - 1.
     for (int p = 0; p < 4; p++) begin
       int last;
+      bit partial;
       if (frames - 1 > events_until[p] || frame_moves(p) > 0) continue;
       last = base_frame[p] + frames - int'(p == STOPPED_PORT);
+      // Pointers keep coming while the run waits for the other ports, and are counted to its end.
+      // A frame whose pointers are still leaving may count either way.
+      partial = 0;
+      if (p != STOPPED_PORT) begin
+        while (h3_cycle(p, last + 1) > 0 && cycle >= h3_cycle(p, last + 1) + RECORD_WINDOW) last++;
+        partial = h3_cycle(p, last + 1) > 0 && cycle >= h3_cycle(p, last + 1);
+      end
       for (int c = 0; c < 256; c++) begin
         int increments;
         int decrements;
         increments = adjusts_seen(p, c, 1);
         decrements = adjusts_seen(p, c, 0);
-        if (increments != adjusts_expected(p, c, last, 1) || decrements != adjusts_expected(p, c, last, 0))
+        if ((increments != adjusts_expected(p, c, last, 1) || decrements != adjusts_expected(p, c, last, 0)) &&
+            !(partial && increments == adjusts_expected(p, c, last + 1, 1) && decrements == adjusts_expected(p, c, last + 1, 0)))
           fail($sformatf("port %0d channel %0d: %0d increments and %0d decrements generated up to frame %0d, %0d and %0d expected", p, c, increments, decrements,
                          last, adjusts_expected(p, c, last, 1), adjusts_expected(p, c, last, 0)));
       end
