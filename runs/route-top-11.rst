@@ -76,5 +76,33 @@ route_eco_before)::
 The worst setup path is now a client input (`client3_data[40]` into `u_client_stage3.data_stage[0][40]`, 550 ps
 after the mean arrival of 633.3 ps, captured at 532.4 ps with the early derate), and no scan input is among the
 worst; the worst hold is a counter bank's input in port 1 (-1.1 ps at FF). Route-top-10's route ECO took
--38.9 ps to -9.5 ps by resizing alone. The repair, its second detailed route, the final stage and the top's
-sign-off were still running or to run when this record was written.
+-38.9 ps to -9.5 ps by resizing alone.
+
+The first route ECO on this database stopped after 2 min 53 s with signal 11 inside the resizer's setup repair,
+in its buffer-removal move::
+
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+     7# rsz::RepairSetup::repairEndpoint(sta::Pin*, sta::Delay, float) in /usr/local/bin/openroad.bin
+
+The setup repair now runs with `-skip_buffer_removal` (commit 3cdedf8), and the second attempt closed both
+corners by threshold swaps and one hold buffer (report route_eco_changes: 29 cells new or resized, none moved
+by legalization, 58 nets on their pins)::
+
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -12.229 |     -124.4 | ...
+        final |       0 |      72 |        0 |      0 |     0 |    +0.0% |   10.108 |        0.0 | ...
+    [INFO RSZ-0051] Resized 72 instances: 0 up, 0 up match, 0 down, 72 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+Its detailed route from the guides ended with 0 violations in 1 h 20 min on 8 threads, and the stage took
+1 h 26 min and 17.3 GB in all. The final stage, timed on the final views with extracted parasitics at each
+corner (report final_timing)::
+
+    SS  setup_wns_ps    8.8
+    SS  setup_tns_ps    0.0
+    SS  hold_wns_ps     16.8
+    FF  setup_wns_ps    214.0
+    FF  hold_wns_ps     9.3
+
+The routed top is pictured in `route-top-11-mapper_top.png`. Its partition, route-8, is of the RTL before the
+pointer generator's J1 check and the store's slip mark were mended, so this top was not signed off, and the
+partition and the top are laid out again on the mended RTL (runs route-9 and route-top-12).

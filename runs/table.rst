@@ -521,11 +521,11 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
    * - `route-top-11 <route-top-11.rst>`_
      - mapper_top
-     - b1148f0 (route-8's final views)
-     - detailed route (0 violations), trees on the final views and quarter-period scan budgets in func; route ECO running
-     - -0.012 (routed, extracted)
-     - -0.124
-     - -0.001 (FF, routed)
+     - 3cdedf8 (route-8's final views)
+     - final (0 violations after the route ECO's second detailed route), trees on the final views and quarter-period scan budgets in func
+     - +0.009 (final, extracted)
+     - 0
+     - +0.009 (FF, final)
      - 0
      - 0 (router)
      - \-
