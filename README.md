@@ -38,7 +38,7 @@ Open points that are not sign-off checks:
 
 * The requirements plan a word buffer of 8 words and accept a depth (`BUFFER_DEPTH`) of 4 to 16. This is a miss: the word buffer holds `BUFFER_DEPTH` + 4 words, 12 at the default and 20 at depth 16, because 8 words cannot hold the interface specification's client band of 1 word with the framer's one-request deviation at the lock (see the plan's word buffer section, whose margin table shows 11 words leaving no margin). Depths 4 and 6 do not work with this word-granular buffer, so the supported depths are 8 (the default) and 16.
 * The partition has about six times the requirements' estimate of instances, because of its per-channel state in flops. The plan restates the size.
-* A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench case is the ECO revision's slip run at 16 frames (`make eco-bench`), which passes on the patched RTL and fails on the base, as it must. The RTL and the reference model find a slip at the channel's next write-back, from the fill sampled there, and the frame after that write-back carries the NDF, as the specification states (model test `test_slip_is_recentred_at_the_next_write_back`, which failed on the earlier model that recentred at the slip itself and sent the NDF one frame early after an underflow).
+* A channel's store slip (overflow or underflow) is detected and recentred with NDF in the RTL. The base spacing of four frames cannot provoke one, so the bench cases are the ECO revision's slip run at 16 frames and its spacing runs at 6, 8 and 16 frames, where an upstream increment underflows the store just before the generator's own increment brings the fill back (`make eco-bench`). The store lane marks a channel when a read in the last 12 columns of a row finds its write and read pointers equal, and the channel's next write-back recentres it, so the frame after that write-back carries the NDF, as the specification states. The reference model finds the slip at the byte itself (a read at a fill of 0 or below, a write above 16 bytes) and recentres at the same write-back. In the slip run the increment channels underflow and the decrement channels overflow, and every one of them is recentred on the patched RTL.
 * The top's last whole sign-off run (run signoff-13, on route-top-9, 2 h 38 min) ended SIGNOFF FAIL with 28 checks passed, lvs, drc's own items on the split via stacks and ir (1.300%) among them; it failed only on its stale drc pending row, now removed, and no whole run has followed. Run signoff-12 on route-top-8 was stopped for memory. The partition's timing models hold a scan input's setup and hold as scalars taken at an ideal transition at the pin, so a slow edge from a long top wire into a small first cell is left out of the top's own timing (route-top-9); flat timing sees it.
 * The partition adds no cells after detailed routing. Its route ECO (`make route-eco-port`) runs its repair, but the router's incremental pass costs a full route on this block (pin access 21 min, 39 GB after 38 min, run route-eco-2), so it stays out of the chain, and the final stage instead repairs hold misses by swapping launching flops from LVT to RVT, which moves no wire (run route-6). The top's route ECO (`make route-eco-top`) is in the chain: it repairs on extracted parasitics, then strips every signal wire and routes again from the guides, which costs a second full detailed route (run route-top-8). The flow's extraction equals sign-off's parasitics value for value (slack to 0.1 ps in signoff-5).
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
