@@ -45,7 +45,7 @@ Open points that are not sign-off checks:
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-5's final database it finds 263 core and 99 ring port registers, the farthest 32.0 ps from the mean at SS.
 * The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). Since commit 2c5b750 the scenario of port 1, whose client stops early in the workload run, starts again at its return to frame and is checked frame by frame like ports 0 and 2, and port 3 takes the framing loss. So port 3 is not checked in frames 9 to 11 of a whole run, which ports 0 to 2 cover.
-* Mutants: at commit 2c5b750 (three jobs each, in a clean clone) the partition's draw gave 28 of 30 and 18 of 20 in control logic, and the top's 27 of 30 with every control mutant caught; both pass their bars. Survivors at the partition: an extra write of a bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), the reset of a synchronizer's first stage, and the B2 bank's read enable. These were judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The fill correction moves the word buffer's mean fill by about half a byte while the port free-runs, which the ports show only in the JC values after the relock, and the specification leaves those open. The draw on commit 27fafda left a survivor in port 1's spacing count after an NDF to offset 781 or 782, which the workload run did not check on port 1; commit 2c5b750 checks port 1 there, and a hand-mutated copy of the RTL now fails the workload run.
+* Mutants: at commit 68c4fea (a clean clone with an empty HOME, CI's draw) the partition's draw passes its bars with 4 survivors and the top's with 5. Survivors at the partition: an extra write of a state bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), the reset of a synchronizer's first stage, the B2 bank's read enable, and two mutants of the store's slip mark (the mark never sampled, and its clear condition inverted). The first group was judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The fill correction moves the word buffer's mean fill by about half a byte while the port free-runs, which the ports show only in the JC values after the relock, and the specification leaves those open. The base spacing of four frames cannot slip a store, so the base bench cannot reach the slip mark. Both slip-mark mutants, put by hand into the ECO revision's RTL, fail the ECO bench's spacing run at 6 frames (133 failures each) and pass its slip run, whose stores leave the fill out of range at the write-back.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a restart are checked on port 1 after its client returns and on port 3 after its framing loss, in the workload run.
 * The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) ran up to its incremental global route on route-8 (run eco-layout-2, ECO FIGURES PASS) and its detailed route has not run there. On the RTL before 27fafda it ran whole on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table now names; its other checks were not reached. the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
 
@@ -59,7 +59,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, three bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, the jitter run with the framer on a random walk within its one request, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 38 min 58 s at commit 27fafda (12 steps passed), beside the partition's placement and clock trees. The mutants of both levels take most of it (1,891 s and 1,954 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, three bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, the jitter run with the framer on a random walk within its one request, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 49 min 6 s at commit 68c4fea (12 steps passed), beside the partition's global route. The mutants of both levels take most of it (1,891 s and 1,954 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
 
 ## Building
 
