@@ -539,3 +539,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - pass
      - 27,623
+   * - `route-9 <route-9.rst>`_
+     - mapper_port
+     - 8c5a26e (RTL of 68c4fea)
+     - final database, GDS and views, from an empty build folder (second attempt; the first was cut off in its detailed route)
+     - +0.055
+     - 0
+     - +0.001 (FF)
+     - 0
+     - 0 (router)
+     - 28,349
