@@ -855,6 +855,7 @@ module mapper_tb;
   // last frame, counted from the first written one, whose pointers check_port_events checks on each
   // port
   int events_until [4] = '{1000, 1000, 1000, 1000};
+  localparam int FOLLOW_CHECKED = 3;
 
   // Outgoing NDF-enabled pointers and adjustments of one port's channels with upstream adjustments or
   // NDFs (kinds 1, 2, 3 and 6), after the pointers of every frame from the restart, two frames after
@@ -1215,6 +1216,14 @@ module mapper_tb;
              g_port[0].u_check.followed_channels(), g_port[1].u_check.followed_channels(), g_port[2].u_check.followed_channels());
     for (int p = 0; p < 3; p++) begin
       int followed;
+      // The follow starts at the J1 that the restart NDF of relative frame 2 points at, and the window
+      // of that J1 ends in frame 3. A shorter run checks the stopped port only up to frame 2, and
+      // ends before that window does, so the port's follow is not judged there.
+      if (events_until[p] < FOLLOW_CHECKED) begin
+        $display("port %0d: decided-event channels not judged, the run checks the port only up to frame %0d and the follow needs frame %0d",
+                 p, events_until[p], FOLLOW_CHECKED);
+        continue;
+      end
       followed = (p == 0) ? g_port[0].u_check.followed_channels() : (p == 1) ? g_port[1].u_check.followed_channels() : g_port[2].u_check.followed_channels();
       if (followed != 8) fail($sformatf("port %0d: VC-4 bytes followed on %0d of 8 decided-event channels", p, followed));
     end
