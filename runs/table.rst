@@ -549,3 +549,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - 28,349
+   * - `signoff-16 <signoff-16.rst>`_
+     - mapper_port
+     - 7981bb2 (route-9)
+     - whole sign-off: 26 checks pass; FAIL on power and ir, whose 5-frame gate-level workload failed the bench's follow check on port 1 (a bench fault, mended in c57a901)
+     - +0.055
+     - 0
+     - +0.001 (FF)
+     - \-
+     - pass
+     - 28,117
