@@ -559,3 +559,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - pass
      - 28,117
+   * - `route-top-12 <route-top-12.rst>`_
+     - mapper_top
+     - 8c5a26e (route-9's views)
+     - final, GDS and picture (0 violations after the route ECO's second detailed route); flat timing meets setup and hold and fails the edge registers' skew (74.9 ps at SS, at most 50)
+     - +0.008 (final, extracted)
+     - 0
+     - +0.007 (FF, final)
+     - 0
+     - 0 (router)
+     - \-

@@ -2,18 +2,22 @@
 
 sentosa-map is the client-side mapper of a 160G OTN transport framer, in ASAP7 at 1.0 GHz. It takes four STM-256 streams, interprets and regenerates the pointer of each of their 256 AU-4s, regenerates the section overhead, and maps each STM-256 into an OPU3 with AMP for the line-side OTU3 framer. One port's mapper, `mapper_port`, is hardened once and placed four times in `mapper_top`, which adds the shared ODU3 frame timing, bus staging, the performance counters and the register-ring controller.
 
-![mapper_port routed](runs/route-8-mapper_port.png)
+![mapper_port routed](runs/route-9-mapper_port.png)
 
-The picture shows `mapper_port` routed (run route-8), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, and the standard cells in blue. The design is not signed off.
+The picture shows `mapper_port` routed (run route-9), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, the standard cells in blue and placement blockages in red. The design is not signed off.
 
 ## Status
 
-The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. The last one (commit 27fafda) mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. The bench has a check for each that fails on the RTL before it. The layout is being redone on the mended RTL. The partition (run route-8) is routed with 0 violations and meets +31.6 ps setup at SS and +2.9 ps hold at FF. Its whole sign-off run (signoff-14) passed 26 checks, mutants, drc and lvs among them, and failed rtl and ir on the sign-off configuration: the RTL registers that synthesis folds or merges now stand under `[[retimed]]`, with which rtl passes alone, and the IR feed points were written again for the partition's moved straps. A second whole run had not ended when this was written. The top's trees were first built on the partition's clock-tree views (run route-top-10); on the final views its scan inputs into the partitions then missed setup by up to 38.9 ps, so new timing models now redo the top's trees. With its trees on the final views and the scan ports' func-mode budgets at a quarter period, which leaves the partition its own half, the top reaches -4.3 ps setup and +4.9 ps hold at global route (run route-top-11), and its detailed route is clean (0 violations), and extracted it reads -12.2 ps setup at SS (a client input) and -1.1 ps hold at FF before the route ECO, which with the final stage was running when this was written. The spacing ECO on route-8 passes its figures at global route (run eco-layout-2). **No layout of the mended RTL has been signed off, so the design is not signed off.** The table gives the last figure measured for each target and names its run. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat, traced in route-top-9), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Two sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back.
+
+**The design is not signed off: no level of the mended RTL has been through every sign-off run.** On the RTL of commit 68c4fea the partition (run route-9) is routed with 0 violations and meets +54.6 ps setup at SS and +1.3 ps hold at FF. Its whole sign-off run signoff-16 passed 26 checks, drc, lvs, rtl and mutants among them, and failed power and ir, whose 5-frame gate-level workload stopped on a fault of the bench's own end check (mended in commit c57a901). SIGNOFF17 The top on route-9's views (run route-top-12) is routed with 0 violations and meets +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage, and its whole sign-off run has not been made. Flat timing across both levels on these two layouts meets setup and hold in both modes at SS and FF, and fails its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat). The spacing ECO's patch and bench pass on the mended RTL (`make eco-count eco-bench`), and the ECO revision has not been laid out on it. The table gives the last figure measured for each target and names its run.
+
+Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda, before the pointer generator's mends: the top of route-top-11 on route-8's views met +8.8 ps setup at SS and +9.3 ps hold at FF after its route ECO, by the flow's final stage, and was not signed off. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads (pending row check-flat), and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +54.6 ps routed and extracted, by sign-off on route-9; `mapper_top` -4.3 ps at global route on route-8's views (route-top-11), and +9.9 ps by sign-off on route-top-9 of the RTL before 27fafda | signoff-16, route-top-11, signoff-13 |
-| hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-9, with no threshold swap in the final stage; `mapper_top` +4.9 ps at global route (route-top-11), and +9.3 ps at FF by sign-off on route-top-9 of the RTL before 27fafda | signoff-16, route-top-11, signoff-13 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +54.6 ps routed and extracted, by sign-off on route-9; `mapper_top` +8.0 ps routed and extracted on route-9's views, by the flow's final stage (route-top-12), and +9.9 ps by sign-off on route-top-9 of the RTL before 27fafda | signoff-16, route-top-12, signoff-13 |
+| hold | uncertainty 8 ps | `mapper_port` +1.3 ps at FF by sign-off on route-9, with no threshold swap in the final stage; `mapper_top` +7.3 ps at FF by the flow's final stage (route-top-12), and +9.3 ps at FF by sign-off on route-top-9 of the RTL before 27fafda | signoff-16, route-top-12, signoff-13 |
 | skew at port registers | within 50 ps of the mean arrival | 30.0 ps in `mapper_port` of route-9 (27.8 ps on route-8) and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-16, signoff-11, signoff-13, signoff-3 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port` of route-9 or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-16, signoff-11, signoff-13, signoff-3 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 169,943 at synthesis, 155,657 without buffers and ties (165,435 at 27fafda) | route-9, signoff-16 |
@@ -25,14 +29,14 @@ The RTL was frozen at commit 40f067e, and every change since is listed with its 
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 612 (route-9); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-12's placement), by `make check-targets` | route-9, route-top-12 |
 | SLVT share of cells | at most 35% | 17.5% in `mapper_port` routed (route-9) and 13.2% in `mapper_top` placed (route-top-12; 11.6% routed on route-top-8), by `make check-targets` | route-9, route-top-12, route-top-8 |
 | global-route overflow | none | 0 in both levels | route-9, route-top-12 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 4 min on 8 threads, 29.6 GB, route-9) and in `mapper_top` (1 h 14 min on 8 threads, 11.0 GB, route-top-11; 1 h 11 min in route-top-10); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-9, route-top-11, route-top-10, eco-route-2 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 4 min on 8 threads, 29.6 GB, route-9) and in `mapper_top` (50 min on 8 threads, 10.7 GB, and again after the route ECO, route-top-12); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-9, route-top-12, eco-route-2 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` of route-9 passes both (signoff-16, the deck on 114 of 570 windows); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-16, signoff-13, signoff-3 |
 | static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.482% (3.37 mV) by sign-off on route-7, fed at the top's via-stack sites (not measured on route-8: signoff-14 found its feed points off the moved straps, and they were written again); `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-10, signoff-14, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s on the mended RTL | signoff-16 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,172 Mb/s on the mended RTL | signoff-16 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | 31 cells added by synthesis on the mended RTL (`make eco-count` at 27fafda); on route-8 at global route 75 instances added and 125 removed, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 (ECO FIGURES PASS, detailed route not run); 70 added and 2 moved in the routed revision of the RTL before 27fafda | eco-layout-2, eco-route-2 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-9's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the mended RTL (commit c57a901) the four-state check passes, the layout targets pass at both levels (route-9's final database, route-top-12's placement), and the partition's scan shift passes on route-9 (every one of 56 chains, 33,839 flops, longest 612); flat timing and the top's scan shift wait for the top's final database. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; flat timing has not yet run with them. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-9's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the mended RTL (commit c57a901) the four-state check passes, the layout targets pass at both levels (route-9's final database, route-top-12's placement), and the partition's scan shift passes on route-9 (every one of 56 chains, 33,839 flops, longest 612). Flat timing on route-9 and route-top-12 is given above, and the top's scan shift has not run on route-top-12. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; with them flat timing on route-top-12 meets setup at SS func by +25.5 ps. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
