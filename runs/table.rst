@@ -569,3 +569,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - \-
+   * - `signoff-17 <signoff-17.rst>`_
+     - mapper_port
+     - c57a901 (route-9)
+     - whole sign-off stopped by the out-of-memory killer after 21 checks passed, beside the flat timing check; rtl, power, ir, drc, routing and mutants did not report
+     - +0.055
+     - 0
+     - +0.001 (FF)
+     - \-
+     - \-
+     - \-
