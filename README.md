@@ -48,7 +48,7 @@ Open points that are not sign-off checks:
 * At the top, the middle stage of each bus stands a third of its path from the partition. On route-4's views port 3's client bus then passes both hops (edge to middle stage 603 um, +246.5 ps; middle stage to partition 310 um, +193.2 ps), so no extra client stage is needed; the remaining top misses at global route are reset paths whose reset gates stand far from their edge registers (line0_valid -84.5 ps).
 * Sign-off's rtl check found 266 mismatching registers in signoff-2 (Yosys had merged the B2 hold register's reads into 32-entry words), and 10 in signoff-4, where the generator's row table had become a ROM that took its address register in. With arrays mapped word by word and no register merged into a read port, it passes (signoff-5).
 * The tree stage's clock arrival report counted only 6 port registers, because it matched sta and database names of bus bits; the match now goes by database instance (flow/port_setup.tcl), and on route-5's final database it finds 263 core and 99 ring port registers, the farthest 32.0 ps from the mean at SS.
-* The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). Since commit 2c5b750 the scenario of port 1, whose client stops early in the workload run, starts again at its return to frame and is checked frame by frame like ports 0 and 2, and port 3 takes the framing loss. So port 3 is not checked in frames 9 to 11 of a whole run, which ports 0 to 2 cover.
+* The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). Since commit 2c5b750 the scenario of port 1, whose client stops early in the workload run, starts again at its return to frame and is checked frame by frame like ports 0 and 2, and port 3 takes the framing loss. So port 3 is not checked in frames 9 to 11 of a whole run, which ports 0 to 2 cover. A workload run of 5 frames, as the power check makes it, checks port 1 only up to its relative frame 2 and does not judge the byte-by-byte follow of its decided-event channels, whose first window ends in frame 3; the run prints that line.
 * Mutants: at commit 68c4fea (a clean clone with an empty HOME, CI's draw) the partition's draw passes its bars with 4 survivors and the top's with 5. Survivors at the partition: an extra write of a state bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), the reset of a synchronizer's first stage, the B2 bank's read enable, and two mutants of the store's slip mark (the mark never sampled, and its clear condition inverted). The first group was judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The fill correction moves the word buffer's mean fill by about half a byte while the port free-runs, which the ports show only in the JC values after the relock, and the specification leaves those open. The base spacing of four frames cannot slip a store, so the base bench cannot reach the slip mark. Both slip-mark mutants, put by hand into the ECO revision's RTL, fail the ECO bench's spacing run at 6 frames (133 failures each) and pass its slip run, whose stores leave the fill out of range at the write-back.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a restart are checked on port 1 after its client returns and on port 3 after its framing loss, in the workload run.
 * The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) has not run on route-9. On route-8 it ran up to its incremental global route (run eco-layout-2, ECO FIGURES PASS), and its detailed route did not run there. On the RTL before 27fafda it ran whole on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table now names; its other checks were not reached. the top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been built or signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
