@@ -402,7 +402,7 @@ Each lane owns a band of the partition's height divided by 8 (30 um at 240 um). 
 Clocking
 --------
 
-`core_clk` and `ring_clk` enter each level at the south edge. In a partition the core tree drives every flop and macro, with each macro's clock pin taken early from its own tap, because a macro input needs 50 ps of hold in the typical-only model and a port has about 1,700 of them. The ring tree drives the ring segment and its half of the crossings only. In the top, the core tree balances the top's flops against the partitions' insertion delay from their timing views, so that the staged bus registers on both sides of a partition pin see the same mean arrival. The tree stage picks the taps of those registers on placement estimates, so after the detailed route the top's route ECO measures them again on extracted parasitics and moves the tap of every group on one clock net that lies more than 15 ps from the mean, and a second repair round follows on the extracted result. Both clocks run at 100 MHz in shift mode, and the same trees are used.
+`core_clk` and `ring_clk` enter each level at the south edge. In a partition the core tree drives every flop and macro, with each macro's clock pin taken early from its own tap, because a macro input needs 50 ps of hold in the typical-only model and a port has about 1,700 of them. The ring tree drives the ring segment and its half of the crossings only. In the top, the core tree balances the top's flops against the partitions' insertion delay from their timing views, so that the staged bus registers on both sides of a partition pin see the same mean arrival. Both clocks run at 100 MHz in shift mode, and the same trees are used.
 
 Port budgets
 ------------

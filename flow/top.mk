@@ -126,18 +126,14 @@ $(TOP_OUT)/route.odb: $(TOP_ROUTE_STAMP) $(TOP_OUT)/groute.odb
 	$(call TOP_ROUTE_OPENROAD,route)
 
 # Timing ECO on the routed database, on extracted parasitics
-# in two rounds, the first of which also moves the edge registers' clock taps
-TOP_ROUTE_ECO_STAMP := $(call top_stamp,route_eco,flow/top_route_eco.tcl flow/clock_taps.tcl flow/eco_round.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc threads=$(TOP_ROUTE_THREADS))
-route-eco-top: $(TOP_OUT)/route_eco2.odb
+TOP_ROUTE_ECO_STAMP := $(call top_stamp,route_eco,flow/top_route_eco.tcl flow/eco_round.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc threads=$(TOP_ROUTE_THREADS))
+route-eco-top: $(TOP_OUT)/route_eco.odb
 $(TOP_OUT)/route_eco.odb: $(TOP_ROUTE_ECO_STAMP) $(TOP_OUT)/route.odb $(TOP_VIEW_LIBS)
-	TOP_CORNERS="SS FF" TOP_ROUTE_ECO_ROUND=1 $(call TOP_ROUTE_OPENROAD,route_eco)
-$(TOP_OUT)/route_eco2.odb: $(TOP_ROUTE_ECO_STAMP) $(TOP_OUT)/route_eco.odb $(TOP_VIEW_LIBS)
-	TOP_CORNERS="SS FF" TOP_ROUTE_ECO_ROUND=2 THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -v -o $(TOP_OUT)/logs/route_eco2.time \
-	  $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_OUT)/logs/route_eco2.log flow/top_route_eco.tcl
+	TOP_CORNERS="SS FF" $(call TOP_ROUTE_OPENROAD,route_eco)
 
 TOP_FINAL_STAMP := $(call top_stamp,final,flow/top_final.tcl flow/top_setup.tcl flow/mesh.tcl constraints/mapper_top.sdc)
 final-top: $(TOP_OUT)/final.odb
-$(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route_eco2.odb $(TOP_VIEW_LIBS)
+$(TOP_OUT)/final.odb: $(TOP_FINAL_STAMP) $(TOP_OUT)/route_eco.odb $(TOP_VIEW_LIBS)
 	TOP_CORNERS="SS FF" $(TOP_OPENROAD) -log $(TOP_OUT)/logs/final.log flow/top_final.tcl
 
 # GDS

@@ -5,7 +5,7 @@ foreach each $corners {
     read_liberty -corner $each $lib
   }
 }
-read_db $out/route_eco2.odb
+read_db $out/route_eco.odb
 set block [ord::get_db_block]
 
 # Fill

@@ -1,25 +1,16 @@
 # mapper_top timing ECO on the routed database
-# Each round works on extracted parasitics at SS and FF: setup and hold
-# repair in the functional mode. Cells that the round does not touch keep
-# their place. New and resized cells are legalized with the rest locked, the
-# nets on their pins get new guides from the incremental global route, and
-# the detailed route runs again from the guides.
+# One round on extracted parasitics at SS and FF: setup and hold repair in
+# the functional mode. Cells that the round does not touch keep their place.
+# New and resized cells are legalized with the rest locked, the nets on their
+# pins get new guides from the incremental global route, and the detailed
+# route runs again from the guides.
 source flow/top_setup.tcl
 foreach each $corners {
   foreach lib [concat $::env(TOP_MACRO_LIBS) $views/mapper_port_$each.lib] {
     read_liberty -corner $each $lib
   }
 }
-# Rounds
-# The first round reads the routed database and also moves the edge
-# registers' clock taps, whose new wires it cannot time until the next
-# extraction. On route-top-13 that left hold misses of up to 28 ps at FF
-# among port 3's counter queue registers, so a second round repairs the
-# first round's extracted result.
-set round $::env(TOP_ROUTE_ECO_ROUND)
-set stage [expr {$round == 1 ? "route_eco" : "route_eco$round"}]
-set input [expr {$round == 1 ? "route" : "route_eco"}]
-read_db $out/$input.odb
+read_db $out/route.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -28,14 +19,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Extracted parasitics
 # Read again after the SDC, as in the final stage, for the output loads.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${stage}_before.spef
+write_spef $out/route_eco_before.spef
 foreach each $corners {
-  read_spef -corner $each $out/${stage}_before.spef
+  read_spef -corner $each $out/route_eco_before.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/mapper_top.sdc
 foreach each $corners {
-  read_spef -corner $each $out/${stage}_before.spef
+  read_spef -corner $each $out/route_eco_before.spef
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
 
@@ -49,19 +40,13 @@ proc report_round {file} {
   }
   close $report
 }
-report_round $out/reports/${stage}_before.txt
+report_round $out/reports/route_eco_before.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
-  -digits 1 > $out/reports/${stage}_before_paths.txt
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 > $out/reports/${stage}_before_hold.txt
+  -digits 1 > $out/reports/route_eco_before_paths.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 > $out/reports/route_eco_before_hold.txt
 
 source flow/eco_round.tcl
 set before [cell_snapshot $block]
-
-global_route -start_incremental
-
-if {$round == 1} {
-  source flow/clock_taps.tcl
-}
 
 # Repair
 # The misses left after the detailed route in route-top-7 were two scan
@@ -71,6 +56,7 @@ if {$round == 1} {
 # partition's timing models carry the constraints' derates (flow/
 # derated_model.tcl); before they did, flat timing read the paths into and
 # out of a partition about 23 ps worse than the top did (route-top-8).
+global_route -start_incremental
 # Buffer removal is skipped: on route-top-11 its move crashed the resizer
 # (signal 11 in UnbufferMove, estimating slews after a removal).
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
@@ -80,7 +66,7 @@ repair_timing -hold -hold_margin 10 -skip_pin_swap
 set changed [changed_cells $block $before]
 legalize_changed $block $changed -max_displacement {160 160}
 lassign [nets_to_reroute $block $before $changed] nets moved
-set summary [open $out/reports/${stage}_changes.txt w]
+set summary [open $out/reports/route_eco_changes.txt w]
 puts $summary [format "cells new or resized %d, moved by legalization %d, nets on their pins %d" \
   [dict size $changed] $moved [dict size $nets]]
 dict for {name inst} $changed {
@@ -88,7 +74,7 @@ dict for {name inst} $changed {
 }
 close $summary
 puts "route ECO: [dict size $changed] cells new or resized, $moved moved, [dict size $nets] nets on their pins"
-global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/route_eco_congestion.rpt
 global_connect
 
 # Detailed route from the guides
@@ -102,6 +88,6 @@ if {[dict size $nets] > 0} {
   set stripped [strip_signal_wires $block]
   puts "route ECO: $stripped nets lose their wires"
   set_routing_layers -signal M2-M7 -clock M2-M7
-  detail_route_retry $block $out/reports/${stage}_drc.rpt
+  detail_route_retry $block $out/reports/route_eco_drc.rpt
 }
-write_db $out/$stage.odb
+write_db $out/route_eco.odb
