@@ -10,6 +10,7 @@ mapper_port,exceptions,12
 mapper_port,hold_slack_ns,0.001255
 mapper_port,max_delays_ns,6
 mapper_port,period_ns,1
+mapper_port,power_mw,162.586
 mapper_port,setup_slack_ns,0.054619
 mapper_port,synth_cells,169943
 mapper_port,timed_endpoints,138624

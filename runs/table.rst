@@ -579,3 +579,33 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `signoff-18 <signoff-18.rst>`_
+     - mapper_port
+     - c91ae10 (route-9)
+     - whole sign-off, SIGNOFF FAIL: 27 checks pass, power among them; ir refused feed points written from route-8's grid
+     - +0.055
+     - 0
+     - +0.001 (FF)
+     - \-
+     - 0 (sign-off drc)
+     - 28,117
+   * - `route-top-13 <route-top-13.rst>`_
+     - mapper_top
+     - 6ad5cab, 9715998 (route-9's views)
+     - route ECO with edge-register tap moves and a second round, final; flat skew no better (71.9 ps at SS, 56.2 ps at FF), so flow and build went back to route-top-12
+     - +0.009 (final, extracted)
+     - 0
+     - +0.006 (FF, final)
+     - 0
+     - 0 (router)
+     - \-
+   * - `signoff-19 <signoff-19.rst>`_
+     - mapper_port
+     - 8f83e08 (route-9)
+     - whole sign-off, SIGNOFF PASS (28 checks), IR 0.346% on VDD
+     - +0.055
+     - 0
+     - +0.001 (FF)
+     - \-
+     - 0 (sign-off drc)
+     - 28,117

@@ -1,0 +1,39 @@
+eco-layout-3: the spacing ECO on route-9
+========================================
+
+The ECO revision was synthesized again on the mended RTL (`make eco-count` at commit c91ae10, whose RTL is that of
+68c4fea; 4 min 24 s) and laid out on route-9's final database. The count passes with 20 cells added against the
+limit of 150::
+
+    cells: base 169943, eco 169793, net -150, added 20 (limit 150), resynthesis of unchanged units -127
+    flops on core_clk: base 33644, eco 33644, 0 added, 0 removed
+    flops on ring_clk: base 195, eco 197, 2 added, 0 removed
+    ECO COUNT PASS
+
+`make eco-groute` (3 min 52 s, 5.3 GB on 4 threads, beside the partition's sign-off run signoff-18) made the same
+netlist edits as on route-8 (eco-layout-2)::
+
+    eco_netlist: 53 cells added (2 registers), 309 connections, 125 cells swept, 127 base gates rewired, 38 endpoints of the ECO
+    eco_netlist: 834 of 34041 endpoints outside the ECO differ structurally between the two syntheses and keep the base's logic
+    ECO NETLIST CHECK PASS
+    ECO: 79 cells added or resized, 1 moved, 128 nets to reroute, 47 with wires
+
+The repair after placement found 6 slew and 1 capacitance violators, resized 5 cells and inserted 24 buffers.
+The new field's two flops sit on the ring clock leaf `clknet_4_13_0_ring_clk` and join ring chain 0 between
+`u_ring/ring_payload_type[2]` and `u_ring/select_index[2]` (report eco_scan). `make eco-figures
+ECO_DB=build/eco/global_route.odb` judged this database against the base::
+
+    instances added       77 (limit 150)
+    instances removed    125
+    cells resized          1
+    placed cells moved     1 (limit 4207, 2.0% of 210389)
+    flop added u_ring/u_spacing_field/data_out\[0\]$_SDFFE_PN0P_ on ring_clk, clock net clknet_4_13_0_ring_clk, chain scan_in[0] to scan_out[0] of 197 flops (limit 700)
+    ECO FIGURES PASS
+
+The base gates that the edits sweep outside the new units have other names in route-9's synthesis
+(`u_ring/_2535_`, `_2537_`, `_2538_`, `_2539_` in reports/eco_netlist.json), and the revision's `[frozen]` table
+now lists them (commit 8f83e08). The two cells that legalization moved on route-7 are still listed there, and
+the frozen check of the revision's sign-off will name the cells moved and resized on route-9, which this run did
+not read out.
+
+The detailed route (`make eco-route`, 8 threads) started at 19:03 with the machine to itself after signoff-19.
