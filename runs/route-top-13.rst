@@ -24,7 +24,7 @@ A `sta` session on route-top-12's final netlist and SPEF read the clock arrival 
      - 651.5 ps
    * - event registers of port 1's counter banks (`record_code`, `record_channel`)
      - 12
-     - 640.2 ps (616.2 to 672.8)
+     - 641.6 ps (615.9 to 672.8)
    * - last client stage of port 3
      - 66
      - 566.3 ps
@@ -93,9 +93,35 @@ which the prediction left out.
 Next
 ----
 
-The flow and the build are back on route-top-12, whose flat timing meets setup and hold in every mode and corner
-and misses only the skew bar. The next attempt has to time each candidate tap with its new wire and load before
-it chooses, either in the tree stage, where these registers can get leaf buffers of their own as the port
-registers have and the placement estimates are re-run for each candidate, or in the route ECO with the
-global-route estimate of the moved nets. The route-top-13 databases are not kept in the build, and its picture
-is not committed.
+A scratch OpenROAD session on route-top-12's routed database then timed the same 26 moves on placement
+estimates of the clock wires (`set_wire_rc -clock -layer M5`, as the tree stage does), before and after
+reconnecting them. The change it gives follows what the final extraction of route-top-13 found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf (registers)
+     - Predicted by the route ECO
+     - Change on placement estimates
+     - Change found after routing (SS)
+   * - `clknet_leaf_263` (port 0 client)
+     - -23.5 ps
+     - +27.7 ps
+     - +22.7 ps (651.9 to 674.6 ps)
+   * - `clknet_leaf_228` (port 0 event)
+     - -64.6 ps
+     - -73.0 ps
+     - -86.1 ps (666.0 to 579.9 ps)
+   * - `clknet_leaf_416` (one edge register)
+     - +26.6 ps
+     - +52.0 ps
+     - +46.6 ps (576.7 to 623.3 ps)
+   * - `clknet_leaf_290` (port 3 event)
+     - +28.5 ps
+     - +50.2 ps
+     - +62.2 ps (569.5 to 631.7 ps)
+
+So the next attempt keeps the extracted arrival as the base and adds the change that placement estimates give for
+each candidate tap, with its new wire and the load it adds, before it chooses. The flow and the build are back
+on route-top-12, whose flat timing meets setup and hold in every mode and corner and misses only the skew bar.
+The route-top-13 databases are kept outside the build, and its picture is not committed.
