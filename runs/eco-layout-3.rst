@@ -36,4 +36,10 @@ now lists them (commit 8f83e08). The two cells that legalization moved on route-
 the frozen check of the revision's sign-off will name the cells moved and resized on route-9, which this run did
 not read out.
 
-The detailed route (`make eco-route`, 8 threads) started at 19:03 with the machine to itself after signoff-19.
+The detailed route (`make eco-route`, 8 threads) ran after signoff-19, beside one scratch OpenROAD session of the
+top (about 6 GB). It stripped every signal net's wires (209,558 nets) and routed from the incremental global
+route's guides, as on route-7, and ended with 0 violations in 49 min and 31.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 60685.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:49:05, elapsed time = 00:40:21, memory = 29662.13 (MB), peak = 30877.02 (MB)

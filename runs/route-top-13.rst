@@ -122,6 +122,12 @@ reconnecting them. The change it gives follows what the final extraction of rout
      - +62.2 ps (569.5 to 631.7 ps)
 
 So the next attempt keeps the extracted arrival as the base and adds the change that placement estimates give for
-each candidate tap, with its new wire and the load it adds, before it chooses. The flow and the build are back
+each candidate tap, with its new wire and the load it adds, before it chooses. A draft of that choice (not committed), run on
+route-top-12's routed database up to the repair without routing (17 min), tried for each set the six taps that
+the old estimate ranked best, timed each on placement estimates, and kept a move only where no other set ended
+further off. It moved 23 clock pins and predicts every set within 14 ps of the top's mean except port 0's six
+client leaves (+49.8 ps at SS, +41.9 ps at FF), for which no tap within 100 um helps. Port 0's last client stage
+therefore needs leaves of its own in the tree stage, as the port registers have, before a route ECO can trim
+the rest. The flow and the build are back
 on route-top-12, whose flat timing meets setup and hold in every mode and corner and misses only the skew bar.
 The route-top-13 databases are kept outside the build, and its picture is not committed.
