@@ -32,9 +32,7 @@ ECO_DB=build/eco/global_route.odb` judged this database against the base::
 
 The base gates that the edits sweep outside the new units have other names in route-9's synthesis
 (`u_ring/_2535_`, `_2537_`, `_2538_`, `_2539_` in reports/eco_netlist.json), and the revision's `[frozen]` table
-now lists them (commit 8f83e08). The two cells that legalization moved on route-7 are still listed there, and
-the frozen check of the revision's sign-off will name the cells moved and resized on route-9, which this run did
-not read out.
+now lists them (commit 8f83e08).
 
 The detailed route (`make eco-route`, 8 threads) ran after signoff-19, beside one scratch OpenROAD session of the
 top (about 6 GB). It stripped every signal net's wires (209,558 nets) and routed from the incremental global
@@ -43,3 +41,24 @@ route's guides, as on route-7, and ended with 0 violations in 49 min and 31.6 GB
     [INFO DRT-0199]   Number of violations = 60685.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 04:49:05, elapsed time = 00:40:21, memory = 29662.13 (MB), peak = 30877.02 (MB)
+
+`make -j3 eco-final` (13 min) then added the module instance of the new field, ran the base's final stage and
+wrote the GDS and the three timing views, one corner a session. The final stage swapped one flop to RVT for hold
+(`u_generator/b2_head[11]`, which launches the base's worst hold path, where the base swapped none) and reports, with extracted parasitics::
+
+    ss   setup wns_ps     52.9  tns_ps        0.0
+    ss   hold  wns_ps     30.0  tns_ps        0.0
+    ff   setup wns_ps    316.4  tns_ps        0.0
+    ff   hold  wns_ps      2.0  tns_ps        0.0
+
+against +54.6 ps and +1.3 ps for the base. `make eco-figures` on the final database gives 77 instances added, 125
+removed, 2 cells resized (the swap among them), 1 placed cell moved and ECO FIGURES PASS. Sign-off's frozen check
+alone (`signoff run signoff/mapper_port_eco.toml --only frozen`) first failed because the table still named
+`u_ring/u_spacing_capture/_08_`, which legalization moved on route-7 but not on route-9. Without it the check
+passes::
+
+    PASS  frozen       6 of 6 items passed, 217 s
+            note: placement: frozen.except allows 126 changes
+
+Neither revision's whole sign-off run (`signoff/mapper_port_eco.toml`, `signoff/mapper_top_eco.toml`) has been
+made on this layout.

@@ -10,7 +10,7 @@ The picture shows `mapper_port` routed (run route-9), with the filler and decap 
 
 The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Two sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back.
 
-**The design is not signed off: on the mended RTL only the partition has a SIGNOFF PASS.** On the RTL of commit 68c4fea the partition (run route-9) is routed with 0 violations and meets +54.6 ps setup at SS and +1.3 ps hold at FF, and its whole sign-off run signoff-19 (commit 8f83e08) gives SIGNOFF PASS with 28 checks, power, ir (0.346%), drc, lvs, rtl and mutants among them. The run before it (signoff-18) passed the other 27 and failed ir on feed points written from route-8's grid, which were then written again from route-9's. The top on route-9's views (run route-top-12) is routed with 0 violations and meets +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage, and its whole sign-off run has not been made. Flat timing across both levels on these two layouts meets setup and hold in both modes at SS and FF, and fails its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat). The cause is traced: the top's last client stages and the counter banks' event registers sit on leaves whose taps the tree stage chose on placement estimates, and port 0's client leaves end 49 ps after the top's mean once routed. Moving those taps in the route ECO (run route-top-13) gave 71.9 ps, because the arrival estimate left out the new wires, so the flow and the build went back to route-top-12. The spacing ECO's bench passes on the mended RTL (`make eco-bench`); its synthesis (`make eco-count`, 20 cells added) and incremental global route on route-9 (77 instances added, 1 placed cell moved, ECO FIGURES PASS) have run, and its detailed route and sign-off have not. The table gives the last figure measured for each target and names its run.
+**The design is not signed off: on the mended RTL only the partition has a SIGNOFF PASS.** On the RTL of commit 68c4fea the partition (run route-9) is routed with 0 violations and meets +54.6 ps setup at SS and +1.3 ps hold at FF, and its whole sign-off run signoff-19 (commit 8f83e08) gives SIGNOFF PASS with 28 checks, power, ir (0.346%), drc, lvs, rtl and mutants among them. The run before it (signoff-18) passed the other 27 and failed ir on feed points written from route-8's grid, which were then written again from route-9's. The top on route-9's views (run route-top-12) is routed with 0 violations and meets +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage, and its whole sign-off run has not been made. Flat timing across both levels on these two layouts meets setup and hold in both modes at SS and FF, and fails its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat). The cause is traced: the top's last client stages and the counter banks' event registers sit on leaves whose taps the tree stage chose on placement estimates, and port 0's client leaves end 49 ps after the top's mean once routed. Moving those taps in the route ECO (run route-top-13) gave 71.9 ps, because the arrival estimate left out the new wires, so the flow and the build went back to route-top-12. The spacing ECO's bench passes on the mended RTL (`make eco-bench`), and the ECO revision is laid out on route-9 with 0 detailed-route violations, +52.9 ps setup and +2.0 ps hold (run eco-layout-3); neither revision's sign-off run has been made on it. The table gives the last figure measured for each target and names its run.
 
 Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda, before the pointer generator's mends: the top of route-top-11 on route-8's views met +8.8 ps setup at SS and +9.3 ps hold at FF after its route ECO, by the flow's final stage, and was not signed off. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads, and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
@@ -29,12 +29,12 @@ Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 612 (route-9); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-12's placement), by `make check-targets` | route-9, route-top-12 |
 | SLVT share of cells | at most 35% | 17.5% in `mapper_port` routed (route-9) and 13.2% in `mapper_top` placed (route-top-12; 11.6% routed on route-top-8), by `make check-targets` | route-9, route-top-12, route-top-8 |
 | global-route overflow | none | 0 in both levels | route-9, route-top-12 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 4 min on 8 threads, 29.6 GB, route-9) and in `mapper_top` (50 min on 8 threads, 10.7 GB, and again after the route ECO, route-top-12); 0 in the ECO revision on the RTL before 27fafda (1 h 24 min, 29.2 GB) | route-9, route-top-12, eco-route-2 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 4 min on 8 threads, 29.6 GB, route-9) and in `mapper_top` (50 min on 8 threads, 10.7 GB, and again after the route ECO, route-top-12); 0 in the ECO revision on route-9 (49 min on 8 threads, 31.6 GB, eco-layout-3) | route-9, route-top-12, eco-layout-3 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` of route-9 passes both (signoff-19, the deck on 114 of 570 windows); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-16, signoff-13, signoff-3 |
 | static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.346% (2.43 mV) on VDD and 0.293% (2.05 mV) on VSS by sign-off on route-9, fed at the top's via-stack sites (signoff-19; signoff-18 found the feed points of route-8's grid off route-9's straps); `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-19, signoff-18, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s on the mended RTL | signoff-16 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,172 Mb/s on the mended RTL | signoff-16 |
-| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | on the mended RTL, 20 cells added by synthesis (`make eco-count`); on route-9 at global route 77 instances added and 125 removed, 1 cell resized, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 of 197 flops (ECO FIGURES PASS); 70 added and 2 moved in the routed revision of the RTL before 27fafda | eco-layout-3, eco-route-2 |
+| ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | on the mended RTL, 20 cells added by synthesis (`make eco-count`); on route-9's final database 77 instances added and 125 removed, 2 cells resized, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 of 197 flops (`make eco-figures` on the revision's final database, ECO FIGURES PASS; sign-off's frozen check alone passes) | eco-layout-3 |
 
 The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from `make check-targets` on route-9's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the mended RTL (commit c57a901) the four-state check passes, the layout targets pass at both levels (route-9's final database, route-top-12's placement), and the partition's scan shift passes on route-9 (every one of 56 chains, 33,839 flops, longest 612). Flat timing on route-9 and route-top-12 is given above, and the top's scan shift has not run on route-top-12. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; with them flat timing on route-top-12 meets setup at SS func by +25.5 ps. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
@@ -51,7 +51,7 @@ Open points that are not sign-off checks:
 * The bench's eight runs took 59 s together in signoff-4 and 43 s in signoff-5 against the 40 s that design.json states. The workload run at 7 frames failed on the bench's end check, which demanded an NDF-enabled pointer that port 1 sends only in source frame 11; the check now follows the run's length, and CI runs the 7-frame case (run bench-workload7). Since commit 2c5b750 the scenario of port 1, whose client stops early in the workload run, starts again at its return to frame and is checked frame by frame like ports 0 and 2, and port 3 takes the framing loss. So port 3 is not checked in frames 9 to 11 of a whole run, which ports 0 to 2 cover. A workload run of 5 frames, as the power check makes it, checks port 1 only up to its relative frame 2 and does not judge the byte-by-byte follow of its decided-event channels, whose first window ends in frame 3; the run prints that line.
 * Mutants: at commit 68c4fea (a clean clone with an empty HOME, CI's draw) the partition's draw passes its bars with 4 survivors and the top's with 5. Survivors at the partition: an extra write of a state bank whose data is not used, the B2 bank's read enable, the ring segment's reply-register load, which only loads in busy cycles that the ring never reads, and interpreter lane 4's J1 flag on stuff bytes, which the store takes only with a write enable that is low in that cycle. Survivors at the top: the free-run fill correction (`fill_sum`), the reset of a synchronizer's first stage, the B2 bank's read enable, and two mutants of the store's slip mark (the mark never sampled, and its clear condition inverted). The first group was judged unable to change an output by reading the RTL and by monitors in bench runs; no proof was run. The fill correction moves the word buffer's mean fill by about half a byte while the port free-runs, which the ports show only in the JC values after the relock, and the specification leaves those open. The base spacing of four frames cannot slip a store, so the base bench cannot reach the slip mark. Both slip-mark mutants, put by hand into the ECO revision's RTL, fail the ECO bench's spacing run at 6 frames (133 failures each) and pass its slip run, whose stores leave the fill out of range at the write-back.
 * The resets run ends while the channels are still in LOP after the core reset, so pointers and payload after a restart are checked on port 1 after its client returns and on port 3 after its framing loss, in the workload run.
-* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) has run on route-9 up to its incremental global route (run eco-layout-3, ECO FIGURES PASS: 77 instances added, 125 removed, 1 placed cell moved, the two ring-clock flops on ring chain 0); its detailed route, final stage and views, and both revisions' sign-off runs on the mended RTL have not been made. On the RTL before 27fafda it ran whole on route-7's final database (run eco-route-2): 70 instances added, 45 removed, 2 placed cells moved, the two ring-clock flops on ring chain 0, and a detailed route from the guides with 0 violations (1 h 24 min, 29.2 GB). Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. The partition revision's first sign-off run (signoff-eco-1, on that older revision) passed equiv, bench, lvs and grid and failed frozen on the two moved cells, which the `[frozen]` table names; its other checks were not reached. The top revision (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS) has not been signed off. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
+* The ECO's layout stage (`make eco-groute eco-route eco-final eco-figures`) has run whole on route-9 (run eco-layout-3): 77 instances added, 125 removed, 1 placed cell moved, the two ring-clock flops on ring chain 0, a detailed route from the guides with 0 violations (49 min, 31.6 GB), and a final stage at +52.9 ps setup at SS and +2.0 ps hold at FF with one flop swapped to RVT. Its final stage first adds the module instance `u_ring/u_spacing_field` that the base lacks, since without it the SPEF reader dropped the parasitics of the new nets under that name. Sign-off's frozen check alone passes on it. Neither revision's whole sign-off run has been made on the mended RTL: the partition revision's (`signoff/mapper_port_eco.toml`) and the top revision's (`signoff/mapper_top_eco.toml`, the frozen top with the revision's views and GDS). On the RTL before 27fafda the revision was routed on route-7 (run eco-route-2) and its partition sign-off run (signoff-eco-1) passed equiv, bench, lvs and grid before the session ended. `duplicates` finds the per-corner Liberty reading of flow/top_route_eco.tcl repeated from flow/top_final.tcl; it is not folded.
 
 ## Tools
 
