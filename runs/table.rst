@@ -609,3 +609,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0 (sign-off drc)
      - 28,117
+   * - `eco-layout-3 <eco-layout-3.rst>`_
+     - mapper_port (ECO)
+     - c91ae10 to 8f83e08 (route-9's final database)
+     - ECO synthesis, netlist edits, global and detailed route, final, GDS and views (ECO FIGURES PASS: 77 added, 1 moved); sign-off's frozen check alone passes
+     - +0.053 (final, extracted)
+     - 0
+     - +0.002 (FF, final)
+     - \-
+     - 0 (router)
+     - \-
