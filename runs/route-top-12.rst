@@ -104,3 +104,14 @@ route-top-9 the spread was 40.9 ps. The distribution between those ends and the 
 registers late were not read in this run, so the cause is not yet traced; the next step is a report of the edge
 registers' arrivals by group on this database, and then a tap for the event registers in the top's clock tree
 script, as the client and line stages have.
+
+Scan shift
+----------
+
+The top's scan shift (the top half of `make check-scan`: the level netlist from route-top-12's final database,
+then tests/scan_shift/run_scan.py with route-9's partition netlist) ran later, after run route-top-13 had put the
+build back on this database, with the machine otherwise idle. It took 10 min 51 s::
+
+    234 chains, 0 broken, 0 longer than 700; lengths 195 to 613, 141174 of 141174 scan flops shifted
+    SCAN PASS mapper_top: every chain shifts, longest 613 flops
+
