@@ -224,7 +224,7 @@ module generator_lane (
     s1_ndf <= ndf[s0_index];
     s1_ais <= ais[s0_index] | fresh[s0_index];
     s1_ais_sent <= ais_sent[s0_index];
-    s1_check <= !ndf[s0_index] & !fresh[s0_index] & ((select_decision == ADJUST_NONE) | s0_first_three);
+    s1_check <= !fresh[s0_index] & ((select_decision == ADJUST_NONE) | s0_first_three);
   end
 
   // Stage 1: pointer bytes and the window update
@@ -308,6 +308,8 @@ module generator_lane (
   // decision stays set through the third byte after H3, which a decrement reads under the new
   // pointer, so those three bytes are compared. Stage 0 is 16 channels away from the write-back, so
   // the decision it sees is the one in force for its byte.
+  // A J1 is compared also while the channel's NDF waits for its pointer, so that a second move
+  // before that pointer sets the offset the NDF carries.
   logic j1_moved;
 
   assign j1_moved = read_j1 & s3_check & ((s3_phase != 2'd0) | (s3_unit != s3_pointer));
