@@ -2,18 +2,17 @@ Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the dir
 Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 --- a/tb/line_check.sv
 +++ b/tb/line_check.sv
-@@ -30,6 +30,8 @@
-   localparam int ROW_BYTES = 69120;
+@@ -31,6 +31,7 @@
    localparam int FRAME_BYTES = 9 * ROW_BYTES;
    localparam int RESET_SETTLE = 20;
-+  localparam int INCREMENTS = 1;
+   localparam int INCREMENTS = 1;
 +  localparam int DECREMENTS = 2;
    localparam int PATH_AIS = 4;
    localparam int POINTER_JUMP = 7;
    localparam int STEADY = 0;
-@@ -102,6 +104,25 @@
-   logic [7:0] h1_byte [256];
+@@ -104,6 +105,25 @@
    logic [15:0] y_bytes [256];
+   logic [15:0] last_word [256];
  
 +  // least spacing of generated adjustments, as GEN_CTRL selects it (+spacing=0 to 3)
 +  int spacing_frames = 4;
@@ -37,7 +36,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // VC-4 bytes that the source marks, {J1, value} in the order written, followed byte by byte on
    // the line from the J1 that the restart NDF points at. A J1 at window position 2343 or later
    // leaves after the write-back of the next frame, so it waits for that frame's pointer.
-@@ -155,6 +176,12 @@
+@@ -157,6 +177,12 @@
        need_ndf[c] = 1;
        after_ndf[c] = 0;
        ndf_count[c] = 0;
@@ -50,7 +49,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        follow_due[c] = 0;
        followed[c] = 0;
        j1_late[c] = -1;
-@@ -162,6 +189,21 @@
+@@ -164,6 +190,21 @@
      end
    endfunction
  
@@ -69,10 +68,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    decrements = decrement_count[c];
 +  endfunction
 +
-   function automatic int followed_channels();
-     int count;
-     count = 0;
-@@ -233,6 +275,14 @@
+   // Outgoing pointers that may pass between the first VC-4 byte out of place and its NDF. A pointer
+   // jump waits for the third equal candidate. A double-NDF channel (increment kind, channels 64 to
+   // 95, marked bytes) at offset 782 puts bytes out of place one window before its first upstream
+@@ -247,6 +288,14 @@
      out_adjust[c] = 0;
      after_ndf[c] = 0;
  
@@ -87,7 +86,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // A late J1 is compared unless this pointer is the adjustment that its write-back decided
      if (followed[c]) begin
        bit adjusts;
-@@ -272,7 +322,8 @@
+@@ -287,7 +336,8 @@
  
      // increment and decrement, with the I or D bits inverted
      if (flag == 4'b0110 && out_pointer[c] >= 0 && !need_ndf[c] && (offset == (current ^ 10'h2AA) || offset == (current ^ 10'h155))) begin
@@ -97,7 +96,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        last_adjust[c] = stm_frames;
        if (offset == (current ^ 10'h2AA)) begin
          out_adjust[c] = 1;
-@@ -293,7 +344,14 @@
+@@ -308,7 +358,14 @@
      end
      if (flag == 4'b1001) begin
        if (ndf_count[c] == 0 && written[c].size() > 0) follow_due[c] = 1;
@@ -112,7 +111,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        ndf_count[c]++;
        need_ndf[c] = 0;
        after_ndf[c] = 1;
-@@ -340,6 +398,10 @@
+@@ -355,6 +412,10 @@
        after_ndf[c] = 0;
      end
      if (value != expected) begin
@@ -125,7 +124,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
 --- a/tb/mapper_tb.sv
 +++ b/tb/mapper_tb.sv
-@@ -1263,7 +1263,7 @@
+@@ -1335,7 +1335,7 @@
      expect_read(0, TICK_PERIOD, STATUS_OK, 32'd123456789);
      for (int hop = 1; hop <= 4; hop++) begin
        expect_write(hop, GEN_CTRL, 32'hFFFF_FFFF, STATUS_OK);
@@ -134,7 +133,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1642,6 +1642,336 @@
+@@ -1714,6 +1714,336 @@
      end
    endtask
  
@@ -471,7 +470,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1815,6 +2145,8 @@
+@@ -1887,6 +2217,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
@@ -482,7 +481,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -152,12 +152,73 @@
+@@ -166,12 +166,73 @@
      return 0;
    endfunction
  
@@ -558,7 +557,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
  
    function automatic bit decided(int c);
-@@ -194,15 +255,16 @@
+@@ -249,15 +310,16 @@
      case (scenario_of(c))
        INCREMENTS: begin
          if (decided(c)) count = increment ? int'(relative >= DECIDED_OUT_ADJUST) + int'(relative >= decided_second_frame(c)) : 0;
@@ -578,18 +577,18 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        default: ;
      endcase
      return count;
-@@ -215,6 +277,7 @@
-     relative = f - base_frame;
+@@ -271,6 +333,7 @@
      count = int'(relative >= NORM_FRAME);
      if (decided(c)) return count + int'(relative >= decided_ndf_frame(c));
+     if (double_ndf(c)) return count + int'(relative >= double_ndf_frame(c));
 +    if (spacing_slip(c)) return count + int'(relative >= NORM_FRAME + spacing_frames + 1);
      case (scenario_of(c))
        INCREMENTS: if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
        DECREMENTS: begin
-@@ -236,16 +299,19 @@
-       return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, increment in frame %0d", base_frame + DECIDED_INCREMENT,
-                        (c / 8) % 2, base_frame + DECIDED_EARLY_NDF, base_frame + DECIDED_SECOND_INCREMENT);
-     if (decided(c)) return $sformatf("decrement in frame %0d, NDF to offset 782 in frame %0d", base_frame + DECIDED_DECREMENT, base_frame + DECIDED_LATE_NDF);
+@@ -295,16 +358,19 @@
+     if (double_ndf(c))
+       return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, NDF to offset 0 in frame %0d", base_frame + DOUBLE_INCREMENT,
+                        double_far_offset(c), base_frame + DOUBLE_FAR_NDF, base_frame + DOUBLE_ZERO_NDF);
 +    if (spacing_slip(c))
 +      return $sformatf("increments in frames %0d and %0d, the second in the frame of the first generated one", base_frame + NORM_FRAME + spacing_frames - 5,
 +                       base_frame + NORM_FRAME + spacing_frames);
@@ -609,7 +608,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        NEW_DATA_FLAG: begin
          if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
-@@ -253,7 +319,7 @@
+@@ -312,7 +378,7 @@
        end
        OPPOSITE: begin
          if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
@@ -618,10 +617,10 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        default: return "no event";
      endcase
-@@ -352,11 +418,13 @@
-           if (decided(c)) begin
-             if (relative == DECIDED_INCREMENT || relative == DECIDED_SECOND_INCREMENT) action[c] = SEND_INCREMENT;
-             else if (relative == DECIDED_EARLY_NDF) action[c] = SEND_NDF;
+@@ -415,11 +481,13 @@
+           end else if (double_ndf(c)) begin
+             if (relative == DOUBLE_INCREMENT) action[c] = SEND_INCREMENT;
+             else if (relative == DOUBLE_FAR_NDF || relative == DOUBLE_ZERO_NDF) action[c] = SEND_NDF;
 +          end else if (spacing_slip(c)) begin
 +            if (spacing_slip_adjusts(relative)) action[c] = SEND_INCREMENT;
            end else if (end_offset(c)) begin
@@ -633,7 +632,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
              else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
            end
          end
-@@ -371,7 +439,7 @@
+@@ -434,7 +502,7 @@
              if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
              else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
            end else begin
@@ -642,7 +641,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
            end
          end
          NEW_DATA_FLAG: begin
-@@ -387,7 +455,7 @@
+@@ -450,7 +518,7 @@
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
            else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;
@@ -651,7 +650,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
          end
          POINTER_JUMP: if (relative == FIRST_EVENT) action[c] = SEND_JUMP;
          default: ;
-@@ -425,7 +493,7 @@
+@@ -489,7 +557,7 @@
        // The last normal pointer before the first increment has the flag 0111, which still counts
        // as normal, or the increment is refused.
        default: begin

@@ -30,6 +30,7 @@ module line_check #(
   localparam int ROW_BYTES = 69120;
   localparam int FRAME_BYTES = 9 * ROW_BYTES;
   localparam int RESET_SETTLE = 20;
+  localparam int INCREMENTS = 1;
   localparam int PATH_AIS = 4;
   localparam int POINTER_JUMP = 7;
   localparam int STEADY = 0;
@@ -101,6 +102,7 @@ module line_check #(
   bit after_ndf [256];
   logic [7:0] h1_byte [256];
   logic [15:0] y_bytes [256];
+  logic [15:0] last_word [256];
 
   // VC-4 bytes that the source marks, {J1, value} in the order written, followed byte by byte on
   // the line from the J1 that the restart NDF points at. A J1 at window position 2343 or later
@@ -160,6 +162,17 @@ module line_check #(
       j1_late[c] = -1;
       ndf_due_offset[c] = -1;
     end
+  endfunction
+
+  // Outgoing pointers that may pass between the first VC-4 byte out of place and its NDF. A pointer
+  // jump waits for the third equal candidate. A double-NDF channel (increment kind, channels 64 to
+  // 95, marked bytes) at offset 782 puts bytes out of place one window before its first upstream
+  // NDF, and both its J1 moves fall in the generated increment, so the J1 that gives its NDF leaves
+  // two windows later.
+  function automatic int mismatch_limit(int c);
+    if (scenario_of(c) == POINTER_JUMP) return 5;
+    if (followed[c] && c >= 64 && c < 96 && scenario_of(c) == INCREMENTS) return 4;
+    return 3;
   endfunction
 
   function automatic int followed_channels();
@@ -230,6 +243,7 @@ module line_check #(
     flag = word[15:12];
     offset = word[9:0];
     current = 10'(out_pointer[c]);
+    last_word[c] = word;
     out_adjust[c] = 0;
     after_ndf[c] = 0;
 
@@ -240,18 +254,19 @@ module line_check #(
       if (j1_late[c] >= 0 && !adjusts) compare_j1(c, j1_late[c], out_pointer[c]);
       j1_late[c] = -1;
       if (ndf_due_offset[c] >= 0 && !(flag == 4'b1001 && offset == 10'(ndf_due_offset[c])))
-        frame_fail($sformatf("channel %0d: J1 left at offset %0d in the previous window, pointer %h carries no NDF to it", c, ndf_due_offset[c], word));
+        frame_fail($sformatf("channel %0d: J1 left at offset %0d in the previous window, pointer %h (NDF %b, offset %0d) carries no NDF to it",
+                             c, ndf_due_offset[c], word, flag, offset));
       else if (ndf_due_offset[c] < 0 && flag == 4'b1001)
         frame_fail($sformatf("channel %0d: NDF-enabled pointer %h, and no J1 left at another offset", c, word));
       ndf_due_offset[c] = -1;
     end
 
     // J1 moved: the NDF is due in the frame after the one in which the moved J1 leaves, or a frame
-    // later when that J1 leaves during a decided adjustment, so up to three pointers after the first
-    // byte out of place
+    // later when that J1 leaves during a decided adjustment, so usually up to three pointers after
+    // the first byte out of place
     if (mismatch_age[c] > 0 && !(flag == 4'b1001 || word == 16'hFFFF)) begin
       mismatch_age[c]++;
-      if (mismatch_age[c] > ((scenario_of(c) == POINTER_JUMP) ? 5 : 3)) begin
+      if (mismatch_age[c] > mismatch_limit(c)) begin
         frame_fail($sformatf("channel %0d: VC-4 bytes out of place without NDF", c));
         mismatch_age[c] = 0;
       end

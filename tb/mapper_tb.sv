@@ -687,6 +687,34 @@ module mapper_tb;
     endcase
   endfunction
 
+  function automatic bit double_ndf(int p, int channel);
+    case (p)
+      0: return g_port[0].u_source.double_ndf(channel);
+      1: return g_port[1].u_source.double_ndf(channel);
+      2: return g_port[2].u_source.double_ndf(channel);
+      default: return g_port[3].u_source.double_ndf(channel);
+    endcase
+  endfunction
+
+  // outgoing pointer word of a frame, expected and last seen
+  function automatic logic [15:0] word_expected(int p, int channel, int frame);
+    case (p)
+      0: return g_port[0].u_source.double_ndf_word(channel, frame);
+      1: return g_port[1].u_source.double_ndf_word(channel, frame);
+      2: return g_port[2].u_source.double_ndf_word(channel, frame);
+      default: return g_port[3].u_source.double_ndf_word(channel, frame);
+    endcase
+  endfunction
+
+  function automatic logic [15:0] word_seen(int p, int channel);
+    case (p)
+      0: return g_port[0].u_check.last_word[channel];
+      1: return g_port[1].u_check.last_word[channel];
+      2: return g_port[2].u_check.last_word[channel];
+      default: return g_port[3].u_check.last_word[channel];
+    endcase
+  endfunction
+
   function automatic string events_of(int p, int channel);
     case (p)
       0: return g_port[0].u_source.event_text(channel);
@@ -857,14 +885,20 @@ module mapper_tb;
   int events_until [4] = '{1000, 1000, 1000, 1000};
   localparam int FOLLOW_CHECKED = 3;
 
+  // channels of a port whose VC-4 bytes the source marks: 8 decided-event and 4 double-NDF channels
+  localparam int FOLLOWED_CHANNELS = 12;
+
   // Outgoing NDF-enabled pointers and adjustments of one port's channels with upstream adjustments or
   // NDFs (kinds 1, 2, 3 and 6), after the pointers of every frame from the restart, two frames after
   // the first written one, to the given one or the port's events_until. A frame's pointers have left
   // RECORD_WINDOW cycles after its incoming H3 bytes, well before the next frame starts. This catches
   // an upstream NDF or adjustment that the interpreter refuses, and an outgoing one a frame late.
+  // The double-NDF channels also have every pointer word checked, so an NDF at the offset of the
+  // first of two J1 moves is caught in its own frame.
   task automatic check_port_events(int p, int last);
     bit failed [256];
     int channels;
+    int doubles;
     if (events_until[p] < last) last = events_until[p];
     for (int c = 0; c < 256; c++) failed[c] = 0;
     for (int relative = 2; relative <= last; relative++) begin
@@ -879,6 +913,18 @@ module mapper_tb;
         int want_decrements;
         int want_ndfs;
         if (!(scenario_of(p, c) inside {1, 2, 3, 6}) || failed[c]) continue;
+        if (double_ndf(p, c)) begin
+          logic [15:0] word;
+          logic [15:0] want;
+          word = word_seen(p, c);
+          want = word_expected(p, c, base_frame[p] + relative);
+          if (word != want) begin
+            failed[c] = 1;
+            fail($sformatf("port %0d channel %0d: pointer %h (NDF %b, offset %0d) sent in frame %0d, %h (NDF %b, offset %0d) expected after the upstream %s",
+                           p, c, word, word[15:12], word[9:0], base_frame[p] + relative, want, want[15:12], want[9:0], events_of(p, c)));
+            continue;
+          end
+        end
         increments = adjusts_seen(p, c, 1);
         decrements = adjusts_seen(p, c, 0);
         ndfs = ndfs_seen(p, c);
@@ -896,6 +942,13 @@ module mapper_tb;
     for (int c = 0; c < 256; c++) channels += int'(scenario_of(p, c) inside {1, 2, 3, 6} && !failed[c]);
     $display("port %0d: outgoing NDFs and adjustments in their frames up to frame %0d on %0d of 128 channels with upstream events",
              p, base_frame[p] + last, channels);
+    doubles = 0;
+    for (int c = 0; c < 256; c++) doubles += int'(double_ndf(p, c));
+    if (doubles > 0) begin
+      channels = 0;
+      for (int c = 0; c < 256; c++) channels += int'(double_ndf(p, c) && !failed[c]);
+      $display("port %0d: pointer words as expected in every frame up to frame %0d on %0d of %0d double-NDF channels", p, base_frame[p] + last, channels, doubles);
+    end
   endtask
 
   // every port but the skipped one, each at its own pace
@@ -1212,20 +1265,21 @@ module mapper_tb;
                          last, adjusts_expected(p, c, last, 1), adjusts_expected(p, c, last, 0)));
       end
     end
-    $display("VC-4 bytes followed in order to the end of the run on %0d, %0d and %0d of the 8 decided-event channels of ports 0, 1 and 2",
-             g_port[0].u_check.followed_channels(), g_port[1].u_check.followed_channels(), g_port[2].u_check.followed_channels());
+    $display("VC-4 bytes followed in order to the end of the run on %0d, %0d and %0d of the %0d decided-event and double-NDF channels of ports 0, 1 and 2",
+             g_port[0].u_check.followed_channels(), g_port[1].u_check.followed_channels(), g_port[2].u_check.followed_channels(), FOLLOWED_CHANNELS);
     for (int p = 0; p < 3; p++) begin
       int followed;
       // The follow starts at the J1 that the restart NDF of relative frame 2 points at, and the window
       // of that J1 ends in frame 3. A shorter run checks the stopped port only up to frame 2, and
       // ends before that window does, so the port's follow is not judged there.
       if (events_until[p] < FOLLOW_CHECKED) begin
-        $display("port %0d: decided-event channels not judged, the run checks the port only up to frame %0d and the follow needs frame %0d",
+        $display("port %0d: decided-event and double-NDF channels not judged, the run checks the port only up to frame %0d and the follow needs frame %0d",
                  p, events_until[p], FOLLOW_CHECKED);
         continue;
       end
       followed = (p == 0) ? g_port[0].u_check.followed_channels() : (p == 1) ? g_port[1].u_check.followed_channels() : g_port[2].u_check.followed_channels();
-      if (followed != 8) fail($sformatf("port %0d: VC-4 bytes followed on %0d of 8 decided-event channels", p, followed));
+      if (followed != FOLLOWED_CHANNELS)
+        fail($sformatf("port %0d: VC-4 bytes followed on %0d of %0d decided-event and double-NDF channels", p, followed, FOLLOWED_CHANNELS));
     end
     if (g_port[STOPPED_PORT].u_check.free_run_frames == 0) fail($sformatf("port %0d: no OPU3 frame checked out of frame", STOPPED_PORT));
     if (framing_lost >= 0 && g_port[FRAMING_PORT].u_check.free_run_frames == 0) fail($sformatf("port %0d: no OPU3 frame checked out of frame", FRAMING_PORT));

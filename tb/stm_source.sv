@@ -80,6 +80,19 @@ module stm_source #(
   localparam int DECIDED_SECOND_INCREMENT = NORM_FRAME + 8;
   localparam int DECIDED_OUT_ADJUST = NORM_FRAME + 4;
 
+  // With decided_events set, channels 64 to 95 of the increment kind take an increment one frame
+  // after the restart NDF, an NDF to offset 781 or 782 two frames later and an NDF to offset 0 in
+  // the next frame, the frame of the first generated increment. The store still holds the upstream
+  // increment, so both J1 bytes leave in one outgoing window, the second at offset 782. At offset
+  // 781 the first J1 leaves before the write-back and its NDF holds back the generated increment,
+  // so the outgoing NDF must carry the offset of the second J1. At offset 782 both leave after the
+  // write-back that decides the increment, and neither is compared.
+  localparam int DOUBLE_FIRST = 64;
+  localparam int DOUBLE_LAST = 95;
+  localparam int DOUBLE_INCREMENT = NORM_FRAME + 1;
+  localparam int DOUBLE_FAR_NDF = NORM_FRAME + 3;
+  localparam int DOUBLE_ZERO_NDF = NORM_FRAME + 4;
+
   // Action codes of one frame
   localparam int SEND_NORMAL = 0;
   localparam int SEND_INCREMENT = 1;
@@ -115,6 +128,7 @@ module stm_source #(
   bit previous_start = 0;
 
   int pointer [256];
+  int restart_pointer [256];
   int action [256];
   logic [15:0] pointer_word [256];
 
@@ -164,6 +178,46 @@ module stm_source #(
     return decided_events && c >= DECIDED_FIRST && c <= DECIDED_LAST && (scenario_of(c) == INCREMENTS || scenario_of(c) == DECREMENTS);
   endfunction
 
+  function automatic bit double_ndf(int c);
+    return decided_events && c >= DOUBLE_FIRST && c <= DOUBLE_LAST && scenario_of(c) == INCREMENTS;
+  endfunction
+
+  function automatic int double_far_offset(int c);
+    return 781 + (c / 8) % 2;
+  endfunction
+
+  // Outgoing NDF and generated increment of a double-NDF channel. At offset 781 the NDF goes out in
+  // the frame of the second upstream NDF, and the increment one spacing after it. At offset 782 the
+  // increment goes out in that frame, and the next J1, at offset 0, gives the NDF two frames later.
+  function automatic int double_ndf_frame(int c);
+    return (double_far_offset(c) == 781) ? DOUBLE_ZERO_NDF : DOUBLE_ZERO_NDF + 2;
+  endfunction
+
+  function automatic int double_increment_frame(int c);
+    return (double_far_offset(c) == 781) ? DOUBLE_ZERO_NDF + 4 : DOUBLE_ZERO_NDF;
+  endfunction
+
+  // Outgoing pointer word of a double-NDF channel in frame f, from the restart NDF on. The J1 at
+  // offset 0 leaves at offset 782 of the window before while the store holds the upstream increment.
+  function automatic logic [15:0] double_ndf_word(int c, int f);
+    int offset;
+    logic [15:0] word;
+    offset = restart_pointer[c];
+    word = {4'b1001, 2'b10, 10'(offset)};
+    for (int relative = NORM_FRAME + 1; relative <= f - base_frame; relative++) begin
+      if (relative == double_ndf_frame(c)) begin
+        offset = (double_far_offset(c) == 781) ? 782 : 0;
+        word = {4'b1001, 2'b10, 10'(offset)};
+      end else if (relative == double_increment_frame(c)) begin
+        word = {4'b0110, 2'b10, 10'(offset) ^ 10'h2AA};
+        offset = (offset + 1) % 783;
+      end else begin
+        word = {4'b0110, 2'b10, 10'(offset)};
+      end
+    end
+    return word;
+  endfunction
+
   // Outgoing NDF after the decided adjustment. The J1 at offset 0 leaves before the stuff bytes and
   // is not compared, so the NDF comes a frame after the next J1. The one at offset 1 leaves after them.
   function automatic int decided_ndf_frame(int c);
@@ -191,6 +245,7 @@ module stm_source #(
     int count;
     relative = f - base_frame;
     count = 0;
+    if (double_ndf(c)) return int'(increment && relative >= double_increment_frame(c));
     case (scenario_of(c))
       INCREMENTS: begin
         if (decided(c)) count = increment ? int'(relative >= DECIDED_OUT_ADJUST) + int'(relative >= decided_second_frame(c)) : 0;
@@ -215,6 +270,7 @@ module stm_source #(
     relative = f - base_frame;
     count = int'(relative >= NORM_FRAME);
     if (decided(c)) return count + int'(relative >= decided_ndf_frame(c));
+    if (double_ndf(c)) return count + int'(relative >= double_ndf_frame(c));
     case (scenario_of(c))
       INCREMENTS: if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
       DECREMENTS: begin
@@ -236,6 +292,9 @@ module stm_source #(
       return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, increment in frame %0d", base_frame + DECIDED_INCREMENT,
                        (c / 8) % 2, base_frame + DECIDED_EARLY_NDF, base_frame + DECIDED_SECOND_INCREMENT);
     if (decided(c)) return $sformatf("decrement in frame %0d, NDF to offset 782 in frame %0d", base_frame + DECIDED_DECREMENT, base_frame + DECIDED_LATE_NDF);
+    if (double_ndf(c))
+      return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, NDF to offset 0 in frame %0d", base_frame + DOUBLE_INCREMENT,
+                       double_far_offset(c), base_frame + DOUBLE_FAR_NDF, base_frame + DOUBLE_ZERO_NDF);
     case (scenario_of(c))
       INCREMENTS: begin
         if (end_offset(c)) return $sformatf("NDF to offset %0d in frame %0d, increment in frame %0d", 781 + (c / 8) % 2, base_frame + end_ndf_frame(), base_frame + end_adjust_frame());
@@ -346,12 +405,16 @@ module stm_source #(
     int relative;
     relative = frame_number - base_frame;
     action[c] = SEND_NORMAL;
+    if (base_frame >= 0 && relative == NORM_FRAME) restart_pointer[c] = pointer[c];
     if (base_frame >= 0 && relative >= 0) begin
       case (scenario_of(c))
         INCREMENTS: begin
           if (decided(c)) begin
             if (relative == DECIDED_INCREMENT || relative == DECIDED_SECOND_INCREMENT) action[c] = SEND_INCREMENT;
             else if (relative == DECIDED_EARLY_NDF) action[c] = SEND_NDF;
+          end else if (double_ndf(c)) begin
+            if (relative == DOUBLE_INCREMENT) action[c] = SEND_INCREMENT;
+            else if (relative == DOUBLE_FAR_NDF || relative == DOUBLE_ZERO_NDF) action[c] = SEND_NDF;
           end else if (end_offset(c)) begin
             if (relative == end_ndf_frame()) action[c] = SEND_NDF;
             else if (relative == end_adjust_frame()) action[c] = SEND_INCREMENT;
@@ -408,6 +471,7 @@ module stm_source #(
       // The NDF flag is decoded with one bit in error, so the NDF scenario sends 1101 first.
       SEND_NDF: begin
         if (decided(c)) pointer[c] = (scenario_of(c) == DECREMENTS) ? 782 : (c / 8) % 2;
+        else if (double_ndf(c)) pointer[c] = (relative == DOUBLE_FAR_NDF) ? double_far_offset(c) : 0;
         else pointer[c] = end_offset(c) ? 781 + (c / 8) % 2 : (pointer[c] + 391) % 783;
         pointer_word[c] = {(scenario_of(c) == NEW_DATA_FLAG && relative == FIRST_EVENT) ? 4'b1101 : 4'b1001, 2'b10, 10'(pointer[c])};
         expected_ndf[c]++;
@@ -431,12 +495,13 @@ module stm_source #(
     endcase
   endfunction
 
-  // VC-4 byte of a decided-event channel, for the checker to follow: bit 0 a VC-4 byte, bit 1 its J1
+  // VC-4 byte of a decided-event or double-NDF channel, for the checker to follow: bit 0 a VC-4
+  // byte, bit 1 its J1
   logic [1:0] mark;
   logic [7:0] plain;
 
   function automatic void mark_byte(int c, int byte_number);
-    if (decided(c) && base_frame >= 0 && frame_number >= base_frame) mark = {byte_number == 0, 1'b1};
+    if ((decided(c) || double_ndf(c)) && base_frame >= 0 && frame_number >= base_frame) mark = {byte_number == 0, 1'b1};
   endfunction
 
   function automatic logic [7:0] frame_byte();
