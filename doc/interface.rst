@@ -264,7 +264,7 @@ The outgoing STM-256 frame is the incoming frame delayed by a fixed number of va
    * - every other section overhead byte
      - 0x00
 
-The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the channel's next outgoing pointer carries the new offset with NDF enabled. Every J1 byte that leaves before that pointer goes out is compared too, so the pointer carries the offset of the last one. A J1 byte that is still in the store when the next J1 byte of its channel is written gives no NDF. An adjustment that the write-back has decided always goes out in full, with its three H3 or stuff bytes. A J1 byte that leaves the store between that write-back and the adjustment's last H3 or stuff byte is not compared, and the channel's next J1 byte, one frame later, is compared with the adjusted pointer instead. When a channel's store overflows or underflows at any byte, the channel's next write-back moves the read pointer by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. This holds also when an adjustment has brought the fill back into range by that write-back. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
+The outgoing pointer of each channel starts with NDF (1001) at the offset where the channel's J1 byte leaves the store, and later frames carry NDF 0110. The generator compares each channel's fill at that channel's write-back of the state word (row 4, the H3 columns of the incoming frame) with fixed thresholds and decides at most one adjustment. A low fill gives an increment (the three bytes after the last H3 are stuff, 0x00), a high fill a decrement (the H3 bytes carry data). Adjustments of one channel are at least four outgoing frames apart, counted from the channel's last adjustment or NDF. When a J1 byte leaves the store at another offset than the generated pointer (after an incoming NDF, for example), the channel's next outgoing pointer carries the new offset with NDF enabled. Every J1 byte that leaves before that pointer goes out is compared too, so the pointer carries the offset of the last one. A J1 byte that is still in the store when the next J1 byte of its channel is written gives no NDF. An adjustment that the write-back has decided always goes out in full, with its three H3 or stuff bytes. A J1 byte that leaves the store between that write-back and the adjustment's last H3 or stuff byte is not compared, and the channel's next J1 byte, one frame later, is compared with the adjusted pointer instead. When a channel's store overflows or underflows at any byte, the channel's next write-back moves the read pointer by the multiple of three bytes that brings the fill nearest the nominal fill, so that the channel's J1 keeps a position that a pointer can express. This holds also when an adjustment has brought the fill back into range by that write-back. The next frame carries the resulting offset with NDF enabled, and an NDF event is reported.
 
 A channel in AIS or LOP, or every channel while `force_au_ais` is set or the port is out of frame, sends AU-AIS: every byte of the channel's AU-4 is all ones, the whole AU-4 pointer (H1, the two Y bytes, H2, the two fixed all-ones bytes and the three H3 bytes) included. The section overhead stays valid. When `force_au_ais` is cleared, each channel goes on with NDF 0110 at its offset. Every byte after the first row of section overhead is scrambled as on the input.
 

@@ -498,4 +498,4 @@ Changes to rtl/ after freeze:
    * - Each store lane marks a channel whose read in the last 12 columns of a row finds the write and read pointers equal, and the channel's next write-back recentres it with NDF and the recentring event, also with the fill in range. This adds 272 flops per port, 32 marks and two more flops per lane.
      - The ECO's spacing of 6 frames with upstream increments in frames 4 and 9: the second upstream increment underflowed the store just before the generator's increment, the fill was 3 again at the next write-back, and no recentring followed.
    * - The J1 check also compares a channel whose NDF is still waiting for its pointer, so a second J1 move before that pointer sets the generated pointer and the offset that the NDF carries.
-     - A case with an upstream increment in frame 4 (the fill stays at 3), an NDF to offset 781 or 782 in frame 6 and an NDF to offset 0 in frame 7: the second J1 left the store before outgoing frame 7's pointer, which carried the NDF to the first J1's offset, and frame 8 needed a second NDF.
+     - The workload run's channels 64 to 95 of the increment kind, with an upstream increment in frame 4 (the fill stays at 3), an NDF to offset 781 in frame 6 and an NDF to offset 0 in frame 7: the second J1 left the store at offset 782 before outgoing frame 7's pointer, which carried the NDF to 780, where the first J1 had left, and frame 8 needed a second NDF.
