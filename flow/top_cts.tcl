@@ -37,31 +37,24 @@ set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [sta::sta_to_db_inst $cell] 1
 }
-set port_groups [dict create]
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(client\d|line\d|line_req)} [$bterm getName] -> group]} {
-    continue
-  }
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  set queue [list [$bterm getNet]]
+
+# Clocked registers that a net reaches through buffers and gates, towards
+# its drivers (backward) or its loads
+proc first_registers {net backward} {
+  set found {}
+  set queue [list $net]
   set seen [dict create]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
-      if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      if {$backward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[dict exists $registers $inst]} {
+      if {[dict exists $::registers $inst]} {
         if {[$inst findITerm CLK] ne "NULL"} {
-          # Each partition's request registers stand on its own path from
-          # the request pins, so they form a group of their own.
-          set key $group
-          if {$group eq "line_req" && [regexp {g_port\\?\[(\d+)} [$inst getName] -> port]} {
-            set key line_req$port
-          }
-          dict set port_groups $key $inst 1
+          lappend found $inst
         }
         continue
       }
@@ -70,9 +63,56 @@ foreach bterm [$block getBTerms] {
       }
       dict set seen $inst 1
       foreach next [$inst getITerms] {
-        if {($output ? [$next isInputSignal] : [$next isOutputSignal]) && [$next getNet] ne "NULL"} {
+        if {($backward ? [$next isInputSignal] : [$next isOutputSignal]) && [$next getNet] ne "NULL"} {
           lappend queue [$next getNet]
         }
+      }
+    }
+  }
+  return $found
+}
+
+set port_groups [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(client\d|line\d|line_req)} [$bterm getName] -> group]} {
+    continue
+  }
+  foreach inst [first_registers [$bterm getNet] [expr {[$bterm getIoType] eq "OUTPUT"}]] {
+    # Each partition's request registers stand on its own path from the
+    # request pins, so they form a group of their own.
+    set key $group
+    if {$group eq "line_req" && [regexp {g_port\\?\[(\d+)} [$inst getName] -> port]} {
+      set key line_req$port
+    }
+    dict set port_groups $key $inst 1
+  }
+}
+
+# Partition edge register groups
+# The top's registers on either side of a partition's data pins are held to
+# the same mean as the partitions' own port registers. On the tree builder's
+# leaves, whose taps are chosen on placement estimates, port 0's last client
+# stage came 49 ps after the mean once routed and the event registers up to
+# 71 ps (route-top-12). So each partition's client, line, request and event
+# registers get a leaf buffer of their own as well. A register already in a
+# port group stays there.
+set grouped [dict create]
+dict for {group insts} $port_groups {
+  dict for {inst unused} $insts {
+    dict set grouped $inst $group
+  }
+}
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "mapper_port"} {
+    continue
+  }
+  foreach iterm [$partition getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![regexp {^(client|line|odu|event)_} [[$iterm getMTerm] getName] -> kind]} {
+      continue
+    }
+    foreach inst [first_registers [$iterm getNet] [$iterm isInputSignal]] {
+      if {![dict exists $grouped $inst]} {
+        dict set port_groups [$partition getName]_$kind $inst 1
       }
     }
   }
@@ -155,8 +195,8 @@ foreach bank $banks {
 # Each group's leaf buffer stands at the group's centre and takes its clock
 # from the tree net whose arrival brings the group nearest the mean at both
 # corners. The first tap is the input of the nearest leaf buffer. The
-# buffer's own delay is measured there, and up to four nearer taps by that
-# estimate are tried in turn, keeping the best. The tree builder's leaves
+# buffer's own delay and branch are measured there, and up to six taps
+# ranked by that estimate are tried in turn, keeping the best. The tree builder's leaves
 # that are left without a register are removed.
 set_propagated_clock [all_clocks]
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -283,7 +323,18 @@ proc pin_distance {net x y} {
   }
   return $nearest
 }
+
 set tap_reach [expr {150 * $dbu}]
+
+# Registers beside the partitions' north-row edges lie 100 to 150 um from
+# the tree nets in the south strip, so every leaf net near them arrives 20
+# to 70 ps after the mean once the branch is added (port 0's client stage at
+# the die's west margin, port 3's line stage at the east, run cts-top-3).
+# An earlier net whose driver lies within 200 um is therefore a candidate
+# too, and the ranking adds 0.15 ps a micron of wire from the driver, the
+# figure these estimates give.
+set driver_reach [expr {200 * $dbu}]
+set wire_delay 0.15
 
 set group_report {}
 dict for {group insts} $port_groups {
@@ -331,22 +382,22 @@ dict for {group insts} $port_groups {
   set best [list [worst_offset $offsets] $net $offsets]
   set own {}
   dict for {scene arrival} [clock_arrivals $driver Y] {
-    dict set own $scene [expr {[dict get $offsets $scene] - $arrival}]
+    dict set own $scene [expr {[dict get $offsets $scene] - $arrival - $wire_delay * $distance / $dbu}]
   }
 
   set ranked {}
   foreach candidate $candidates {
     lassign $candidate distance net driver
-    if {[pin_distance $net $group_x $group_y] > $tap_reach || $net eq [lindex $best 1]} {
+    if {$net eq [lindex $best 1] || ($distance > $driver_reach && [pin_distance $net $group_x $group_y] > $tap_reach)} {
       continue
     }
     set predicted 0.0
     dict for {scene arrival} [clock_arrivals $driver Y] {
-      set predicted [expr {max($predicted, abs($arrival + [dict get $own $scene]))}]
+      set predicted [expr {max($predicted, abs($arrival + [dict get $own $scene] + $wire_delay * $distance / $dbu))}]
     }
     lappend ranked [list $predicted $net]
   }
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
     if {[lindex $best 0] <= 10.0} {
       break
     }

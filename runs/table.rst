@@ -619,3 +619,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0 (router)
      - \-
+   * - `cts-top-3 <cts-top-3.rst>`_
+     - mapper_top
+     - 5f87789 and the tree stage's edge groups (route-9's views)
+     - clock trees in three trials, not routed; edge register sets within 31.2 ps of the mean at SS on placement estimates (port 0's client stage +10.5 ps, was +55.2)
+     - -0.007
+     - -0.011
+     - +0.002 (FF)
+     - \-
+     - \-
+     - \-
