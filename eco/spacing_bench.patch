@@ -1,4 +1,4 @@
-Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event) with an adjustment one spacing after an NDF to offset 781 or 782, the spacing-slip channels that take an upstream increment in the frame of the first generated one (+spacing=1 to 3), and the directed +test=slip run (store slips at +spacing=3).
+Bench change of the adjustment spacing ECO: GEN_CTRL bits 1:0 read back, the directed +test=spacing run (+spacing=0 to 3, +second_event) with an adjustment one spacing after an NDF to offset 781 or 782 and the double-NDF channels at each spacing, the spacing-slip channels that take an upstream increment in the frame of the first generated one (+spacing=1 to 3), and the directed +test=slip run (store slips at +spacing=3).
 Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 --- a/tb/line_check.sv
 +++ b/tb/line_check.sv
@@ -133,7 +133,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        expect_write(hop, GEN_CTRL, 32'h0, STATUS_OK);
        payload_type_other[hop - 1] = payload_type[hop - 1];
        payload_type[hop - 1] = 8'h40 + 8'(hop);
-@@ -1714,6 +1714,336 @@
+@@ -1714,6 +1714,365 @@
      end
    endtask
  
@@ -180,7 +180,36 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +                 g_port[0].u_source.spacing_frames, seen, base_frame[0] + due[i]);
 +      end
 +    join
++    double_ndf_records();
 +    if (g_port[0].u_source.spacing_frames > 4) spacing_slip_records();
++  endtask
++
++  function automatic bit channel_followed(int p, int channel);
++    case (p)
++      0: return g_port[0].u_check.followed[channel];
++      1: return g_port[1].u_check.followed[channel];
++      2: return g_port[2].u_check.followed[channel];
++      default: return g_port[3].u_check.followed[channel];
++    endcase
++  endfunction
++
++  // VC-4 bytes of the double-NDF channels, followed to the end of the run
++  task automatic double_ndf_records();
++    for (int p = 0; p < 4; p++) begin
++      int doubles;
++      int followed;
++      doubles = 0;
++      followed = 0;
++      for (int c = 0; c < 256; c++) begin
++        if (!double_ndf(p, c)) continue;
++        doubles++;
++        if (channel_followed(p, c)) followed++;
++        else fail($sformatf("port %0d channel %0d: VC-4 bytes not followed in order to the end of the run after the upstream %s", p, c, events_of(p, c)));
++      end
++      if (doubles == 0) fail($sformatf("port %0d: no double-NDF channel in the spacing run", p));
++      $display("spacing %0d frames: port %0d: VC-4 bytes followed in order to the end of the run on %0d of %0d double-NDF channels",
++               g_port[0].u_source.spacing_frames, p, followed, doubles);
++    end
 +  endtask
 +
 +  // The spacing-slip channels: the store underflows before the generated increment's stuff bytes,
@@ -470,7 +499,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    // Two frames in frame with the client as set: payload continuity, B1, B2 and the restart NDF
    // show whether the word buffer keeps the stream whole.
    task automatic jitter_test();
-@@ -1887,6 +2217,8 @@
+@@ -1887,6 +2246,8 @@
      else if (test == "ring") ring_test();
      else if (test == "resets") resets_test();
      else if (test == "jitter") jitter_test();
@@ -481,7 +510,30 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      // summary
 --- a/tb/stm_source.sv
 +++ b/tb/stm_source.sv
-@@ -166,12 +166,73 @@
+@@ -80,13 +80,15 @@
+   localparam int DECIDED_SECOND_INCREMENT = NORM_FRAME + 8;
+   localparam int DECIDED_OUT_ADJUST = NORM_FRAME + 4;
+ 
+-  // With decided_events set, channels 64 to 95 of the increment kind take an increment one frame
+-  // after the restart NDF, an NDF to offset 781 or 782 two frames later and an NDF to offset 0 in
+-  // the next frame, the frame of the first generated increment. The store still holds the upstream
+-  // increment, so both J1 bytes leave in one outgoing window, the second at offset 782. At offset
+-  // 781 the first J1 leaves before the write-back and its NDF holds back the generated increment,
+-  // so the outgoing NDF must carry the offset of the second J1. At offset 782 both leave after the
+-  // write-back that decides the increment, and neither is compared.
++  // With decided_events set, and in the spacing run, channels 64 to 95 of the increment kind take
++  // an increment one frame after the restart NDF, an NDF to offset 781 or 782 two frames later and
++  // an NDF to offset 0 in the next frame, which at a spacing of 4 frames is the frame of the first
++  // generated increment. The store still holds the upstream increment, so both J1 bytes leave in
++  // one outgoing window, the second at offset 782. At offset 781 the first J1 leaves before the
++  // write-back and its NDF holds back the generated increment, so the outgoing NDF must carry the
++  // offset of the second J1. At offset 782 both leave after the write-back that decides the
++  // increment, and neither is compared. At a longer spacing that write-back decides nothing, so at
++  // both offsets both J1 bytes are compared.
+   localparam int DOUBLE_FIRST = 64;
+   localparam int DOUBLE_LAST = 95;
+   localparam int DOUBLE_INCREMENT = NORM_FRAME + 1;
+@@ -166,12 +168,75 @@
      return 0;
    endfunction
  
@@ -491,6 +543,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +  int spacing_frames = 4;
 +  int second_event = SECOND_EVENT;
 +  bit slip_run = 0;
++  bit spacing_run = 0;
 +
 +  initial begin
 +    int spacing_select;
@@ -498,6 +551,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
 +    if ($value$plusargs("spacing=%d", spacing_select)) spacing_frames = spacing_table[spacing_select % 4];
 +    void'($value$plusargs("second_event=%d", second_event));
 +    slip_run = $test$plusargs("test=slip");
++    spacing_run = $test$plusargs("test=spacing");
 +    end_adjust = FIRST_EVENT + spacing_frames;
 +  end
 +
@@ -557,7 +611,50 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
    endfunction
  
    function automatic bit decided(int c);
-@@ -249,15 +310,16 @@
+@@ -179,22 +244,27 @@
+   endfunction
+ 
+   function automatic bit double_ndf(int c);
+-    return decided_events && c >= DOUBLE_FIRST && c <= DOUBLE_LAST && scenario_of(c) == INCREMENTS;
++    return (decided_events || spacing_run) && c >= DOUBLE_FIRST && c <= DOUBLE_LAST && scenario_of(c) == INCREMENTS;
+   endfunction
+ 
+   function automatic int double_far_offset(int c);
+     return 781 + (c / 8) % 2;
+   endfunction
+ 
+-  // Outgoing NDF and generated increment of a double-NDF channel. At offset 781 the NDF goes out in
+-  // the frame of the second upstream NDF, and the increment one spacing after it. At offset 782 the
+-  // increment goes out in that frame, and the next J1, at offset 0, gives the NDF two frames later.
++  // Outgoing NDF and generated increment of a double-NDF channel. At offset 781, or at a spacing
++  // above 4 frames, the NDF goes out in the frame of the second upstream NDF, and the increment one
++  // spacing after it. At offset 782 and 4 frames the increment goes out in that frame, and the next
++  // J1, at offset 0, gives the NDF two frames later.
++  function automatic bit double_ndf_first(int c);
++    return double_far_offset(c) == 781 || spacing_frames > 4;
++  endfunction
++
+   function automatic int double_ndf_frame(int c);
+-    return (double_far_offset(c) == 781) ? DOUBLE_ZERO_NDF : DOUBLE_ZERO_NDF + 2;
++    return double_ndf_first(c) ? DOUBLE_ZERO_NDF : DOUBLE_ZERO_NDF + 2;
+   endfunction
+ 
+   function automatic int double_increment_frame(int c);
+-    return (double_far_offset(c) == 781) ? DOUBLE_ZERO_NDF + 4 : DOUBLE_ZERO_NDF;
++    return double_ndf_first(c) ? DOUBLE_ZERO_NDF + spacing_frames : DOUBLE_ZERO_NDF;
+   endfunction
+ 
+   // Outgoing pointer word of a double-NDF channel in frame f, from the restart NDF on. The J1 at
+@@ -206,7 +276,7 @@
+     word = {4'b1001, 2'b10, 10'(offset)};
+     for (int relative = NORM_FRAME + 1; relative <= f - base_frame; relative++) begin
+       if (relative == double_ndf_frame(c)) begin
+-        offset = (double_far_offset(c) == 781) ? 782 : 0;
++        offset = double_ndf_first(c) ? 782 : 0;
+         word = {4'b1001, 2'b10, 10'(offset)};
+       end else if (relative == double_increment_frame(c)) begin
+         word = {4'b0110, 2'b10, 10'(offset) ^ 10'h2AA};
+@@ -249,15 +319,16 @@
      case (scenario_of(c))
        INCREMENTS: begin
          if (decided(c)) count = increment ? int'(relative >= DECIDED_OUT_ADJUST) + int'(relative >= decided_second_frame(c)) : 0;
@@ -577,7 +674,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        default: ;
      endcase
      return count;
-@@ -271,6 +333,7 @@
+@@ -271,6 +342,7 @@
      count = int'(relative >= NORM_FRAME);
      if (decided(c)) return count + int'(relative >= decided_ndf_frame(c));
      if (double_ndf(c)) return count + int'(relative >= double_ndf_frame(c));
@@ -585,7 +682,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
      case (scenario_of(c))
        INCREMENTS: if (end_offset(c)) count += int'(relative >= end_ndf_frame() + 1);
        DECREMENTS: begin
-@@ -295,16 +358,19 @@
+@@ -295,16 +367,19 @@
      if (double_ndf(c))
        return $sformatf("increment in frame %0d, NDF to offset %0d in frame %0d, NDF to offset 0 in frame %0d", base_frame + DOUBLE_INCREMENT,
                         double_far_offset(c), base_frame + DOUBLE_FAR_NDF, base_frame + DOUBLE_ZERO_NDF);
@@ -608,7 +705,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        NEW_DATA_FLAG: begin
          if (close_events(c)) return $sformatf("NDFs in frames %0d and %0d", first, base_frame + CLOSE_SECOND_NDF);
-@@ -312,7 +378,7 @@
+@@ -312,7 +387,7 @@
        end
        OPPOSITE: begin
          if (close_events(c)) return $sformatf("increment in frame %0d, NDF in frame %0d", first, base_frame + CLOSE_NDF_AFTER_INCREMENT);
@@ -617,7 +714,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
        end
        default: return "no event";
      endcase
-@@ -415,11 +481,13 @@
+@@ -415,11 +490,13 @@
            end else if (double_ndf(c)) begin
              if (relative == DOUBLE_INCREMENT) action[c] = SEND_INCREMENT;
              else if (relative == DOUBLE_FAR_NDF || relative == DOUBLE_ZERO_NDF) action[c] = SEND_NDF;
@@ -632,7 +729,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
              else if (close_events(c) && relative == CLOSE_BAD_OFFSET) action[c] = SEND_BAD_OFFSET;
            end
          end
-@@ -434,7 +502,7 @@
+@@ -434,7 +511,7 @@
              if (relative == FIRST_EVENT) action[c] = SEND_DECREMENT;
              else if (relative == CLOSE_NDF_AFTER_DECREMENT) action[c] = SEND_NDF;
            end else begin
@@ -641,7 +738,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
            end
          end
          NEW_DATA_FLAG: begin
-@@ -450,7 +518,7 @@
+@@ -450,7 +527,7 @@
          OPPOSITE: begin
            if (relative == FIRST_EVENT) action[c] = SEND_INCREMENT;
            else if (close_events(c) && relative == CLOSE_NDF_AFTER_INCREMENT) action[c] = SEND_NDF;
@@ -650,7 +747,7 @@ Apply with patch -p1 to a copy of tb/, as make eco-bench does.
          end
          POINTER_JUMP: if (relative == FIRST_EVENT) action[c] = SEND_JUMP;
          default: ;
-@@ -489,7 +557,7 @@
+@@ -489,7 +566,7 @@
        // The last normal pointer before the first increment has the flag 0111, which still counts
        // as normal, or the increment is refused.
        default: begin
