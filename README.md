@@ -8,7 +8,7 @@ The picture shows `mapper_port` routed (run route-9), with the filler and decap 
 
 ## Status
 
-The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Two sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back.
+The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Three sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back. Commit 037746f mends the J1 check, which skipped a channel whose NDF was waiting for its pointer, so that a second J1 move before that pointer went out with the first move's offset. The workload run's double-NDF channels (64 to 95 of the increment kind on ports 0 to 2: an upstream increment, then NDFs to 781 or 782 and to 0 in consecutive frames) and the ECO bench's spacing run (the same channels on every port, at every spacing) check every outgoing pointer word of them frame by frame. With the generator of b7787ee the workload run fails on 2 channels a port (NDF to 780 where 782 is due), and the ECO bench's spacing runs at 6, 8 and 16 frames on 4 channels a port.
 
 **The design is not signed off: on the mended RTL only the partition has a SIGNOFF PASS.** On the RTL of commit 68c4fea the partition (run route-9) is routed with 0 violations and meets +54.6 ps setup at SS and +1.3 ps hold at FF, and its whole sign-off run signoff-19 (commit 8f83e08) gives SIGNOFF PASS with 28 checks, power, ir (0.346%), drc, lvs, rtl and mutants among them. The run before it (signoff-18) passed the other 27 and failed ir on feed points written from route-8's grid, which were then written again from route-9's. The top on route-9's views (run route-top-12) is routed with 0 violations and meets +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage, and its whole sign-off run has not been made. Flat timing across both levels on these two layouts meets setup and hold in both modes at SS and FF, and fails its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat). The cause is traced: the top's last client stages and the counter banks' event registers sit on leaves whose taps the tree stage chose on placement estimates, and port 0's client leaves end 49 ps after the top's mean once routed. Moving those taps in the route ECO (run route-top-13) gave 71.9 ps, because the arrival estimate left out the new wires, so the flow and the build went back to route-top-12. The spacing ECO's bench passes on the mended RTL (`make eco-bench`), and the ECO revision is laid out on route-9 with 0 detailed-route violations, +52.9 ps setup and +2.0 ps hold (run eco-layout-3); neither revision's sign-off run has been made on it. The table gives the last figure measured for each target and names its run.
 
