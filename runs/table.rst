@@ -629,3 +629,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - \-
      - \-
+   * - `route-10 <route-10.rst>`_
+     - mapper_port
+     - 037746f to c5ccf7b (RTL of 037746f)
+     - synthesis to final, GDS and views
+     - +0.008 (final, extracted)
+     - 0
+     - +0.004 (FF, final)
+     - 0
+     - 0 (router)
+     - 28,317
