@@ -71,18 +71,25 @@ proc straps {left right width pitch spacing} {
 # Logic straps span the rows, which stop 2 um short of every macro. Straps
 # in that gap meet no rail, so the row ends beside a bank were fed from the
 # next strap west alone, 4 um along the M1 and M2 rails (run signoff-4).
+# The two store columns stand up to 0.4 um apart, each beside its own lanes,
+# so the rows beside them end at two places. The outer straps stand inside
+# the shorter rows: inside the longer ones alone, the first VSS strap east
+# of the store missed the northern rows, which were fed 4.4 um along their
+# rails, and VSS dropped 0.62% (run signoff-20). Rows that end further from
+# the column, beside the B2 bank, do not count.
 proc row_span {low high} {
-  set left $high
-  set right $low
+  set left $low
+  set right $high
+  set reach 3.0
   foreach row [$::block getRows] {
     set box [$row getBBox]
     set row_left [expr {[$box xMin] / double($::dbu)}]
     set row_right [expr {[$box xMax] / double($::dbu)}]
-    if {$row_left >= $low - 0.001 && $row_left < $high} {
-      set left [expr {min($left, $row_left)}]
+    if {$row_left >= $low - 0.001 && $row_left < $low + $reach} {
+      set left [expr {max($left, $row_left)}]
     }
-    if {$row_right <= $high + 0.001 && $row_right > $low} {
-      set right [expr {max($right, $row_right)}]
+    if {$row_right <= $high + 0.001 && $row_right > $high - $reach} {
+      set right [expr {min($right, $row_right)}]
     }
   }
   return [list $left $right]
