@@ -639,3 +639,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - 28,317
+   * - `signoff-20 <signoff-20.rst>`_
+     - mapper_port
+     - c5ccf7b (route-10)
+     - whole sign-off, SIGNOFF FAIL (27 passed, ir: VSS 0.617%)
+     - +0.008
+     - 0
+     - +0.004 (FF)
+     - \-
+     - 0 (sign-off drc)
+     - 28,084
