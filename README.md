@@ -2,15 +2,15 @@
 
 sentosa-map is the client-side mapper of a 160G OTN transport framer, in ASAP7 at 1.0 GHz. It takes four STM-256 streams, interprets and regenerates the pointer of each of their 256 AU-4s, regenerates the section overhead, and maps each STM-256 into an OPU3 with AMP for the line-side OTU3 framer. One port's mapper, `mapper_port`, is hardened once and placed four times in `mapper_top`, which adds the shared ODU3 frame timing, bus staging, the performance counters and the register-ring controller.
 
-![mapper_port routed](runs/route-9-mapper_port.png)
+![mapper_port routed](runs/route-10-mapper_port.png)
 
-The picture shows `mapper_port` routed (run route-9), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, the standard cells in blue and placement blockages in red. The design is not signed off.
+The picture shows `mapper_port` routed (run route-10), with the filler and decap cells left out: the eight channel-state banks in the west column, the eight elastic-store banks in the east column, the B2 bank in the south-east corner, the standard cells in blue and placement blockages in red. The design is not signed off.
 
 ## Status
 
 The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Three sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back. Commit 037746f mends the J1 check, which skipped a channel whose NDF was waiting for its pointer, so that a second J1 move before that pointer went out with the first move's offset. The workload run's double-NDF channels (64 to 95 of the increment kind on ports 0 to 2: an upstream increment, then NDFs to 781 or 782 and to 0 in consecutive frames) and the ECO bench's spacing run (the same channels on every port, at every spacing) check every outgoing pointer word of them frame by frame. With the generator of b7787ee the workload run fails on 2 channels a port (NDF to 780 where 782 is due), and the ECO bench's spacing runs at 6, 8 and 16 frames on 4 channels a port.
 
-**The design is not signed off: on the mended RTL only the partition has a SIGNOFF PASS.** On the RTL of commit 68c4fea the partition (run route-9) is routed with 0 violations and meets +54.6 ps setup at SS and +1.3 ps hold at FF, and its whole sign-off run signoff-19 (commit 8f83e08) gives SIGNOFF PASS with 28 checks, power, ir (0.346%), drc, lvs, rtl and mutants among them. The run before it (signoff-18) passed the other 27 and failed ir on feed points written from route-8's grid, which were then written again from route-9's. The top on route-9's views (run route-top-12) is routed with 0 violations and meets +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage, and its whole sign-off run has not been made. Flat timing across both levels on these two layouts meets setup and hold in both modes at SS and FF, and fails its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat). The cause is traced: the top's last client stages and the counter banks' event registers sit on leaves whose taps the tree stage chose on placement estimates, and port 0's client leaves end 49 ps after the top's mean once routed. Moving those taps in the route ECO (run route-top-13) gave 71.9 ps, because the arrival estimate left out the new wires, so the flow and the build went back to route-top-12. The spacing ECO's bench passes on the mended RTL (`make eco-bench`), and the ECO revision is laid out on route-9 with 0 detailed-route violations, +52.9 ps setup and +2.0 ps hold (run eco-layout-3); neither revision's sign-off run has been made on it. The table gives the last figure measured for each target and names its run.
+**The design is not signed off, and on the RTL of commit 037746f no level has a SIGNOFF PASS yet.** The partition was rebuilt on that RTL (run route-10) with 0 detailed-route violations, +8.3 ps setup at SS and +4.2 ps hold at FF. Its whole sign-off run signoff-20 (commit c5ccf7b) passed 27 checks and failed ir on VSS (0.617%, at most 0.5%), because the first VSS strap east of the store columns missed the northern rows there (pending row `mapper_port:ir:drop/VSS`). The grid script is mended (commit 3e17f05), and on route-10's floorplan no row then runs more than 2.52 um to a strap of either net, but no partition has been routed or signed off on it. On the RTL before 037746f the partition had a SIGNOFF PASS (signoff-19 on route-9, 28 checks, IR 0.346%). The top was last routed and extracted on route-9's views (route-top-12: +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage), and its whole sign-off run has not been made. Flat timing on route-9 and route-top-12 met setup and hold in both modes and failed its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat): those registers of the top sat on the tree builder's leaves, and port 0's last client stage came 61 ps after the mean. The tree stage now gives them leaf buffers of their own, with taps on earlier nets where the nearby leaves are late, and on route-top-12's placement every such set then lies within 31.2 ps of the mean on placement estimates (run cts-top-3); it has not yet been routed and timed flat. The spacing ECO's bench passes on the RTL of 037746f (`make eco-bench`) and its count passes on route-10 (20 cells added, `make eco-count`); the ECO revision was last laid out on route-9 (run eco-layout-3), and neither revision has a sign-off run on the mended RTL. The table gives the last figure measured for each target and names its run.
 
 Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda, before the pointer generator's mends: the top of route-top-11 on route-8's views met +8.8 ps setup at SS and +9.3 ps hold at FF after its route ECO, by the flow's final stage, and was not signed off. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads, and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
@@ -63,7 +63,7 @@ The test command is
 
     bash tests/run_ci.sh
 
-It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, three bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, the jitter run with the framer on a random walk within its one request, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 49 min 6 s at commit 68c4fea (12 steps passed), beside the partition's global route. The mutants of both levels take most of it (1,891 s and 1,954 s at five jobs each), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
+It runs the reference model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, three bench runs that sign-off's bench does not make (`tests/bench_run.sh`: depth 16 with the widest client, the jitter run with the framer on a random walk within its one request, and the workload run at 7 frames), the check of the derated timing models on a small block (`make check-derated-model`, which also shows that write_timing_model's plain model misses), the partition's flow through placement (`make place-port`) with the floorplan and scan target check `flow/check_floorplan.py`, `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It passed in a clean clone with an empty HOME in 33 min 3 s at commit 078a2f8 (12 steps passed), beside the partition's final stage and views. The mutants of both levels take most of it (1,636 s and 1,814 s at five jobs each, with the same survivors as at 68c4fea), with the placement beside them; it has not been brought nearer the 20 minutes aimed at.
 
 ## Building
 
