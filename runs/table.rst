@@ -649,3 +649,13 @@ stage that gives the figure. Each run has a record beside this table.
      - \-
      - 0 (sign-off drc)
      - 28,084
+   * - `route-top-14 <route-top-14.rst>`_
+     - mapper_top
+     - f07fea4 (route-10's views)
+     - floorplan to final, GDS and picture; flat timing with route-10 passes in both modes at SS and FF (edge-register skew 29.7 ps at SS, 27.2 ps at FF)
+     - +0.008 (final, extracted)
+     - 0
+     - +0.010 (FF, final)
+     - 0
+     - 0 (router)
+     - \-

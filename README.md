@@ -10,15 +10,15 @@ The picture shows `mapper_port` routed (run route-10), with the filler and decap
 
 The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Three sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back. Commit 037746f mends the J1 check, which skipped a channel whose NDF was waiting for its pointer, so that a second J1 move before that pointer went out with the first move's offset. The workload run's double-NDF channels (64 to 95 of the increment kind on ports 0 to 2: an upstream increment, then NDFs to 781 or 782 and to 0 in consecutive frames) and the ECO bench's spacing run (the same channels on every port, at every spacing) check every outgoing pointer word of them frame by frame. With the generator of b7787ee the workload run fails on 2 channels a port (NDF to 780 where 782 is due), and the ECO bench's spacing runs at 6, 8 and 16 frames on 4 channels a port.
 
-**The design is not signed off, and on the RTL of commit 037746f no level has a SIGNOFF PASS yet.** The partition was rebuilt on that RTL (run route-10) with 0 detailed-route violations, +8.3 ps setup at SS and +4.2 ps hold at FF. Its whole sign-off run signoff-20 (commit c5ccf7b) passed 27 checks and failed ir on VSS (0.617%, at most 0.5%), because the first VSS strap east of the store columns missed the northern rows there (pending row `mapper_port:ir:drop/VSS`). The grid script is mended (commit 3e17f05), and on route-10's floorplan no row then runs more than 2.52 um to a strap of either net, but no partition has been routed or signed off on it. On the RTL before 037746f the partition had a SIGNOFF PASS (signoff-19 on route-9, 28 checks, IR 0.346%). The top was last routed and extracted on route-9's views (route-top-12: +8.0 ps setup at SS and +7.3 ps hold at FF after its route ECO, by the flow's final stage), and its whole sign-off run has not been made. Flat timing on route-9 and route-top-12 met setup and hold in both modes and failed its own bar on the clock arrival at the registers beside the partitions' data pins (74.9 ps from their mean at SS, at most 50, pending row check-flat): those registers of the top sat on the tree builder's leaves, and port 0's last client stage came 61 ps after the mean. The tree stage now gives them leaf buffers of their own, with taps on earlier nets where the nearby leaves are late, and on route-top-12's placement every such set then lies within 31.2 ps of the mean on placement estimates (run cts-top-3); it has not yet been routed and timed flat. The spacing ECO's bench passes on the RTL of 037746f (`make eco-bench`) and its count passes on route-10 (20 cells added, `make eco-count`); the ECO revision was last laid out on route-9 (run eco-layout-3), and neither revision has a sign-off run on the mended RTL. The table gives the last figure measured for each target and names its run.
+**The design is not signed off, and on the RTL of commit 037746f no level has a SIGNOFF PASS yet.** The partition was rebuilt on that RTL (run route-10) with 0 detailed-route violations, +8.3 ps setup at SS and +4.2 ps hold at FF. Its whole sign-off run signoff-20 (commit c5ccf7b) passed 27 checks and failed ir on VSS (0.617%, at most 0.5%), because the first VSS strap east of the store columns missed the northern rows there (pending row `mapper_port:ir:drop/VSS`). The grid script is mended (commit 3e17f05), and on route-10's floorplan no row then runs more than 2.52 um to a strap of either net, but no partition has been routed or signed off on it. On the RTL before 037746f the partition had a SIGNOFF PASS (signoff-19 on route-9, 28 checks, IR 0.346%). The top was built again on route-10's views (run route-top-14): 0 detailed-route violations, +8.0 ps setup at SS and +9.5 ps hold at FF after its route ECO, by the flow's final stage; its whole sign-off run has not been made. Flat timing on route-10 and route-top-14 passes in both modes at SS and FF (SS func +8.3 ps setup, FF func +3.7 ps hold), and the clock at the registers beside the partitions' data pins lies within 29.7 ps of their mean at SS and 27.2 ps at FF (at most 50). On route-9 and route-top-12 that figure was 74.9 ps, because the top's registers there sat on the tree builder's leaves and port 0's last client stage came 61 ps after the mean; the tree stage now gives them leaf buffers of their own, with taps on earlier nets where the nearby leaves are late (runs cts-top-3 and route-top-14). Route-top-14 stands on route-10, whose grid is now mended, so the top is to be built again on the mended partition. The spacing ECO's bench passes on the RTL of 037746f (`make eco-bench`) and its count passes on route-10 (20 cells added, `make eco-count`); the ECO revision was last laid out on route-9 (run eco-layout-3), and neither revision has a sign-off run on the mended RTL. The table gives the last figure measured for each target and names its run.
 
 Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda, before the pointer generator's mends: the top of route-top-11 on route-8's views met +8.8 ps setup at SS and +9.3 ps hold at FF after its route ECO, by the flow's final stage, and was not signed off. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads, and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +8.3 ps routed and extracted, by sign-off on route-10 (signoff-20), and +54.6 ps on route-9 of the RTL before 037746f (signoff-19, SIGNOFF PASS); `mapper_top` +8.0 ps routed and extracted on route-9's views, by the flow's final stage (route-top-12), and +9.9 ps by sign-off on route-top-9 of the RTL before 27fafda | signoff-20, signoff-19, route-top-12, signoff-13 |
-| hold | uncertainty 8 ps | `mapper_port` +4.2 ps at FF by sign-off on route-10 (signoff-20), with no threshold swap in the final stage (+1.3 ps on route-9); `mapper_top` +7.3 ps at FF by the flow's final stage (route-top-12), and +9.3 ps at FF by sign-off on route-top-9 of the RTL before 27fafda | signoff-20, route-top-12, signoff-13 |
-| skew at port registers | within 50 ps of the mean arrival | 26.6 ps at SS in `mapper_port` of route-10 (30.0 ps on route-9) and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9 | signoff-20, signoff-11, signoff-13, signoff-3 |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 1.000 ns, setup uncertainty 30 ps | `mapper_port` +8.3 ps routed and extracted, by sign-off on route-10 (signoff-20), and +54.6 ps on route-9 of the RTL before 037746f (signoff-19, SIGNOFF PASS); `mapper_top` +8.0 ps routed and extracted on route-10's views, by the flow's final stage (route-top-14), and +9.9 ps by sign-off on route-top-9 of the RTL before 27fafda; flat across both levels +8.3 ps (route-top-14) | signoff-20, signoff-19, route-top-14, signoff-13 |
+| hold | uncertainty 8 ps | `mapper_port` +4.2 ps at FF by sign-off on route-10 (signoff-20), with no threshold swap in the final stage (+1.3 ps on route-9); `mapper_top` +9.5 ps at FF by the flow's final stage (route-top-14), and +9.3 ps at FF by sign-off on route-top-9 of the RTL before 27fafda; flat across both levels +3.7 ps at FF (route-top-14) | signoff-20, route-top-14, signoff-13 |
+| skew at port registers | within 50 ps of the mean arrival | 26.6 ps at SS in `mapper_port` of route-10 (30.0 ps on route-9) and 32.7 ps in `mapper_top` of route-top-8, by sign-off (95.0 ps at the top of route-top-2, 68 of 554 over) ; sign-off's clocks check passes again on route-top-9; across both levels the registers beside the partitions' data pins lie within 29.7 ps of their mean at SS by flat timing (route-top-14) | signoff-20, signoff-11, signoff-13, signoff-3, route-top-14 |
 | slew | 320 ps (Liberty) | no pin over in `mapper_port` of route-10 or in `mapper_top` of route-top-8 by sign-off's electrical check (116 pins over at SS in `mapper_top` of route-top-2, before the repeaters on wires over 100 um) ; electrical passes again on route-top-9 | signoff-20, signoff-11, signoff-13, signoff-3 |
 | partition cells | planned 344,000 (the specification's corrected figure) | 169,643 at synthesis, 155,658 without buffers and ties (169,943 on route-9) | route-10, signoff-20 |
 | partition utilization at RTL freeze | 52% | 52.1% at the floorplan of the frozen outline on the RTL of 037746f (52.2% on route-9), 59.6% routed, by the floorplan check on route-10 | route-10 |
@@ -28,15 +28,15 @@ Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (802,465 signal shapes checked) | route-top-8 |
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 612 (route-10, and every one of them shifts on its final netlist); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-12's placement), by `make check-targets`, and every one of them shifts on route-top-12's final netlist with route-9's (scan check) | route-10, route-top-12 |
 | SLVT share of cells | at most 35% | 17.4% in `mapper_port` routed (route-10) and 13.2% in `mapper_top` placed (route-top-12; 11.6% routed on route-top-8), by `make check-targets` | route-10, route-top-12, route-top-8 |
-| global-route overflow | none | 0 in both levels | route-10, route-top-12 |
-| detailed-route violations | none | 0 in `mapper_port` (1 h 1 min on 8 threads, 29.6 GB, route-10) and in `mapper_top` (50 min on 8 threads, 10.7 GB, and again after the route ECO, route-top-12); 0 in the ECO revision on route-9 (49 min on 8 threads, 31.6 GB, eco-layout-3) | route-10, route-top-12, eco-layout-3 |
+| global-route overflow | none | 0 in both levels | route-10, route-top-14 |
+| detailed-route violations | none | 0 in `mapper_port` (1 h 1 min on 8 threads, 29.6 GB, route-10) and in `mapper_top` (50 min on 8 threads, 11.3 GB, and again after the route ECO, route-top-14); 0 in the ECO revision on route-9 (49 min on 8 threads, 31.6 GB, eco-layout-3) | route-10, route-top-14, eco-layout-3 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` of route-10 passes both (signoff-20, the deck on 114 of 570 windows); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-20, signoff-13, signoff-3 |
 | static IR drop | 0.5% partition, 1.5% top | `mapper_port` 0.460% (3.22 mV) on VDD and 0.617% (4.32 mV) on VSS by sign-off on route-10, a miss (signoff-20, pending row `mapper_port:ir:drop/VSS`), and 0.346% and 0.293% on route-9 (signoff-19), fed at the top's via-stack sites; `mapper_top` of route-top-9 passes sign-off's ir, whose files read 9.1 mV (1.30% of 0.7 V) on VDD and 7.4 mV (1.06%) on VSS at the bump points; 1.450% on VDD on route-top-2 | signoff-20, signoff-19, signoff-13, signoff-3 |
 | sustained STM-256 rate (lowest port) | 39,810 Mb/s | 39,814 Mb/s on the RTL of 037746f | signoff-20 |
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,172 Mb/s on the RTL of 037746f | signoff-20 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | on the RTL of 037746f, 20 cells added by synthesis against route-10's (`make eco-count`); on route-9's final database 77 instances added and 125 removed, 2 cells resized, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 of 197 flops (`make eco-figures` on the revision's final database, ECO FIGURES PASS; sign-off's frozen check alone passes) | eco-layout-3, eco-count on route-10 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from the floorplan check (flow/check_floorplan.py, as `make check-targets` runs it) on route-10's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the RTL of 037746f the four-state check passes, the partition's layout targets pass on route-10, and the partition's scan shift passes on route-10 (every one of 56 chains, 33,839 flops, longest 612). On the RTL before it (commit c57a901) the layout targets passed at both levels (route-9's final database, route-top-12's placement). Flat timing on route-9 and route-top-12 is given above, and the top's scan shift passes on route-top-12's final netlist with route-9's (every one of 234 chains, 141,174 flops, longest 613, in 10 min 51 s). On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; with them flat timing on route-top-12 meets setup at SS func by +25.5 ps. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from the floorplan check (flow/check_floorplan.py, as `make check-targets` runs it) on route-10's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the RTL of 037746f the four-state check passes, the partition's layout targets pass on route-10, and the partition's scan shift passes on route-10 (every one of 56 chains, 33,839 flops, longest 612). On the RTL before it (commit c57a901) the layout targets passed at both levels (route-9's final database, route-top-12's placement). Flat timing on route-10 and route-top-14 is given above, and the top's scan shift passed on route-top-12's final netlist with route-9's (every one of 234 chains, 141,174 flops, longest 613, in 10 min 51 s). On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; with them flat timing on route-top-12 meets setup at SS func by +25.5 ps. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
