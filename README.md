@@ -23,11 +23,11 @@ Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda
 | partition cells | planned 344,000 (the specification's corrected figure) | 169,643 at synthesis, 155,658 without buffers and ties (169,943 on route-9) | route-10, signoff-20 |
 | partition utilization at RTL freeze | 52% | 52.1% at the floorplan of the frozen outline on the RTL of 037746f (52.2% on route-9), 59.6% routed, by the floorplan check on route-10 | route-10 |
 | partition outline | about 1:1.6, die at most 53,714 um2 | 184.0 x 291.9 um, 53,713 um2 | signoff-20 |
-| top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-2 |
-| channels between partitions | at most 12 um | 9.94 um | route-top-8 |
-| keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (802,465 signal shapes checked) | route-top-8 |
+| top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-14 |
+| channels between partitions | at most 12 um | 9.94 um | route-top-14 |
+| keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (786,617 signal shapes checked) | route-top-14 |
 | scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 612 (route-10, and every one of them shifts on its final netlist); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-12's placement), by `make check-targets`, and every one of them shifts on route-top-12's final netlist with route-9's (scan check) | route-10, route-top-12 |
-| SLVT share of cells | at most 35% | 17.4% in `mapper_port` routed (route-10) and 13.2% in `mapper_top` placed (route-top-12; 11.6% routed on route-top-8), by `make check-targets` | route-10, route-top-12, route-top-8 |
+| SLVT share of cells | at most 35% | 17.4% in `mapper_port` routed (route-10) and 10.7% in `mapper_top` routed (route-top-14), by the floorplan check | route-10, route-top-14 |
 | global-route overflow | none | 0 in both levels | route-10, route-top-14 |
 | detailed-route violations | none | 0 in `mapper_port` (1 h 1 min on 8 threads, 29.6 GB, route-10) and in `mapper_top` (50 min on 8 threads, 11.3 GB, and again after the route ECO, route-top-14); 0 in the ECO revision on route-9 (49 min on 8 threads, 31.6 GB, eco-layout-3) | route-10, route-top-14, eco-layout-3 |
 | DRC and LVS | no class of error beyond a stock block's | `mapper_port` of route-10 passes both (signoff-20, the deck on 114 of 570 windows); `mapper_top` of route-top-9 passes LVS and drc's own items on the via stacks with one cut per M6 and M7 pad (the deck on 775 of 3,871 windows), where route-top-2 had 5,172 M6.W.2 and 102 M7.W.3 markers | signoff-20, signoff-13, signoff-3 |
