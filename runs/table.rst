@@ -659,3 +659,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - \-
+   * - `route-11 <route-11.rst>`_
+     - mapper_port
+     - 17b6316 (the mended grid on route-10's floorplan)
+     - power grid to final and GDS; views still being written
+     - +0.012 (final, extracted)
+     - 0
+     - +0.004 (FF, final)
+     - 0
+     - 0 (router)
+     - 28,317

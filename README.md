@@ -26,7 +26,7 @@ Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda
 | top outline | about 1.6:1, die at most 382,125 um2 | 782.4 x 488.4 um (1.602:1) | route-top-14 |
 | channels between partitions | at most 12 um | 9.94 um | route-top-14 |
 | keep-out | 30 x 30 um, east half, no cells, no routing below M6 | no instance and no wire or via below M6 inside it on the routed top (786,617 signal shapes checked) | route-top-14 |
-| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 612 (route-10, and every one of them shifts on its final netlist); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-12's placement), by `make check-targets`, and every one of them shifts on route-top-12's final netlist with route-9's (scan check) | route-10, route-top-12 |
+| scan chains | at most 700 flops, 690 in `mapper_port` | partition: a ring chain of 195 and 55 core chains of at most 612 (route-10, and every one of them shifts on its final netlist); top: 10 chains of its own of 301 to 613 flops, 234 chains traced in all (route-top-14), by the floorplan check, and every one of them shifts on route-top-14's final netlist with route-10's (scan check) | route-10, route-top-14 |
 | SLVT share of cells | at most 35% | 17.4% in `mapper_port` routed (route-10) and 10.7% in `mapper_top` routed (route-top-14), by the floorplan check | route-10, route-top-14 |
 | global-route overflow | none | 0 in both levels | route-10, route-top-14 |
 | detailed-route violations | none | 0 in `mapper_port` (1 h 1 min on 8 threads, 29.6 GB, route-10) and in `mapper_top` (50 min on 8 threads, 11.3 GB, and again after the route ECO, route-top-14); 0 in the ECO revision on route-9 (49 min on 8 threads, 31.6 GB, eco-layout-3) | route-10, route-top-14, eco-layout-3 |
@@ -36,7 +36,7 @@ Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda
 | sustained OPU3 rate (lowest port) | 40,150 Mb/s | 40,172 Mb/s on the RTL of 037746f | signoff-20 |
 | ECO size | at most 150 cells, no core-clock flop, at most 2% of placed cells moved | on the RTL of 037746f, 20 cells added by synthesis against route-10's (`make eco-count`); on route-9's final database 77 instances added and 125 removed, 2 cells resized, 1 placed cell moved, and 2 ring-clock flops on ring chain 0 of 197 flops (`make eco-figures` on the revision's final database, ECO FIGURES PASS; sign-off's frozen check alone passes) | eco-layout-3, eco-count on route-10 |
 
-The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from the floorplan check (flow/check_floorplan.py, as `make check-targets` runs it) on route-10's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the RTL of 037746f the four-state check passes, the partition's layout targets pass on route-10, and the partition's scan shift passes on route-10 (every one of 56 chains, 33,839 flops, longest 612). On the RTL before it (commit c57a901) the layout targets passed at both levels (route-9's final database, route-top-12's placement). Flat timing on route-10 and route-top-14 is given above, and the top's scan shift passed on route-top-12's final netlist with route-9's (every one of 234 chains, 141,174 flops, longest 613, in 10 min 51 s). On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; with them flat timing on route-top-12 meets setup at SS func by +25.5 ps. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
+The IR and power figures rest on the SRAM powers of the specification, so they are estimates. The partition's outline, chain and SLVT figures come from the floorplan check (flow/check_floorplan.py, as `make check-targets` runs it) on route-10's final database, which judges utilization at the floorplan of the frozen outline and prints the routed figure beside it, and the top's from the same script on route-top-12's placement (its keep-out wires on route-top-8). On the RTL of 037746f the four-state check passes, the partition's layout targets pass on route-10, and the partition's scan shift passes on route-10 (every one of 56 chains, 33,839 flops, longest 612). On the RTL before it (commit c57a901) the layout targets passed at both levels (route-9's final database, route-top-12's placement). Flat timing on route-10 and route-top-14 is given above, and the top's scan shift passes on route-top-14's final netlist with route-10's (every one of 234 chains, 141,174 flops, longest 613), as it did on route-top-12 with route-9's. On route-7 and route-top-8 (`make check-own`) the four-state check passes, the layout targets pass at both levels, the partition's scan shift passes (every one of 56 chains, 33,293 flops), and flat timing passes SS shift, FF func and FF shift and fails SS func by 18.6 ps on scan inputs into the partitions' chain heads (run route-top-8). Run route-top-9 traces that miss: 26.1 ps of the gap to the top's own timing were derates that the partition's timing models left out, and the models now carry them (`make check-derated-model` compares such models with a small block's netlist); the rest is the budget's reference mean (19.8 ps) and the slow edge at a partition pin into a hold buffer (32.1 ps), which the models' scalar setup arcs do not carry. On route-top-9 flat timing fails SS func by 16.7 ps on the same inputs and passes SS shift, FF func (hold +0.7 ps) and FF shift. Run route-top-11 traces those misses to the scan ports' budgets, which gave a scan input half a period at the top and half a period again at the partition's pin, and the top's constraints now give the scan ports a quarter period in the func mode; with them flat timing on route-top-12 meets setup at SS func by +25.5 ps. The top's own scan shift through its 234 chains was stopped for memory beside the ECO's sign-off and has not run on route-top-8.
 
 Open points that are not sign-off checks:
 
