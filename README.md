@@ -10,7 +10,7 @@ The picture shows `mapper_port` routed (run route-10), with the filler and decap
 
 The RTL was frozen at commit 40f067e, and every change since is listed with its reason in the plan's RTL freeze section. Three sets of mends followed, each with a bench check that fails on the RTL before it. Commit 27fafda mends seven faults seen at the ports: the word buffer's read when the buffer is full and its depth against the framer's one-request deviation, the read side at a loss of frame and at its relock, a ring reset during a configuration transfer, the pointer interpreter's acceptance rules (now as G.707 Annex C), the `PORT_STATUS` count out of frame, and the spacing count after an NDF to offset 781 or 782. Commits 05a1396 to bc35327 mend the pointer generator: a J1 that leaves the store during an adjustment decided at the write-back no longer cancels it, and a store slip at any byte is recentred at the next write-back. Commit 037746f mends the J1 check, which skipped a channel whose NDF was waiting for its pointer, so that a second J1 move before that pointer went out with the first move's offset. The workload run's double-NDF channels (64 to 95 of the increment kind on ports 0 to 2: an upstream increment, then NDFs to 781 or 782 and to 0 in consecutive frames) and the ECO bench's spacing run (the same channels on every port, at every spacing) check every outgoing pointer word of them frame by frame. With the generator of b7787ee the workload run fails on 2 channels a port (NDF to 780 where 782 is due), and the ECO bench's spacing runs at 6, 8 and 16 frames on 4 channels a port.
 
-**The design is not signed off, and on the RTL of commit 037746f no level has a SIGNOFF PASS yet.** The partition was rebuilt on that RTL (run route-10) with 0 detailed-route violations, +8.3 ps setup at SS and +4.2 ps hold at FF. Its whole sign-off run signoff-20 (commit c5ccf7b) passed 27 checks and failed ir on VSS (0.617%, at most 0.5%), because the first VSS strap east of the store columns missed the northern rows there (pending row `mapper_port:ir:drop/VSS`). The grid script is mended (commit 3e17f05), and on route-10's floorplan no row then runs more than 2.52 um to a strap of either net, but no partition has been routed or signed off on it. On the RTL before 037746f the partition had a SIGNOFF PASS (signoff-19 on route-9, 28 checks, IR 0.346%). The top was built again on route-10's views (run route-top-14): 0 detailed-route violations, +8.0 ps setup at SS and +9.5 ps hold at FF after its route ECO, by the flow's final stage; its whole sign-off run has not been made. Flat timing on route-10 and route-top-14 passes in both modes at SS and FF (SS func +8.3 ps setup, FF func +3.7 ps hold), and the clock at the registers beside the partitions' data pins lies within 29.7 ps of their mean at SS and 27.2 ps at FF (at most 50). On route-9 and route-top-12 that figure was 74.9 ps, because the top's registers there sat on the tree builder's leaves and port 0's last client stage came 61 ps after the mean; the tree stage now gives them leaf buffers of their own, with taps on earlier nets where the nearby leaves are late (runs cts-top-3 and route-top-14). Route-top-14 stands on route-10, whose grid is now mended, so the top is to be built again on the mended partition. The spacing ECO's bench passes on the RTL of 037746f (`make eco-bench`) and its count passes on route-10 (20 cells added, `make eco-count`); the ECO revision was last laid out on route-9 (run eco-layout-3), and neither revision has a sign-off run on the mended RTL. The table gives the last figure measured for each target and names its run.
+**The design is not signed off, and on the RTL of commit 037746f no level has a SIGNOFF PASS yet.** The partition was rebuilt on that RTL (run route-10) with 0 detailed-route violations, +8.3 ps setup at SS and +4.2 ps hold at FF. Its whole sign-off run signoff-20 (commit c5ccf7b) passed 27 checks and failed ir on VSS (0.617%, at most 0.5%), because the first VSS strap east of the store columns missed the northern rows there (pending row `mapper_port:ir:drop/VSS`). The grid script is mended (commit 3e17f05), and on route-10's floorplan no row then runs more than 2.52 um to a strap of either net. The partition is routed again on it (run route-11: 0 detailed-route violations, +12.1 ps setup at SS and +3.6 ps hold at FF), and has not yet been signed off. On the RTL before 037746f the partition had a SIGNOFF PASS (signoff-19 on route-9, 28 checks, IR 0.346%). The top was built again on route-10's views (run route-top-14): 0 detailed-route violations, +8.0 ps setup at SS and +9.5 ps hold at FF after its route ECO, by the flow's final stage; its whole sign-off run has not been made. Flat timing on route-10 and route-top-14 passes in both modes at SS and FF (SS func +8.3 ps setup, FF func +3.7 ps hold), and the clock at the registers beside the partitions' data pins lies within 29.7 ps of their mean at SS and 27.2 ps at FF (at most 50). On route-9 and route-top-12 that figure was 74.9 ps, because the top's registers there sat on the tree builder's leaves and port 0's last client stage came 61 ps after the mean; the tree stage now gives them leaf buffers of their own, with taps on earlier nets where the nearby leaves are late (runs cts-top-3 and route-top-14). Route-top-14 stands on route-10, whose grid is now mended, so the top is to be built again on the mended partition. The spacing ECO's bench passes on the RTL of 037746f (`make eco-bench`) and its count passes on route-10 (20 cells added, `make eco-count`); the ECO revision was last laid out on route-9 (run eco-layout-3), and neither revision has a sign-off run on the mended RTL. The table gives the last figure measured for each target and names its run.
 
 Earlier layouts are of older RTL. Route-8 and route-top-11 are of commit 27fafda, before the pointer generator's mends: the top of route-top-11 on route-8's views met +8.8 ps setup at SS and +9.3 ps hold at FF after its route ECO, by the flow's final stage, and was not signed off. Runs up to route-7, route-top-9, signoff-13 and eco-route-2 are of the RTL before commit 27fafda: on it `mapper_port` was signed off (signoff-10, SIGNOFF PASS with 28 checks), `mapper_top` passed 28 checks in its whole run signoff-13 and failed only on a stale pending row, flat timing across both levels missed setup at SS in the func mode by 16.7 ps on scan inputs into the partitions' chain heads, and the spacing ECO was routed with 70 instances added and 2 cells moved (run eco-route-2). Every miss stands in `signoff/pending`, and the records are in `runs/`.
 
