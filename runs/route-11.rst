@@ -48,6 +48,6 @@ Cell area is that of route-10 (31,015 um2 with the macros, 60% of the core), wit
 Not done
 --------
 
-The views were being written when this record was made, so the top has not been built on this partition. Its
-IR drop and power were started alone (`signoff run signoff/mapper_port.toml --only power,ir`); its whole sign-off
-run has not been made.
+The three views were written one corner a session (9 to 10 minutes each), but the top has not been built on them.
+The partition's IR drop and power were started alone (`signoff run signoff/mapper_port.toml --only power,ir`) and
+had not ended when this record was made. Its whole sign-off run has not been made.

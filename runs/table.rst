@@ -662,7 +662,7 @@ stage that gives the figure. Each run has a record beside this table.
    * - `route-11 <route-11.rst>`_
      - mapper_port
      - 17b6316 (the mended grid on route-10's floorplan)
-     - power grid to final and GDS; views still being written
+     - power grid to final, GDS and views
      - +0.012 (final, extracted)
      - 0
      - +0.004 (FF, final)
