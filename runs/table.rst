@@ -669,3 +669,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - 28,317
+   * - `route-12 <route-12.rst>`_
+     - mapper_port
+     - 0f95d2c (route-11's inputs, from synthesis in an empty build folder)
+     - synthesis to final, GDS and views; floorplan check passes
+     - +0.008 (final, extracted)
+     - 0
+     - +0.004 (FF, final)
+     - 0
+     - 0 (router)
+     - 28,317
