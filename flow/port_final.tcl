@@ -20,6 +20,36 @@ write_spef $out/final.spef
 read_spef -corner ss $out/final.spef
 read_spef -corner ff $out/final.spef
 
+# Slew repair by threshold swap
+# Extraction can leave a driver a few ps over the slew limit at SS (route-12:
+# an INVx1 in the AMP mapper at 321.9 ps against 320). Its SLVT twin has the
+# same layout and pins and a stronger output, so no wire moves.
+set slew_swaps {}
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set violators [utl::redirectStringEnd]
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set driver [get_cells -of_objects $pin]
+  if {![regsub {_75t_(L|R)$} [get_property $driver ref_name] {_75t_SL} twin]} {
+    continue
+  }
+  replace_cell $driver $twin
+  lappend slew_swaps [[sta::sta_to_db_inst $driver] getName] $twin
+}
+set report [open $out/reports/final_slew_swaps.txt w]
+puts $report "drivers swapped to SLVT for slew: [expr {[llength $slew_swaps] / 2}]"
+foreach {name twin} $slew_swaps {
+  puts $report "$name $twin"
+}
+close $report
+
 # Hold repair by threshold swap
 # Extraction left a few scan hops from the B2 hold register 1 or 2 ps short
 # of hold at FF (run route-6), and a new cell or wire would cost a whole

@@ -54,7 +54,18 @@ The final stage gives (reports/final_timing.txt)::
 
 The worst hold path at FF is again the generator's `b2_head[28]` to `s4_word[28]`. Cell area is route-11's
 (31,015 um2 with the macros, 60% of the core), with 209,351 filler and decap cells. The floorplan check (`make
-check-targets`) passes on the final database: 52.1% at the floorplan, 17.4% SLVT, 56 chains of 195 to 612 flops.
+check-targets`) passes on the final database: 52.1% at the floorplan, 17.4% SLVT, 56 chains of 195 to 612 flops. The partition's scan shift (`make check-scan`) passes on its final netlist: every
+one of 56 chains shifts, 33,839 flops, longest 612.
+
+The final stage's electrical report lists one pin over the slew limit at SS, `u_amp/_09192_/Y` (an RVT INVx1),
+at 321.9 ps against 320 ps. Sign-off finds the same pin (signoff-21). The final stage now swaps the driver of
+such a pin to its SLVT twin, which has the same layout and pins. Run on a copy of route-12's routed database, it
+swaps that one inverter, the electrical report is then empty, and the slack at both corners is unchanged::
+
+    drivers swapped to SLVT for slew: 1
+    u_amp/_09192_ INVx1_ASAP7_75t_SL
+    ss   setup wns_ps      8.2  tns_ps        0.0
+    ff   hold  wns_ps      3.9  tns_ps        0.0
 
 Not done
 --------
