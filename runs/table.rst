@@ -679,3 +679,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - 0 (router)
      - 28,317
+   * - `route-top-15 <route-top-15.rst>`_
+     - mapper_top
+     - 0f95d2c (route-12's views)
+     - floorplan to global route; detailed route stopped after 9 min
+     - -0.013 (global route, estimated)
+     - \-
+     - -0.010 (global route, estimated)
+     - 0
+     - \-
+     - \-
