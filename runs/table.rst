@@ -689,3 +689,13 @@ stage that gives the figure. Each run has a record beside this table.
      - 0
      - \-
      - \-
+   * - `signoff-21 <signoff-21.rst>`_
+     - mapper_port
+     - 0f95d2c (route-12)
+     - whole sign-off run: 26 checks pass, ir 0.460% VDD and 0.317% VSS (only its stale pending row fails), electrical fails on one pin at 321.9 ps slew
+     - +0.008
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 28,085
